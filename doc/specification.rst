@@ -1,0 +1,307 @@
+Marshwort-DPD specification
+===========================
+
+Marshwort-DPD predistorts one transmit chain of a two-transmitter private-LTE
+small cell with a memory-tap lookup table. Each 12-bit I/Q input sample
+selects a bin from its squared amplitude, three taps multiply the current
+sample and the two before it by complex gains read from per-tap tables, and
+the sum is rounded to a 14-bit I/Q output sample. A feedback path compares
+the power amplifier's observed output with the transmitted samples and adapts
+the tables. The block runs at 75 MHz on sky130hd and carries carriers of up
+to 15 MHz.
+
+This document is the block's plan: function, formats, clocks and resets,
+floorplan and budgets. The register map and the behaviour seen at the ports
+are in the interface document, and the implementation flow in the
+implementation notes.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. A complex value is a
+pair (I, Q) of equal width. ``sat_n(v)`` clamps v to the range of an n-bit
+signed number, ``v >>> k`` is an arithmetic shift right (rounding toward
+minus infinity), and ``conj`` negates Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Note
+   * - input sample x
+     - 12-bit I and Q, integer
+     - full scale 2047
+   * - output sample y
+     - 14-bit I and Q, integer
+     - unity gain keeps the input's scale
+   * - table gain G
+     - 14-bit I and Q, 2.12 (4096 is 1.0)
+     - stored sign-extended to 16 bits, I in bits 15:0, Q in bits 31:16
+   * - slope s, gain-phase correction c
+     - 16-bit I and Q, 4.12 (4096 is 1.0)
+     -
+   * - error e, projected error q
+     - 12-bit I and Q, integer
+     -
+   * - bin b
+     - 8-bit unsigned
+     -
+
+Transmit path
+-------------
+
+Bin
+~~~
+
+The bin follows the squared amplitude of the sample. The squarer drops the
+three low bits of each operand's magnitude, so only the top bits of the
+square are formed (down-sampling in "Partially-Precise Computing Paradigm for
+Efficient Hardware Implementation of Application-Specific Embedded Systems",
+Section II.B.1). The bin is defined exactly as the hardware computes it::
+
+    m_I = (x_I < 0) ? ~x_I : x_I          11-bit ones'-complement magnitude
+    a_I = m_I >> 3                          8 bits, likewise a_Q
+    s   = a_I * a_I + a_Q * a_Q             17 bits
+    b   = min(255, s >> 8)
+
+The exact bin would be ``min(255, (x_I^2 + x_Q^2) >> 14)``. The defined bin
+never exceeds it and is at most 2 below it (the bench's model checks the
+defined form over every sample it sends).
+
+Output
+~~~~~~
+
+Tap k (0, 1, 2) multiplies the sample k positions back in the stream by the
+gain that its own live table holds for that sample's bin::
+
+    P_k[n] = x[n-k] * G_k[b[n-k]]           complex, full precision
+    y[n]   = sat_14((P_0[n] + P_1[n] + P_2[n] + 2048) >>> 12)
+
+"Position in the stream" counts accepted samples, not cycles, so gaps in
+tx_in_valid never change which samples are combined. After a core reset the
+delayed samples x[n-1] and x[n-2] are zero. The gain used is the live
+table's word at the time the sample's bin is read, with a same-cycle port-0
+write to that word already applied.
+
+Latency and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit pipeline has a fixed latency of 7 cycles: a sample accepted on
+core_clk edge E0 appears on tx_out from the cycle after edge E7, when it
+meets no output stall. A stall of k cycles ahead of it adds k. Both streams
+use the usual valid/ready rule: a transfer happens on a rising edge of
+core_clk at which valid and ready are both high, and a sample offered with
+valid high stays unchanged until it is taken.
+
+tx_in_ready is high only when the output buffer has room for every sample
+that could still arrive, so no sample is ever dropped and tx_in_ready never
+depends on tx_out_ready in the same cycle. With tx_out_ready held high the
+block accepts one sample every cycle without a gap. The output buffer holds
+at least L + 3 = 10 samples: L for the pipeline, one for the registered
+tx_in_ready, and one each for the two registers that carry a pop back to the
+credit counter in the west strip. The exact derivation is kept with the
+output buffer's RTL.
+
+Tables and adaptation
+---------------------
+
+Each tap has three 256-word tables, one SRAM each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Word
+     - Reset content
+   * - live
+     - gain G, bits 15:0 I, 31:16 Q
+     - tap 0: 4096 (1.0 + 0j), taps 1 and 2: 0
+   * - shadow
+     - gain G, as live
+     - as live
+   * - count
+     - bits 7:0 count (unsigned, saturates at 255), 19:8 previous q I, 31:20 previous q Q
+     - 0
+
+The datapath reads the live tables only. Adaptation writes the shadow and
+count tables, and a commit copies every shadow word into its live word.
+
+Error
+~~~~~
+
+For every observation sample that the aligner pairs with a transmitted
+sample r (see below), the error and its projection for tap k are::
+
+    e   = sat_12(r - z)
+    q_k = sat_12((e * conj(r_k)) >>> 11)
+
+where z is the aligned observation and r_k the transmitted sample k
+positions before r, with its bin b_k.
+
+Update
+~~~~~~
+
+Each tap updates the shadow word of bin b_k for every error while
+adaptation runs::
+
+    n     = position of the highest set bit of count (0 when count is 0)
+    shift = SHIFT_BASE + n
+    G'    = sat_14(G + ((s_k * q_k) >>> shift))      I and Q apart
+    count' = min(255, count + 1)
+    prev'  = q_k
+
+G and count are the values that the previous update of the same bin left,
+even when that update was one or two samples earlier and its write has not
+reached the SRAM yet. This read-modify-write loop must take one sample per
+cycle.
+
+Secant slope
+~~~~~~~~~~~~
+
+During a capture block each tap sums, for every update::
+
+    dG  = G_shadow - G_live                  before the update, 15-bit
+    dq  = q_k - prev                         13-bit
+    NUM = NUM + dG * conj(dq)                complex
+    DEN = DEN + |dq|^2
+
+At the end of the block, when SECANT_EN is set and DEN is not zero, the
+tap's slope becomes ``s_k = sat_16(-(NUM * 4096) / DEN)`` (division rounds
+toward zero, I and Q apart). Otherwise the slope is unchanged. Slopes reset
+to 4096 and can be written by the host.
+
+Feedback alignment
+~~~~~~~~~~~~~~~~~~
+
+Observation samples enter on obs_clk, pass a 16-entry asynchronous FIFO and
+are read on core_clk, one per cycle while the FIFO is not empty. Each read
+sample f[m] is interpolated with the one before and corrected in gain and
+phase::
+
+    fi = f[m] + (((f[m-1] - f[m]) * FRACTION) >>> 8)      13-bit
+    z  = sat_12((fi * c + 2048) >>> 12)
+
+and is paired with the transmitted sample that is INTEGER positions back in
+the reference history at that moment. The reference history holds the last
+64 samples (x and bin) that left tx_out, newest first, and advances when a
+sample leaves tx_out, so output stalls do not move the pairing. INTEGER is
+0 to 61, so tap 2 can still reach its sample.
+
+Estimator
+~~~~~~~~~
+
+A capture block is BLOCK_LENGTH paired samples. Over a block the estimator
+sums the correlation of fi with the history entries at INTEGER - 1, INTEGER
+and INTEGER + 1, the power of fi, and the power of e. At the end of the
+block, when ALIGN_EN is set, it sets c from the lag-0 correlation over the
+power of fi, and moves FRACTION by one step towards the stronger of the two
+side lags, carrying into INTEGER. It then forms the slopes, records the
+error power, and starts a commit when AUTO_COMMIT is set. The estimator's
+exact arithmetic is kept with its RTL, because the bench checks convergence
+rather than every bit.
+
+After any reset of the core or observation side, errors are discarded until
+the next capture block starts, so no sample from before the reset reaches a
+table.
+
+Commit, host access and init
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 0 of every table has four users: init, commit, host access and the
+update loop (its write, and its read of the live gain for the secant sums).
+Init, commit and host access never meet, and adaptation pauses for each of
+them. A pause waits until the last update's write has landed, and the loop
+forgets its forwarding history before it resumes, so it never forwards a
+value that another writer has replaced.
+
+A core reset starts the init sequence, which writes all nine tables in 256
+cycles. tx_in_ready stays low and the register port accepts no request
+until init ends.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - core_clk
+     - 13.333 ns (75 MHz)
+     - transmit path, aligner after the FIFO, estimator, update, registers, uplink
+   * - obs_clk
+     - 13.333 ns, asynchronous to core_clk, any phase
+     - write side of the observation FIFO
+   * - reg_clk
+     - 40 ns (25 MHz), asynchronous
+     - register port front end
+
+Each clock has its own active-low reset (core_rst_n, obs_rst_n, reg_rst_n),
+asserted asynchronously and released through two flip-flops of its own
+clock. Each reset must be held low for at least 200 ns with all three clocks
+running, which covers the two-flop synchronizers and the handshakes in every
+domain it reaches. A reset alone does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - Clears the transmit pipeline, the output buffer, registers and
+       adaptation state, flushes both sides of the observation FIFO, ends a
+       register transfer in flight with a defined outcome (see the interface
+       document) and starts init. tx_out_valid is low from the first core_clk
+       edge after assertion until a new sample arrives.
+   * - obs_rst_n
+     - Flushes both sides of the observation FIFO. Errors are discarded until
+       the next capture block starts. The transmit path is not affected.
+   * - reg_rst_n
+     - Clears the register port front end. A transfer in flight is either
+       completed or dropped, and is never replayed. Core registers keep their
+       values.
+
+Modes
+-----
+
+In the functional mode test_mode and scan_en are 0. In scan shift every clock
+port runs at 50 ns (20 MHz), test_mode is 1 and bypasses the reset
+synchronizers, and scan_en is an input timed with the scan ports' budget.
+There are eight scan chains: chains 0 to 5 on core_clk, chain 6 on obs_clk
+and chain 7 on reg_clk. Clock gates on the update engines, the estimator's
+accumulators and the reference history pass the clock while scan_en is 1.
+
+Uplink pass-through
+-------------------
+
+The 66 uplink bits (ul_in_valid, ul_in_frame and four 16-bit words) leave on
+ul_out_* exactly two core_clk cycles after they enter, with no other change.
+The first register stage sits by the south pins and the second by the north
+pins.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - core clock
+     - 75 MHz, setup at ss 1.60 V 100 C, hold also at ff
+   * - uncertainty
+     - setup 400 ps, hold 50 ps
+   * - input and output delay
+     - tx_in 5.3 ns, tx_out 6.0 ns, obs 6.7 ns, register port 14 ns, uplink 7.3 ns
+   * - latency
+     - at most 8 cycles (7 as built)
+   * - throughput
+     - one sample per cycle, sustained
+   * - static IR drop
+     - 3% per rail, each SRAM drawn at 5 mW
+   * - outline
+     - rectangle near 3:2 at 46% starting utilization
+   * - routing
+     - signals on met1 to met4, grid on met4 and met5
