@@ -26,7 +26,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic        collision;
 
   // Same-address port-1 reads and port-0 writes captured at one edge
-  int unsigned collision_count = 0;
+  int unsigned collision_count;
+
+  initial begin
+    collision_count = 0;
+  end
 
   // Input registers
   always @(posedge clk0) begin
