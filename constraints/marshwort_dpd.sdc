@@ -1,0 +1,139 @@
+# marshwort_dpd constraints for the modes func, shift and layout
+
+# The mode comes from SIGNOFF_MODE as a Tcl or environment variable. The
+# layout mode is func with scan_en left free, so that the layout flow buffers
+# and repairs the scan enable tree and the shift paths.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift layout}} {
+  error "marshwort_dpd.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 50.0
+  set obs_period 50.0
+  set reg_period 50.0
+} else {
+  set core_period 13.333
+  set obs_period 13.333
+  set reg_period 40.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name obs_clk -period $obs_period [get_ports obs_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+if {$mode eq "shift"} {
+  # Scan shift runs with test_mode high, which passes every reset straight from its port.
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional use holds test_mode low, so the reset synchronizers drive the resets.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  # Functional use holds scan_en low, which selects the data input of every scan flop.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Transition limit
+# The SRAM view asks for 0.04 ns at its address and mask pins, which no cell
+# can give across the macro. OpenSTA takes no limit on a pin, so the whole
+# design is held to 0.75 ns and those pins are listed for sign-off against it.
+set_max_transition 0.75 [current_design]
+
+# Port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set obs_ref [at_mean_arrival obs_clk]
+set reg_ref [at_mean_arrival reg_clk]
+
+proc port_budget {reference direction ports budget} {
+  set_${direction}_delay {*}$reference -max $budget $ports
+  set_${direction}_delay {*}$reference -min 0.0 $ports
+}
+
+if {$mode eq "shift"} {
+  set scan_share 0.4
+  set tx_in [expr {$scan_share * $core_period}]
+  set tx_out $tx_in
+  set uplink $tx_in
+  set obs_in [expr {$scan_share * $obs_period}]
+  set reg_in [expr {$scan_share * $reg_period}]
+  set reg_out $reg_in
+} else {
+  set tx_in 5.3
+  set tx_out 6.0
+  set uplink 7.3
+  set obs_in 6.7
+  set reg_in 14.0
+  set reg_out 14.0
+}
+
+# Transmit streams and core reset
+port_budget $core_ref input [get_ports {tx_in_valid tx_in_i[*] tx_in_q[*] tx_out_ready core_rst_n}] $tx_in
+port_budget $core_ref output [get_ports {tx_out_valid tx_out_i[*] tx_out_q[*] tx_in_ready}] $tx_out
+
+# Observation input
+port_budget $obs_ref input [get_ports {obs_valid obs_i[*] obs_q[*] obs_rst_n}] $obs_in
+
+# Register port
+port_budget $reg_ref input [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}] $reg_in
+port_budget $reg_ref output [get_ports {reg_ack reg_rdata[*]}] $reg_out
+
+# Uplink pass-through
+port_budget $core_ref input [get_ports {ul_in_valid ul_in_frame ul_in_i0[*] ul_in_q0[*] ul_in_i1[*] ul_in_q1[*]}] $uplink
+port_budget $core_ref output [get_ports {ul_out_valid ul_out_frame ul_out_i0[*] ul_out_q0[*] ul_out_i1[*] ul_out_q1[*]}] $uplink
+
+# Scan chains, 0 to 5 on core_clk, 6 on obs_clk and 7 on reg_clk
+set core_scan [expr {0.4 * $core_period}]
+set obs_scan [expr {0.4 * $obs_period}]
+set reg_scan [expr {0.4 * $reg_period}]
+port_budget $core_ref input [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}] $core_scan
+port_budget $core_ref output [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}] $core_scan
+port_budget $obs_ref input [get_ports {scan_in[6]}] $obs_scan
+port_budget $obs_ref output [get_ports {scan_out[6]}] $obs_scan
+port_budget $reg_ref input [get_ports {scan_in[7]}] $reg_scan
+port_budget $reg_ref output [get_ports {scan_out[7]}] $reg_scan
+
+# Test controls reach all three domains, so they carry a delay for each clock.
+foreach reference [list $core_ref $obs_ref $reg_ref] scan_delay [list $core_scan $obs_scan $reg_scan] {
+  set_input_delay {*}$reference -max $scan_delay -add_delay [get_ports {test_mode scan_en}]
+  set_input_delay {*}$reference -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+}
+
+# Crossings
+# Every crossing is a synchronized level, a Gray pointer or data held stable by
+# its handshake, so only its wire and logic delay is bounded, and never held.
+
+# Observation FIFO write pointer and data into the core (Gray pointer, data read after its pointer)
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks obs_clk] -to [get_clocks core_clk]
+# Same crossing: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks obs_clk] -to [get_clocks core_clk]
+
+# FIFO read pointer and flush back into the observation side (Gray pointer and synchronized level)
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks obs_clk]
+# Same crossing: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks obs_clk]
+
+# Register request, address and write data into the core (level synchronized, the rest held by the handshake)
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Same crossing: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# Acknowledge and read data back to the register front end (level synchronized, data held by the handshake)
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Same crossing: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
