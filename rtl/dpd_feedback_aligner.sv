@@ -45,8 +45,8 @@ module dpd_feedback_aligner (
   output logic        est_valid,
   output logic [12:0] est_fi_i,
   output logic [12:0] est_fi_q,
-  output logic [11:0] est_z_i,
-  output logic [11:0] est_z_q,
+  output logic [7:0]  est_z_i,
+  output logic [7:0]  est_z_q,
   output logic [11:0] est_ref_m1_i,
   output logic [11:0] est_ref_m1_q,
   output logic [11:0] est_ref_0_i,
@@ -255,8 +255,8 @@ module dpd_feedback_aligner (
   always_ff @(posedge clk) begin
     upd_err_i <= sat12(error_i);
     upd_err_q <= sat12(error_q);
-    est_z_i <= z_i;
-    est_z_q <= z_q;
+    est_z_i <= z_i[11:4];
+    est_z_q <= z_q[11:4];
     est_fi_i <= product_fi_i;
     est_fi_q <= product_fi_q;
     est_ref_m1_i <= window_m1[11:0];
