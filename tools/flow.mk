@@ -27,7 +27,7 @@ SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
 SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
 
-RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))'))
 SDC := $(PROJECT_ROOT)/constraints/$(DESIGN).sdc
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 
