@@ -6,8 +6,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/met5" visible false
-save_image -resolution 2.0 $::env(IMAGE_PNG)
+# Cells and macros without the supply wiring, which would cover them
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(IMAGE_PNG)
