@@ -35,11 +35,16 @@ module dpd_output_buffer #(
 
   function automatic logic [13:0] round_saturate(input logic [28:0] value);
     logic [16:0] scaled;
+    logic [13:0] result;
     scaled = 17'((value + 29'd2048) >> 12);
     if (scaled[16:13] == {4{scaled[16]}}) begin
-      return scaled[13:0];
+      result = scaled[13:0];
+    end else if (scaled[16]) begin
+      result = 14'h2000;
+    end else begin
+      result = 14'h1fff;
     end
-    return scaled[16] ? 14'h2000 : 14'h1fff;
+    return result;
   endfunction
 
   // E6 round and saturate
