@@ -66,8 +66,8 @@ Section II.B.1). The bin is defined exactly as the hardware computes it::
     b   = min(255, s >> 8)
 
 The exact bin would be ``min(255, (x_I^2 + x_Q^2) >> 14)``. The defined bin
-never exceeds it and is at most 2 below it (the bench's model checks the
-defined form over every sample it sends).
+never exceeds it and is at most 3 below it, over all 2^24 inputs (for example
+x = (-1760, -312) gives 192 against 195).
 
 Output
 ~~~~~~
@@ -100,8 +100,9 @@ depends on tx_out_ready in the same cycle. With tx_out_ready held high the
 block accepts one sample every cycle without a gap. The output buffer holds
 at least L + 3 = 10 samples: L for the pipeline, one for the registered
 tx_in_ready, and one each for the two registers that carry a pop back to the
-credit counter in the west strip. The exact derivation is kept with the
-output buffer's RTL.
+credit counter in the west strip. Where the pop is taken (the buffer's read
+into the output register, or the transfer on tx_out) adds one to that count.
+The exact derivation is kept with the transmit path's notes.
 
 Tables and adaptation
 ---------------------
@@ -142,27 +143,35 @@ positions before r, with its bin b_k.
 Update
 ~~~~~~
 
-Each tap updates the shadow word of bin b_k for every error while
-adaptation runs::
+During a capture block the live tables stay fixed, and each tap moves the
+shadow word of every bin it hits towards the live gain plus the mean of the
+steps asked for in that block. For every error while adaptation runs::
 
-    n     = position of the highest set bit of count (0 when count is 0)
-    shift = SHIFT_BASE + n
-    G'    = sat_14(G + ((s_k * q_k) >>> shift))      I and Q apart
+    T      = (s_k * q_k + 2^(SHIFT_BASE-1)) >>> SHIFT_BASE   rounded step, I and Q apart
+    n      = position of the highest set bit of count (0 when count is 0)
+    G'     = sat_14(G + ((G_live + T - G) >>> n))            I and Q apart
     count' = min(255, count + 1)
     prev'  = q_k
 
-G and count are the values that the previous update of the same bin left,
-even when that update was one or two samples earlier and its write has not
-reached the SRAM yet. This read-modify-write loop must take one sample per
-cycle.
+G, count and prev are the values that the previous update of the same bin
+left, even when that update was one or two samples earlier and its write has
+not reached the SRAM yet. G_live is the live word of the bin, which no
+writer changes while adaptation runs. The weight 2^-n roughly follows one
+over the number of hits, so the shadow word settles at the live gain plus the
+mean step, however often the bin is hit. This read-modify-write loop must
+take one sample per cycle.
 
 Secant slope
 ~~~~~~~~~~~~
 
-During a capture block each tap sums, for every update::
+A commit copies the shadow word of every bin whose count is not zero into the
+live table, writes the old live word into the shadow table, and clears the
+count (prev is kept). Bins with count zero are left alone. At the first
+update of a bin after a commit (count is zero), the shadow word therefore
+holds the gain before the last step, and the tap sums::
 
-    dG  = G_shadow - G_live                  before the update, 15-bit
-    dq  = q_k - prev                         13-bit
+    dG  = G_live - G                         the last committed step, 15-bit
+    dq  = q_k - prev                         the change of error it caused, 13-bit
     NUM = NUM + dG * conj(dq)                complex
     DEN = DEN + |dq|^2
 
@@ -182,21 +191,30 @@ phase::
     fi = f[m] + (((f[m-1] - f[m]) * FRACTION) >>> 8)      13-bit
     z  = sat_12((fi * c + 2048) >>> 12)
 
-and is paired with the transmitted sample that is INTEGER positions back in
-the reference history at that moment. The reference history holds the last
-64 samples (x and bin) that left tx_out, newest first, and advances when a
-sample leaves tx_out, so output stalls do not move the pairing. INTEGER is
-0 to 61, so tap 2 can still reach its sample.
+The reference history holds the last 64 samples (x and bin) that left tx_out,
+newest first. Observation samples are paired with transmitted samples by
+count, not by time, so neither the FIFO's crossing latency nor output stalls
+move the pairing. The aligner keeps the number of transmitted samples not yet
+paired (outstanding). An observation sample that arrives while outstanding is
+zero is discarded. Otherwise it is paired with the history entry at index
+``outstanding - 1 + INTEGER``, and outstanding falls by one. A pair whose
+index, or the index of tap 2's sample, falls outside the history is not used.
+INTEGER is 0 to 61 and is 0 when every observation sample belongs to one
+transmitted sample. Both resets clear outstanding. After a reset of the
+observation side alone, while transmitting, the samples in flight in the
+radio's feedback loop are lost, so the pairing is off by that number until
+the host corrects INTEGER.
 
 Estimator
 ~~~~~~~~~
 
 A capture block is BLOCK_LENGTH paired samples. Over a block the estimator
-sums the correlation of fi with the history entries at INTEGER - 1, INTEGER
-and INTEGER + 1, the power of fi, and the power of e. At the end of the
+sums the correlation of fi with the history entries one before, at and one
+after the paired entry, the power of fi, and the power of e. A side lag
+outside the history is left out of its sum. At the end of the
 block, when ALIGN_EN is set, it sets c from the lag-0 correlation over the
 power of fi, and moves FRACTION by one step towards the stronger of the two
-side lags, carrying into INTEGER. It then forms the slopes, records the
+side lags, carrying into INTEGER, which stops at 0 and 61. It then forms the slopes, records the
 error power, and starts a commit when AUTO_COMMIT is set. The estimator's
 exact arithmetic is kept with its RTL, because the bench checks convergence
 rather than every bit.
@@ -213,7 +231,8 @@ update loop (its write, and its read of the live gain for the secant sums).
 Init, commit and host access never meet, and adaptation pauses for each of
 them. A pause waits until the last update's write has landed, and the loop
 forgets its forwarding history before it resumes, so it never forwards a
-value that another writer has replaced.
+value that another writer has replaced. The loop's first read after a pause
+is captured at least one edge after the other writer's last write.
 
 A core reset starts the init sequence, which writes all nine tables in 256
 cycles. tx_in_ready stays low and the register port accepts no request
