@@ -56,11 +56,11 @@ module dpd_reg_front (
   assign start = front_idle && idle_sync && req_seen;
   assign finish = req_level && (ack_sync || !alive_sync);
 
-  // Address and data follow the pins only while neither side has a transfer
-  // open. They have no reset, so that a front-end reset cannot change them
-  // while the core may still be capturing them.
+  // Address and data are taken once, as the request level rises. They have no
+  // reset, so that a front-end reset cannot change them while the core may
+  // still be capturing them.
   always_ff @(posedge clk) begin
-    if (front_idle && idle_sync) begin
+    if (start) begin
       held_we <= reg_we;
       held_addr <= reg_addr;
       held_wdata <= reg_wdata;
