@@ -86,8 +86,11 @@ module dpd_output_buffer #(
   end
 
   // Skid FIFO
+  // The credit count keeps a slot free at tail whenever a rounded sample
+  // arrives, so every sample is written there and kept only if push moves
+  // tail. This keeps tx_out_ready off the write enables of the store.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (round_valid) begin
       store_i[tail] <= round_i;
       store_q[tail] <= round_q;
     end
