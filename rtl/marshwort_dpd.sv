@@ -264,10 +264,15 @@ module marshwort_dpd #(
   logic [11:0] est_ref_p1_q;
   logic [11:0] est_err_i;
   logic [11:0] est_err_q;
+  logic [7:0]  est_z_i;
+  logic [7:0]  est_z_q;
+  logic        flush;
+  logic        block_busy;
 
   dpd_feedback_aligner u_aligner (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .obs_clk        (obs_clk),
     .obs_rst_n      (obs_rst_n_sync),
     .obs_valid      (obs_valid),
@@ -281,7 +286,7 @@ module marshwort_dpd #(
     .delay_fraction (delay_fraction),
     .gain_i         (gain_i),
     .gain_q         (gain_q),
-    .block_start    (block_start),
+    .block_busy     (block_busy),
     .upd_valid      (upd_valid),
     .upd_err_i      (upd_err_i),
     .upd_err_q      (upd_err_q),
@@ -297,6 +302,8 @@ module marshwort_dpd #(
     .est_valid      (est_valid),
     .est_fi_i       (est_fi_i),
     .est_fi_q       (est_fi_q),
+    .est_z_i        (est_z_i),
+    .est_z_q        (est_z_q),
     .est_ref_m1_i   (est_ref_m1_i),
     .est_ref_m1_q   (est_ref_m1_q),
     .est_ref_0_i    (est_ref_0_i),
@@ -305,6 +312,7 @@ module marshwort_dpd #(
     .est_ref_p1_q   (est_ref_p1_q),
     .est_err_i      (est_err_i),
     .est_err_q      (est_err_q),
+    .flush          (flush),
     .fifo_overflow  (fifo_overflow)
   );
 
@@ -326,6 +334,8 @@ module marshwort_dpd #(
     .est_valid          (est_valid),
     .est_fi_i           (est_fi_i),
     .est_fi_q           (est_fi_q),
+    .est_z_i            (est_z_i),
+    .est_z_q            (est_z_q),
     .est_ref_m1_i       (est_ref_m1_i),
     .est_ref_m1_q       (est_ref_m1_q),
     .est_ref_0_i        (est_ref_0_i),
@@ -334,14 +344,13 @@ module marshwort_dpd #(
     .est_ref_p1_q       (est_ref_p1_q),
     .est_err_i          (est_err_i),
     .est_err_q          (est_err_q),
+    .flush              (flush),
     .block_length       (block_length),
     .align_en           (align_enable),
     .secant_en          (secant_enable),
     .auto_commit        (auto_commit),
     .delay_integer      (delay_integer),
     .delay_fraction     (delay_fraction),
-    .gain_i             (gain_i),
-    .gain_q             (gain_q),
     .secant0_num_i      (secant0_num_i),
     .secant0_num_q      (secant0_num_q),
     .secant0_den        (secant0_den),
@@ -353,6 +362,7 @@ module marshwort_dpd #(
     .secant2_den        (secant2_den),
     .secant_clear       (secant_clear),
     .block_start        (block_start),
+    .block_busy         (block_busy),
     .commit_start       (auto_commit_start),
     .delay_load         (delay_load),
     .new_delay_integer  (new_delay_integer),
