@@ -108,32 +108,40 @@ port_budget $obs_ref output [get_ports {scan_out[6]}] $obs_scan
 port_budget $reg_ref input [get_ports {scan_in[7]}] $reg_scan
 port_budget $reg_ref output [get_ports {scan_out[7]}] $reg_scan
 
-# Test controls reach all three domains, so they carry a delay for each clock.
-foreach reference [list $core_ref $obs_ref $reg_ref] scan_delay [list $core_scan $obs_scan $reg_scan] {
-  set_input_delay {*}$reference -max $scan_delay -add_delay [get_ports {test_mode scan_en}]
-  set_input_delay {*}$reference -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+# Test controls, timed on core_clk
+port_budget $core_ref input [get_ports {test_mode scan_en}] $core_scan
+
+if {$mode eq "layout"} {
+  # Layout only. scan_en into the obs_clk and reg_clk flops is timed in the
+  # shift mode, where all clocks share one period, because under functional
+  # periods those clocks share no edge with core_clk.
+  set_false_path -from [get_ports scan_en] -to [get_clocks {obs_clk reg_clk}]
 }
 
 # Crossings
 # Every crossing is a synchronized level, a Gray pointer or data held stable by
 # its handshake, so only its wire and logic delay is bounded, and never held.
+# They start at the launching domain's registers, so port paths keep their budgets.
+set core_registers [all_registers -clock core_clk]
+set obs_registers [all_registers -clock obs_clk]
+set reg_registers [all_registers -clock reg_clk]
 
 # Observation FIFO write pointer and data into the core (Gray pointer, data read after its pointer)
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks obs_clk] -to [get_clocks core_clk]
+set_max_delay 12.0 -ignore_clock_latency -from $obs_registers -to [get_clocks core_clk]
 # Same crossing: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks obs_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $obs_registers -to [get_clocks core_clk]
 
 # FIFO read pointer and flush back into the observation side (Gray pointer and synchronized level)
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks obs_clk]
+set_max_delay 12.0 -ignore_clock_latency -from $core_registers -to [get_clocks obs_clk]
 # Same crossing: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks obs_clk]
+set_false_path -hold -from $core_registers -to [get_clocks obs_clk]
 
 # Register request, address and write data into the core (level synchronized, the rest held by the handshake)
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 12.0 -ignore_clock_latency -from $reg_registers -to [get_clocks core_clk]
 # Same crossing: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $reg_registers -to [get_clocks core_clk]
 
 # Acknowledge and read data back to the register front end (level synchronized, data held by the handshake)
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 12.0 -ignore_clock_latency -from $core_registers -to [get_clocks reg_clk]
 # Same crossing: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from $core_registers -to [get_clocks reg_clk]
