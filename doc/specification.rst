@@ -147,9 +147,10 @@ During a capture block the live tables stay fixed, and each tap moves the
 shadow word of every bin it hits towards the live gain plus the mean of the
 steps asked for in that block. For every error while adaptation runs::
 
-    T      = (s_k * q_k + 2^(SHIFT_BASE-1)) >>> SHIFT_BASE   rounded step, I and Q apart
+    T      = sat_16((s_k * q_k + 2^(B-1)) >>> B)           B = max(1, SHIFT_BASE)
     n      = position of the highest set bit of count (0 when count is 0)
-    G'     = sat_14(G + ((G_live + T - G) >>> n))            I and Q apart
+    R      = 2^(n-1) when n > 0, else 0
+    G'     = sat_14(G + ((G_live + T - G + R) >>> n))      I and Q apart
     count' = min(255, count + 1)
     prev'  = q_k
 
@@ -157,9 +158,11 @@ G, count and prev are the values that the previous update of the same bin
 left, even when that update was one or two samples earlier and its write has
 not reached the SRAM yet. G_live is the live word of the bin, which no
 writer changes while adaptation runs. The weight 2^-n roughly follows one
-over the number of hits, so the shadow word settles at the live gain plus the
-mean step, however often the bin is hit. This read-modify-write loop must
-take one sample per cycle.
+over the number of hits, and the rounding keeps the shadow word at the mean
+rather than below it, so the word settles at the live gain plus the mean
+step however often the bin is hit. This read-modify-write loop must take one
+sample per cycle. Every reader of a gain word uses bits 13:0 (I) and 29:16
+(Q) only.
 
 Secant slope
 ~~~~~~~~~~~~
@@ -168,17 +171,22 @@ A commit copies the shadow word of every bin whose count is not zero into the
 live table, writes the old live word into the shadow table, and clears the
 count (prev is kept). Bins with count zero are left alone. At the first
 update of a bin after a commit (count is zero), the shadow word therefore
-holds the gain before the last step, and the tap sums::
+holds the gain before the last step, and when that step is not zero the tap
+sums::
 
-    dG  = G_live - G                         the last committed step, 15-bit
-    dq  = q_k - prev                         the change of error it caused, 13-bit
-    NUM = NUM + dG * conj(dq)                complex
-    DEN = DEN + |dq|^2
+    dG    = G_live - G                   the last committed step, 15-bit
+    dq    = q_k - prev                   the change of error it caused, 13-bit
+    NUM   = NUM + dG * conj(dq)          complex, saturating at 48 bits
+    DEN   = DEN + |dq|^2                 saturating at 48 bits
+    TERMS = TERMS + 1
 
-At the end of the block, when SECANT_EN is set and DEN is not zero, the
-tap's slope becomes ``s_k = sat_16(-(NUM * 4096) / DEN)`` (division rounds
-toward zero, I and Q apart). Otherwise the slope is unchanged. Slopes reset
-to 4096 and can be written by the host.
+At the end of the block the tap's slope becomes
+``s_k = sat_16(-(NUM * 4096) / DEN)`` (division rounds toward zero, I and Q
+apart) only when SECANT_EN is set, DEN is not zero, TERMS is at least 16 and
+the new slope's I part is positive. Otherwise the slope is held, so a block
+with too few or contradicting steps never turns the update around. Slopes
+reset to 4096 and can be written by the host. A host that loads gains for a
+warm start writes the same word to the live and the shadow table.
 
 Feedback alignment
 ~~~~~~~~~~~~~~~~~~
@@ -197,10 +205,15 @@ count, not by time, so neither the FIFO's crossing latency nor output stalls
 move the pairing. The aligner keeps the number of transmitted samples not yet
 paired (outstanding). An observation sample that arrives while outstanding is
 zero is discarded. Otherwise it is paired with the history entry at index
-``outstanding - 1 + INTEGER``, and outstanding falls by one. A pair whose
+``outstanding - 1 + INTEGER``, and outstanding falls by one. The index and
+outstanding are taken before the history push of the same cycle. A pair whose
 index, or the index of tap 2's sample, falls outside the history is not used.
 INTEGER is 0 to 61 and is 0 when every observation sample belongs to one
-transmitted sample. Both resets clear outstanding. After a reset of the
+transmitted sample. The radio must therefore return exactly one observation
+sample for every sample that leaves tx_out, with at most 62 in flight.
+When outstanding reaches 64, or the FIFO overflows, the aligner sets the
+sticky status bit PAIRING_LOST, clears outstanding and discards errors until
+the next capture block starts. Both resets clear outstanding. After a reset of the
 observation side alone, while transmitting, the samples in flight in the
 radio's feedback loop are lost, so the pairing is off by that number until
 the host corrects INTEGER.
@@ -229,7 +242,8 @@ Commit, host access and init
 Port 0 of every table has four users: init, commit, host access and the
 update loop (its write, and its read of the live gain for the secant sums).
 Init, commit and host access never meet, and adaptation pauses for each of
-them. A pause waits until the last update's write has landed, and the loop
+them. A commit requested while one is running is dropped, and a host table
+access waiting behind a commit is served before the next commit starts. A pause waits until the last update's write has landed, and the loop
 forgets its forwarding history before it resumes, so it never forwards a
 value that another writer has replaced. The loop's first read after a pause
 is captured at least one edge after the other writer's last write.
