@@ -121,3 +121,9 @@ $(FLOW_BUILD)/%.def: $(RESULTS)/%.odb
 	$(PNR_EXE) -exit $(FLOW_BUILD)/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
 
 placed-def: $(FLOW_BUILD)/3_place.def
+
+# Timing of a saved stage at both corners, as reports/.../timing_STAGE.rpt
+timing-%: $(RESULTS)/%.odb
+	TIMING_STAGE=$* DESIGN_SDC=$(SDC) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_BUILD)/timing_$*.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/timing_$*.log; exit 1)
+	head -2 $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/base/timing_$*.rpt
