@@ -234,13 +234,13 @@ Fields not listed read 0 and ignore writes.
      - WO
      - 0
      - writing 1 to a bit starts its action: 0 COMMIT (commit every tap),
-       1 CLEAR_OVERFLOW, 2 CLEAR_BLOCK_SEEN. Reads 0.
+       1 CLEAR_OVERFLOW, 2 CLEAR_BLOCK_SEEN, 3 CLEAR_PAIRING_LOST. Reads 0.
    * - 0x03
      - STATUS
      - RO
      - 0x00000001
      - 0 INIT_DONE, 1 COMMIT_BUSY, 2 FIFO_OVERFLOW, 3 BLOCK_SEEN,
-       31:16 BLOCK_COUNT
+       4 PAIRING_LOST, 31:16 BLOCK_COUNT
    * - 0x04
      - BLOCK_LENGTH
      - RW
@@ -295,8 +295,18 @@ has copied its last word. FIFO_OVERFLOW is set by every overflow of the
 observation FIFO and stays set until CLEAR_OVERFLOW. BLOCK_SEEN is set at
 the start of every capture block, the first after a reset included, and
 stays set until CLEAR_BLOCK_SEEN, so a host that clears it and later finds
-it set knows that ERROR_POWER and BLOCK_COUNT have moved on. BLOCK_COUNT is
-the estimator's count of capture blocks.
+it set knows that ERROR_POWER and BLOCK_COUNT have moved on. PAIRING_LOST is
+set when the aligner loses the pairing of observation and transmitted
+samples (see the specification's feedback alignment) and stays set until
+CLEAR_PAIRING_LOST. BLOCK_COUNT is the estimator's count of capture blocks.
+
+A commit copies, in every tap, the shadow word of each bin hit since the
+last commit into the live table and writes the old live word into the
+shadow table (the specification's secant slope section). A host that writes
+shadow words and then commits therefore changes nothing unless those bins
+were hit by adaptation. A warm start writes the same word to the live and
+the shadow table. Gains are read from bits 13:0 (I) and 29:16 (Q) only, and
+a read returns the word as written.
 
 DELAY, GAIN_PHASE and SLOPE0 to SLOPE2 are also loaded by the estimator at
 the end of a capture block, and a read returns whichever value came last.
@@ -340,10 +350,8 @@ Requests that meet
      - The bit stays set.
    * - COMMIT from the host and the estimator's automatic commit, together
        or while a commit is pending or running
-     - Requests that arrive together or while a commit is pending give one
-       commit. A request that arrives while the copy runs is absorbed by it
-       or gives one more commit after it. The tables end the same either
-       way, because no shadow word changes during a copy.
+     - Requests that arrive together give one commit. A request that
+       arrives while COMMIT_BUSY is high is dropped.
    * - a TABLE_DATA access and a commit at the same tap
      - A commit that is pending or running is finished first, then the
        access is performed. A commit requested during the access starts
