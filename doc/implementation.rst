@@ -1,0 +1,264 @@
+Marshwort-DPD implementation
+============================
+
+The block is laid out flat on sky130hd with OpenROAD-flow-scripts and our own
+hooks in ``flow/``. The floorplan follows the data flow. Samples enter on the
+west edge, the index unit and the feedback side sit in a west strip, three
+tap columns hold the nine SRAMs, and the output leaves on the east edge. The
+uplink crosses the die from south to north in its own channel. Which tool
+runs each step is listed in ``tools/README.rst``.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist at the start of the floorplan
+(``flow/core_size.tcl``). We take the standard-cell area with every flop
+counted as its scan twin, add the macro area, and divide by the starting
+utilization of 46%. Taps, fill and repair buffers are not counted. The core is
+then cut to a 3:2 rectangle on whole sites (0.46 um) and rows (2.72 um). A
+margin of 10.12 um by 10.88 um between core and die holds the ends of the
+met5 straps, where the supply pins are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First integrated netlist
+   * - cells after synthesis
+     - 50,995 (8,841 flops)
+   * - standard cells with scan flops
+     - 607,374 um2
+   * - nine SRAMs (479.78 x 397.5 um each)
+     - 1,716,413 um2
+   * - core at 46%
+     - 5,053,002 um2
+   * - core width x height
+     - 2,752.18 x 1,836.00 um
+   * - die width x height
+     - 2,772.42 x 1,857.76 um
+   * - utilization at floorplan (``flow/report_utilization.tcl``)
+     - 45.99%
+
+Sign-off's utilisation figure also counts taps and buffers, so it will read a
+few points higher on the final layout than the 46% defined here.
+
+Macro placement
+---------------
+
+Each tap has a column of three SRAMs. From south to north a column holds the
+live table, the shadow table and the count table. The tap engine sits in the
+band south of the live table, and the live table is mirrored (MX), so its
+port 1 read data and clock face that band. The shadow table is mirrored too,
+so its port 0 edge faces north, and the count table is upright, so its port 0
+edge faces south. The two port 0 edges therefore face each other across the
+loop channel, where the update loop sits between the two din0 rows. The
+shadow table's port 1 faces the live table's port 0 across the middle
+channel, and the count table's port 1 faces the north band.
+
+The plan in ``flow/floorplan_util.tcl`` derives every position from the core
+box alone, and ``flow/macro_place.tcl`` finds the SRAMs by their instance
+names and places them. Horizontally, the west strip is 550 um wide, and 30%
+of the width left over by the strip and the three columns goes to each of the
+two channels between columns, and the rest to the east strip. Vertically,
+30% of the height left over by the three SRAMs goes to the south band, 15% to
+the middle channel, 35% to the loop channel and the rest to the north band,
+with at least 60 um for each channel. Positions are then snapped to the site
+grid and to row boundaries.
+
+.. list-table:: SRAM lower-left corners on the first integrated netlist (um)
+   :header-rows: 1
+
+   * - Table
+     - Orientation
+     - tap 2
+     - tap 1
+     - tap 0
+   * - count
+     - R0
+     - (560.28, 1321.92)
+     - (1268.68, 1321.92)
+     - (1977.54, 1321.92)
+   * - shadow
+     - MX
+     - (560.28, 699.04)
+     - (1268.68, 699.04)
+     - (1977.54, 699.04)
+   * - live
+     - MX
+     - (560.28, 204.00)
+     - (1268.68, 204.00)
+     - (1977.54, 204.00)
+
+.. list-table:: Strips and channels on the first integrated netlist
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - west strip
+     - 550.2 wide
+     - input stage, index unit, register file, FIFO, aligner, estimator, west pins
+   * - tap 2 to tap 1 channel
+     - 228.6 wide
+     - update logic of both taps
+   * - tap 1 to tap 0 channel
+     - 229.1 wide
+     - uplink, update logic of both taps
+   * - east strip
+     - 305.0 wide
+     - last partial-sum add, rounding, output buffer, east pins
+   * - south band
+     - 193.1 high
+     - tap engines, first uplink stage
+   * - middle channel
+     - 97.5 high
+     - secant reads of live port 0 and update reads of shadow port 1
+   * - loop channel
+     - 225.4 high
+     - update loops between the shadow and count din0 rows
+   * - north band
+     - 127.5 high
+     - count table reads, second uplink stage
+
+Rows stop 10.12 um from a macro's sides and 5.44 um (two rows) above and
+below it, and no row narrower than 14 um is kept, so every remaining row
+gets its taps every 14 um (``flow/tapcell.tcl``). Placement keeps soft
+blockages 20 um wide over the mouths of the middle and loop channels
+(``flow/channel_blockages.tcl``), so the wires that enter a channel find room.
+
+Pins
+----
+
+Pins are placed by edge in ``flow/pins.tcl``, on met3 on the west and east
+edges and on met2 on the south and north edges. The uplink pins stay in line
+with the channel between the tap 1 and tap 0 columns, 10 um inside its
+edges, so each bit runs straight from its south pin through its two register
+stages to its north pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west
+     - met3
+     - core_clk, core_rst_n, tx_in_*, tx_in_ready, obs_*, reg_*, test_mode, scan_en, scan_in, scan_out
+   * - east
+     - met3
+     - tx_out_*, tx_out_ready
+   * - south
+     - met2
+     - ul_in_* (66), between x = 1,758.5 and 1,967.5 um
+   * - north
+     - met2
+     - ul_out_* (66), between x = 1,758.5 and 1,967.5 um
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has met1 rails along the rows, met4 vertical
+straps and met5 horizontal straps. Every SRAM has its own met4 supply ring
+(vccd1 and vssd1), and the met5 straps that cross a macro are joined to that
+ring by via stacks. The met4 straps stop at the macros, while the met5 straps
+run over them from the west edge of the die to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - met1
+     - rails
+     - 0.48
+     - 2.72 (one row)
+   * - met4
+     - vertical
+     - 1.6
+     - 50.6
+   * - met5
+     - horizontal
+     - 3.2
+     - 54.4
+
+The supply pins of the block are 5 um long pieces at the west and east ends
+of every met5 strap (``flow/supply_pins.tcl``), which is where the chip feeds
+the grid, so the static drop is taken from those points. As an estimate, the
+block draws about 150 mW (nine SRAMs at 7.9 mW each by their Liberty power
+plus 5 mW, and the logic), which is 83 mA from 1.8 V. With 33 or 34 straps per net,
+each strap carries about 2.4 mA over 2,772 um at 0.0285 ohm per square and
+3.2 um width, which is 24.7 ohm. A strap fed at both ends with an even load
+drops I x R / 8, about 7.4 mV or 0.4% of the supply. The met4 and met1 parts
+add less than a tenth of that, so the 3% limit leaves a wide margin.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin with the same
+name and nets, and its scan enable is tied to scan_en
+(``flow/scan_replace.tcl``). After the first global placement, which runs
+without pins, the chains are stitched by location (``flow/scan_stitch.tcl``).
+Each flop's clock is found by tracing its clock pin back to a port. The
+core_clk flops are ordered along a serpentine of 50 um bands and cut into six
+equal chains, and the obs_clk and reg_clk flops form one chain each. A chain
+never ends on the first stage of a synchronizer. The scan_out ports, which
+the RTL ties low, are moved to the last flop of each chain.
+
+.. list-table:: Chains on the first integrated netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - core_clk
+     - 1,388 each
+   * - 5
+     - core_clk
+     - 1,384
+   * - 6
+     - obs_clk
+     - 433
+   * - 7
+     - reg_clk
+     - 84
+
+The clock gates' test enables stay on scan_en as the RTL connects them. The
+layout mode of the constraints leaves scan_en free, so the placer and the
+repair steps give it a buffer tree that is timed like the scan ports.
+
+Clock tree
+----------
+
+Each clock gets its own tree from its west pin, built after placement with
+sink clustering, and routed on met3 and met4. The core_clk tree reaches every
+core flop, the clock gates of the update engines, estimator and reference
+history, and all eighteen SRAM clock pins. The obs_clk and reg_clk trees are
+small and serve the observation FIFO's write side and the register port's
+front end. After the tree is built the constraints are read again
+with the tree marked as built (``flow/post_cts.tcl``), so the port budgets
+count from the mean arrival of each clock at its registers, and only then is
+timing repaired at the slow and fast corners, with a hold margin of 0.15 ns.
+
+Routing
+-------
+
+Signals route on met1 to met4 and clocks on met3 and met4, and met5 carries
+only the grid. Global routing keeps 45% of met1, 35% of met2 and 10% of met3
+and met4 free for pin access (``flow/routing_layers.tcl``). After global
+routing, antennas are repaired with a ratio margin of 30%
+(``flow/antenna.tcl``). The SRAM's LEF gives no antenna gate area, so the
+flow reads a run-time copy that gives every input pin 0.06 um2, and the
+repair then also protects the nets into the SRAMs.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds a placed DEF, the floorplan's utilization
+report and ``flow/config.mk`` to the targets above: utilization within a
+point of 46%, SRAM orientation, manufacturing grid, row boundaries, 60 um
+channels and no row under 14 um, pin edges with the uplink in its channel,
+eight chains each in one clock domain and not ending on a synchronizer's
+first stage, and signal routing up to met4.
