@@ -1,8 +1,10 @@
 // Port 0 of one tap's three tables while adaptation is paused. After reset
-// it writes the reset content of every table, then it serves commits (every
-// shadow word copied into the live table) and single host accesses. Each of
-// these first drops adapt_run and waits for adapt_idle, so the update loop's
-// last write has landed before the port changes hands.
+// it writes the reset content of every table, then it serves commits and
+// single host accesses. A commit takes two cycles a bin: all three tables are
+// read in one, and in the next the previous bin, if it was hit, gets its live
+// and shadow words swapped and its count cleared. Each operation first drops
+// adapt_run and waits for adapt_idle, so the update loop's last write has
+// landed before the port changes hands.
 
 module dpd_tap_port #(
   parameter int TAP = 0
@@ -59,20 +61,25 @@ module dpd_tap_port #(
   } state_t;
 
   state_t      state;
-  logic [8:0]  step;
+  logic [9:0]  step;
   logic        commit_pending;
-  logic [31:0] port_word;
+  logic [31:0] live_word;
+  logic [31:0] shadow_word;
+  logic [31:0] count_word;
   logic        request;
   logic        commit_last;
+  logic        commit_read;
   logic        commit_write;
   logic [7:0]  commit_write_addr;
 
   assign request = host_req || commit_pending || commit_start;
-  assign commit_last = step == 9'd257;
+  assign commit_last = step == 10'd513;
 
-  // The live write trails the shadow read by two cycles: capture, then register.
-  assign commit_write = step >= 9'd2;
-  assign commit_write_addr = step[7:0] - 8'd2;
+  // Even steps read bin step/2. Odd steps write back the bin read two steps
+  // earlier, whose words were registered at the end of the step between.
+  assign commit_read = !step[0] && !step[9];
+  assign commit_write = step[0] && step[9:1] != 9'd0 && count_word[7:0] != 8'd0;
+  assign commit_write_addr = step[8:1] - 8'd1;
 
   // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,7 +92,7 @@ module dpd_tap_port #(
       adapt_run <= adapt_enable && state == IDLE && !request;
       case (state)
         INIT: begin
-          step <= step + 9'd1;
+          step <= step + 10'd1;
           if (step[7:0] == 8'd255) begin
             state <= IDLE;
             step <= '0;
@@ -109,9 +116,9 @@ module dpd_tap_port #(
           end
         end
         COMMIT: begin
-          step <= step + 9'd1;
+          step <= step + 10'd1;
           if (commit_last) begin
-            state <= IDLE;
+            state <= host_req ? HOST_ISSUE : IDLE;
             step <= '0;
           end
         end
@@ -141,19 +148,24 @@ module dpd_tap_port #(
 
   assign commit_busy = commit_pending || state == COMMIT;
 
-  // Read data register, shared by commit and host reads
+  // Read data registers, shared by commit and host reads
   always_ff @(posedge clk) begin
-    if (state == COMMIT || host_table == 2'd1) begin
-      port_word <= shadow_rdata;
-    end else if (host_table[1]) begin
-      port_word <= count_rdata;
-    end else begin
-      port_word <= live_rdata;
+    if ((state == COMMIT && step[0]) || state == HOST_READ) begin
+      live_word <= live_rdata;
+      shadow_word <= shadow_rdata;
+      count_word <= count_rdata;
     end
   end
 
   assign host_ack = state == HOST_ACK;
-  assign host_rdata = port_word;
+
+  always_comb begin
+    case (host_table)
+      2'd0: host_rdata = live_word;
+      2'd1: host_rdata = shadow_word;
+      default: host_rdata = count_word;
+    endcase
+  end
 
   // Port 0 requests
   always_comb begin
@@ -185,12 +197,18 @@ module dpd_tap_port #(
         count_wdata = '0;
       end
       COMMIT: begin
-        shadow_en = !step[8];
-        shadow_addr = step[7:0];
-        live_en = commit_write;
-        live_we = 1'b1;
-        live_addr = commit_write_addr;
-        live_wdata = port_word;
+        live_en = commit_read || commit_write;
+        live_we = step[0];
+        live_addr = step[0] ? commit_write_addr : step[8:1];
+        live_wdata = shadow_word;
+        shadow_en = commit_read || commit_write;
+        shadow_we = step[0];
+        shadow_addr = step[0] ? commit_write_addr : step[8:1];
+        shadow_wdata = live_word;
+        count_en = commit_read || commit_write;
+        count_we = step[0];
+        count_addr = step[0] ? commit_write_addr : step[8:1];
+        count_wdata = {count_word[31:8], 8'd0};
       end
       HOST_ISSUE: begin
         live_en = host_table == 2'd0;

@@ -238,7 +238,9 @@ module marshwort_dpd #(
     .host_rdata     (host_rdata)
   );
 
-  assign commit_start = host_commit_start || auto_commit_start;
+  // A commit request while any tap is busy is dropped. Gating it here keeps
+  // the taps together, because each tap starts its copy after its own pause.
+  assign commit_start = (host_commit_start || auto_commit_start) && !commit_busy;
 
   // Feedback path
   logic        upd_valid;
