@@ -2,7 +2,8 @@
 // A read issued in cycle t has its data registered at t+1 and its write
 // presented in that cycle, captured by the SRAM at t+2. The two writes before
 // it have not reached the data we read, so they are forwarded from a two-entry
-// history, matched on bin and write enable.
+// history, matched on bin and write enable. The live gain arrives registered
+// one cycle after the read is issued, with the step T alongside the read.
 
 module dpd_update_loop_ref (
   input  logic        clk,
@@ -10,9 +11,10 @@ module dpd_update_loop_ref (
   input  logic        history_clear,
   input  logic        read_valid,
   input  logic [7:0]  read_bin,
-  input  logic [28:0] product_i,
-  input  logic [28:0] product_q,
-  input  logic [3:0]  shift_base,
+  input  logic [15:0] step_i,
+  input  logic [15:0] step_q,
+  input  logic [13:0] live_gain_i,
+  input  logic [13:0] live_gain_q,
   input  logic [11:0] projection_i,
   input  logic [11:0] projection_q,
   input  logic [31:0] shadow_rd_data,
@@ -30,17 +32,17 @@ module dpd_update_loop_ref (
 
   logic               wait_valid;
   logic [7:0]         wait_bin;
-  logic signed [28:0] wait_product_i;
-  logic signed [28:0] wait_product_q;
-  logic [3:0]         wait_base;
+  logic [15:0]        wait_step_i;
+  logic [15:0]        wait_step_q;
   logic [11:0]        wait_projection_i;
   logic [11:0]        wait_projection_q;
 
   logic               data_valid;
   logic [7:0]         data_bin;
-  logic signed [28:0] data_product_i;
-  logic signed [28:0] data_product_q;
-  logic [3:0]         data_base;
+  logic [15:0]        data_step_i;
+  logic [15:0]        data_step_q;
+  logic [13:0]        data_live_i;
+  logic [13:0]        data_live_q;
   logic [11:0]        data_projection_i;
   logic [11:0]        data_projection_q;
   logic [13:0]        memory_gain_i;
@@ -69,11 +71,13 @@ module dpd_update_loop_ref (
   logic               forward_match_2;
   logic [7:0]         source_count;
   logic [2:0]         count_msb;
-  logic [4:0]         shift;
-  logic signed [28:0] step_i;
-  logic signed [28:0] step_q;
-  logic [29:0]        sum_i;
-  logic [29:0]        sum_q;
+  logic [6:0]         rounding;
+  logic signed [17:0] difference_i;
+  logic signed [17:0] difference_q;
+  logic signed [17:0] weighted_i;
+  logic signed [17:0] weighted_q;
+  logic [18:0]        sum_i;
+  logic [18:0]        sum_q;
   logic [13:0]        gain_next_i;
   logic [13:0]        gain_next_q;
   logic [7:0]         count_next;
@@ -83,17 +87,15 @@ module dpd_update_loop_ref (
     if (!rst_n) begin
       wait_valid <= 1'b0;
       wait_bin <= '0;
-      wait_product_i <= '0;
-      wait_product_q <= '0;
-      wait_base <= '0;
+      wait_step_i <= '0;
+      wait_step_q <= '0;
       wait_projection_i <= '0;
       wait_projection_q <= '0;
     end else begin
       wait_valid <= read_valid;
       wait_bin <= read_bin;
-      wait_product_i <= product_i;
-      wait_product_q <= product_q;
-      wait_base <= shift_base;
+      wait_step_i <= step_i;
+      wait_step_q <= step_q;
       wait_projection_i <= projection_i;
       wait_projection_q <= projection_q;
     end
@@ -104,9 +106,10 @@ module dpd_update_loop_ref (
     if (!rst_n) begin
       data_valid <= 1'b0;
       data_bin <= '0;
-      data_product_i <= '0;
-      data_product_q <= '0;
-      data_base <= '0;
+      data_step_i <= '0;
+      data_step_q <= '0;
+      data_live_i <= '0;
+      data_live_q <= '0;
       data_projection_i <= '0;
       data_projection_q <= '0;
       memory_gain_i <= '0;
@@ -117,9 +120,10 @@ module dpd_update_loop_ref (
     end else begin
       data_valid <= wait_valid;
       data_bin <= wait_bin;
-      data_product_i <= wait_product_i;
-      data_product_q <= wait_product_q;
-      data_base <= wait_base;
+      data_step_i <= wait_step_i;
+      data_step_q <= wait_step_q;
+      data_live_i <= live_gain_i;
+      data_live_q <= live_gain_q;
       data_projection_i <= wait_projection_i;
       data_projection_q <= wait_projection_q;
       memory_gain_i <= shadow_rd_data[13:0];
@@ -156,7 +160,7 @@ module dpd_update_loop_ref (
     end
   end
 
-  // Step size from the occupancy count
+  // Weight 2^-n from the occupancy count, rounded
   always_comb begin
     count_msb = 3'd0;
     for (int bit_index = 1; bit_index < 8; bit_index++) begin
@@ -166,18 +170,21 @@ module dpd_update_loop_ref (
     end
   end
 
-  assign shift = {1'b0, data_base} + {2'b00, count_msb};
-  assign step_i = data_product_i >>> shift;
-  assign step_q = data_product_q >>> shift;
+  assign rounding = (count_msb == 3'd0) ? 7'd0 : 7'd1 << (count_msb - 3'd1);
+
+  assign difference_i = 18'(signed'(data_live_i)) + 18'(signed'(data_step_i)) - 18'(signed'(old_gain_i)) + 18'(rounding);
+  assign difference_q = 18'(signed'(data_live_q)) + 18'(signed'(data_step_q)) - 18'(signed'(old_gain_q)) + 18'(rounding);
+  assign weighted_i = difference_i >>> count_msb;
+  assign weighted_q = difference_q >>> count_msb;
 
   // Add and saturate
-  assign sum_i = {{16{old_gain_i[13]}}, old_gain_i} + {step_i[28], step_i};
-  assign sum_q = {{16{old_gain_q[13]}}, old_gain_q} + {step_q[28], step_q};
+  assign sum_i = {{5{old_gain_i[13]}}, old_gain_i} + {weighted_i[17], weighted_i};
+  assign sum_q = {{5{old_gain_q[13]}}, old_gain_q} + {weighted_q[17], weighted_q};
 
   always_comb begin
-    if (!sum_i[29] && sum_i[28:13] != '0) begin
+    if (!sum_i[18] && sum_i[17:13] != '0) begin
       gain_next_i = 14'h1fff;
-    end else if (sum_i[29] && sum_i[28:13] != '1) begin
+    end else if (sum_i[18] && sum_i[17:13] != '1) begin
       gain_next_i = 14'h2000;
     end else begin
       gain_next_i = sum_i[13:0];
@@ -185,9 +192,9 @@ module dpd_update_loop_ref (
   end
 
   always_comb begin
-    if (!sum_q[29] && sum_q[28:13] != '0) begin
+    if (!sum_q[18] && sum_q[17:13] != '0) begin
       gain_next_q = 14'h1fff;
-    end else if (sum_q[29] && sum_q[28:13] != '1) begin
+    end else if (sum_q[18] && sum_q[17:13] != '1) begin
       gain_next_q = 14'h2000;
     end else begin
       gain_next_q = sum_q[13:0];
