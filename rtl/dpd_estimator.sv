@@ -91,10 +91,14 @@ module dpd_estimator (
   // Products
   logic               product_clk;
   logic               product_valid;
-  logic signed [24:0] corr_i_term;
-  logic signed [24:0] corr_q_term;
-  logic [23:0]        fi_power_term;
-  logic [23:0]        err_power_term;
+  logic signed [24:0] corr_ii;
+  logic signed [24:0] corr_qq;
+  logic signed [24:0] corr_qi;
+  logic signed [24:0] corr_iq;
+  logic [22:0]        fi_square_i;
+  logic [22:0]        fi_square_q;
+  logic [22:0]        err_square_i;
+  logic [22:0]        err_square_q;
   logic signed [17:0] side_term;
   logic signed [16:0] center_term;
   logic signed [8:0]  side_diff_i;
@@ -110,13 +114,19 @@ module dpd_estimator (
   assign side_diff_i = 9'(($signed({est_ref_m1_i[11], est_ref_m1_i}) - $signed({est_ref_p1_i[11], est_ref_p1_i})) >>> 4);
   assign side_diff_q = 9'(($signed({est_ref_m1_q[11], est_ref_m1_q}) - $signed({est_ref_p1_q[11], est_ref_p1_q})) >>> 4);
 
-  // The side and centre correlations only steer FRACTION, so they take the
-  // top eight or nine bits of each operand (z arrives with eight).
+  // Each product is registered on its own to keep the stage to one
+  // multiplier. The interpolated feedback stays within 2049 in magnitude, so
+  // its square fits 23 bits. The side and centre correlations only steer
+  // FRACTION, so they take the top eight or nine bits of each operand.
   always_ff @(posedge product_clk) begin
-    corr_i_term <= $signed(est_ref_0_i) * $signed(est_fi_i) + $signed(est_ref_0_q) * $signed(est_fi_q);
-    corr_q_term <= $signed(est_ref_0_q) * $signed(est_fi_i) - $signed(est_ref_0_i) * $signed(est_fi_q);
-    fi_power_term <= 24'($signed(est_fi_i) * $signed(est_fi_i) + $signed(est_fi_q) * $signed(est_fi_q));
-    err_power_term <= 24'($signed(est_err_i) * $signed(est_err_i) + $signed(est_err_q) * $signed(est_err_q));
+    corr_ii <= $signed(est_ref_0_i) * $signed(est_fi_i);
+    corr_qq <= $signed(est_ref_0_q) * $signed(est_fi_q);
+    corr_qi <= $signed(est_ref_0_q) * $signed(est_fi_i);
+    corr_iq <= $signed(est_ref_0_i) * $signed(est_fi_q);
+    fi_square_i <= 23'($signed(est_fi_i) * $signed(est_fi_i));
+    fi_square_q <= 23'($signed(est_fi_q) * $signed(est_fi_q));
+    err_square_i <= 23'($signed(est_err_i) * $signed(est_err_i));
+    err_square_q <= 23'($signed(est_err_q) * $signed(est_err_q));
     side_term <= $signed(est_z_i) * side_diff_i + $signed(est_z_q) * side_diff_q;
     center_term <= $signed(est_z_i) * $signed(est_ref_0_i[11:4]) + $signed(est_z_q) * $signed(est_ref_0_q[11:4]);
   end
@@ -161,10 +171,10 @@ module dpd_estimator (
       side <= '0;
       center <= '0;
     end else begin
-      corr_i <= corr_i + 41'(corr_i_term);
-      corr_q <= corr_q + 41'(corr_q_term);
-      fi_power <= fi_power + 40'(fi_power_term);
-      err_power <= err_power + 39'(err_power_term);
+      corr_i <= corr_i + 41'(corr_ii) + 41'(corr_qq);
+      corr_q <= corr_q + 41'(corr_qi) - 41'(corr_iq);
+      fi_power <= fi_power + 40'(fi_square_i) + 40'(fi_square_q);
+      err_power <= err_power + 39'(err_square_i) + 39'(err_square_q);
       side <= side + 34'(side_term);
       center <= center + 33'(center_term);
     end

@@ -135,8 +135,10 @@ module dpd_feedback_aligner (
   end
 
   // Gain and phase
-  logic signed [29:0] product_i;
-  logic signed [29:0] product_q;
+  logic signed [28:0] partial_ii;
+  logic signed [28:0] partial_qq;
+  logic signed [28:0] partial_iq;
+  logic signed [28:0] partial_qi;
   logic               product_valid;
   logic [12:0]        product_fi_i;
   logic [12:0]        product_fi_q;
@@ -149,9 +151,13 @@ module dpd_feedback_aligner (
     end
   end
 
+  // The four products are registered apart and summed in the next stage,
+  // which keeps each stage to one multiplier or one chain of adders.
   always_ff @(posedge clk) begin
-    product_i <= $signed(fi_i) * $signed(gain_i) - $signed(fi_q) * $signed(gain_q);
-    product_q <= $signed(fi_i) * $signed(gain_q) + $signed(fi_q) * $signed(gain_i);
+    partial_ii <= $signed(fi_i) * $signed(gain_i);
+    partial_qq <= $signed(fi_q) * $signed(gain_q);
+    partial_iq <= $signed(fi_i) * $signed(gain_q);
+    partial_qi <= $signed(fi_q) * $signed(gain_i);
     product_fi_i <= fi_i;
     product_fi_q <= fi_q;
   end
@@ -226,6 +232,8 @@ module dpd_feedback_aligner (
   end
 
   // Error and outputs
+  logic signed [29:0] product_i;
+  logic signed [29:0] product_q;
   logic signed [17:0] rounded_i;
   logic signed [17:0] rounded_q;
   logic [11:0]        z_i;
@@ -234,6 +242,8 @@ module dpd_feedback_aligner (
   logic signed [17:0] error_q;
   logic               pair_ok;
 
+  assign product_i = 30'(partial_ii) - 30'(partial_qq);
+  assign product_q = 30'(partial_iq) + 30'(partial_qi);
   assign rounded_i = 18'((product_i + 30'sd2048) >>> 12);
   assign rounded_q = 18'((product_q + 30'sd2048) >>> 12);
   assign z_i = sat12(rounded_i);

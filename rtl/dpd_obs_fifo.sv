@@ -78,15 +78,6 @@ module dpd_obs_fifo (
     end
   end
 
-  dpd_sync #(
-    .WIDTH (5)
-  ) u_rd_gray_sync (
-    .clk   (obs_clk),
-    .rst_n (obs_rst_n),
-    .d     (rd_gray),
-    .q     (rd_gray_obs)
-  );
-
   // Read side
   logic       read_open;
   logic [4:0] wr_gray_core;
@@ -150,5 +141,15 @@ module dpd_obs_fifo (
   end
 
   assign overflow = read_open && overflow_seen != overflow_last;
+
+  // Read pointer to the write side
+  dpd_sync #(
+    .WIDTH (5)
+  ) u_rd_gray_sync (
+    .clk   (obs_clk),
+    .rst_n (obs_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_obs)
+  );
 
 endmodule
