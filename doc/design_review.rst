@@ -1,0 +1,225 @@
+Design review
+=============
+
+The plan was reviewed three times before design work went on, each time by
+reviewers who had only the requirements and the plan of that moment. They
+worked concrete cases through it and reported only faults they could show.
+The first review covered the architecture (findings A1 to A15). The second
+covered the refined specification with its formats and update rule (S1 to
+S12). The third covered the revision that the second review caused (R1 on).
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With tx_out_ready captured in a flop, a stall that ends delivers a sample twice and a stall that starts loses one.
+     - high
+     - tx_out_ready drives the output register's load enable and the buffer's pop directly.
+     - bench run stalls
+   * - A2
+     - A 7-entry output buffer against a credit round trip of 10 cycles gives 700 samples per 1,000 cycles.
+     - high
+     - The buffer covers the whole credit round trip.
+     - bench run workload (tx_samples_per_kcycle)
+   * - A3
+     - A reset of one side of the observation FIFO lets the other side see a mixed Gray pointer and replay stale samples.
+     - high
+     - Either reset flushes both sides, pointers are ignored while a reset crosses, errors are discarded until the next block.
+     - bench run resets
+   * - A4
+     - Transposed partial sums that advance every cycle combine the wrong samples after an input bubble.
+     - medium
+     - Partial-sum and alignment registers advance only on valid samples.
+     - bench run stalls
+   * - A5
+     - Secant reads, commit and host access all need live port 0, so a host access can hang or corrupt the sums.
+     - medium
+     - Adaptation pauses for commit and host access; commit waits for the last update's write.
+     - bench run tables
+   * - A6
+     - An output stall of 3 cycles makes the measured latency 10 and shifts the reference history by 3 samples.
+     - medium
+     - Latency is defined for unstalled samples; the history advances when a sample leaves tx_out.
+     - bench runs stalls and adapt
+   * - A7
+     - A clock-gated loop forwards a value that a host write has since replaced.
+     - medium
+     - The forwarding history is cleared whenever the loop pauses or another writer uses port 0.
+     - bench run tables
+   * - A8
+     - A host write 10 cycles after a core reset collides with init; a held request is taken as new after a core reset.
+     - medium
+     - No request is accepted before init ends; a transfer in flight at a core reset ends with a defined outcome.
+     - bench runs registers and resets
+   * - A9
+     - scan_en held at a constant in both modes leaves its buffer tree untimed.
+     - medium
+     - scan_en is free in shift mode and timed as a scan port.
+     - sign-off timing, shift mode
+   * - A10
+     - The cell estimate was about 13% low against the specification's figure for a tap.
+     - medium
+     - Re-estimated at about 48,000 cells; the first synthesis records the count for two and three taps.
+     - first synthesis run
+   * - A11
+     - Two definitions of utilization differ by about 2.5 points on the final layout.
+     - medium
+     - The 46% is defined at floorplan on the netlist with scan flops, reported by the project's own script.
+     - floorplan check in CI
+   * - A12
+     - SRAM port-1 address pins span the macro and cannot meet the macro's 0.04 ns slew limit.
+     - medium
+     - The pins are listed for sign-off with their reason and held to the SDC's transition limit, with a strong driver beside each.
+     - sign-off electrical check
+   * - A13
+     - The update loop needs about 11.9 ns of 12.8 ns at the slow corner.
+     - medium
+     - The loop is restructured from the start and placed in its own channel; each restructuring is proved equivalent to the frozen reference.
+     - loop proof, placed timing of the loop
+   * - A14
+     - The locked ceiling of 80,000 cells reads as loose against the planned 40,000.
+     - medium
+     - None: the ceiling allows for synthesis settings and scan; the README tracks the measured count.
+     - synthesis cell count
+   * - A15
+     - Sign-off adds the locked 5 mW per SRAM to the macro's Liberty power, so each SRAM is drawn at about 7.9 mW.
+     - medium
+     - None: stricter than the specification; the README marks SRAM power as an estimate.
+     - sign-off ir check
+
+Specification
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At count 128 and above a zero-mean projected error of plus or minus 3 moves the gain down by 1 on every second update, because the step is shifted toward minus infinity.
+     - high
+     - The step T and the weighted difference are rounded to nearest.
+     - loop proof against the reference; bench run adapt
+   * - S2
+     - Errors come from a live table that stays fixed for a block, so a bin hit 4,096 times sums 39 steps where one is needed (CW at amplitude 1,800 overshoots to 8,191).
+     - high
+     - The shadow word moves towards the live gain plus the mean step, with weight 2^-n from the count; counts clear at commit.
+     - bench run adapt
+   * - S3
+     - The secant sums carry no information, because dG is zero whenever dq changes, so the slope becomes 0 and adaptation stops.
+     - high
+     - Commit swaps live and shadow for hit bins; the secant term is formed at a bin's first hit after a commit; prev is forwarded with the count.
+     - bench run adapt; loop proof
+   * - S4
+     - Pairing at the moment of arrival slips by one sample for good when the FIFO crossing takes one more cycle, and output stalls shift it too.
+     - high
+     - Observation samples are paired with transmitted samples by count (outstanding counter).
+     - bench run adapt (random output stalls)
+   * - S5
+     - A request raised during a core reset after the front end ended the one in flight deadlocks if the core waits to see the request low.
+     - medium
+     - The front end forwards only requests it has not ended and only while the core is alive, so the core sees the level low during init.
+     - bench run resets
+   * - S6
+     - A host access queued behind a commit completes after a register-port reset and its acknowledge is taken by the next request.
+     - medium
+     - The front end forwards a new request only when it sees the core idle, so a late acknowledge is never matched to another request.
+     - bench run resets
+   * - S7
+     - The plan had no floorplan or area budget to check against.
+     - medium
+     - Floorplan and budgets are derived in the implementation notes.
+     - floorplan check in CI
+   * - S8
+     - With the pop taken at the tx_out transfer, 10 credits give 909 samples per 1,000 cycles.
+     - low
+     - The credit depth is derived from the actual return path: 11 credits, 10 buffer entries and the output register.
+     - bench run workload
+   * - S9
+     - The defined bin can be 3 below the exact one (x = (-1760, -312) gives 192 against 195), not 2.
+     - low
+     - The specification states 3, checked over all 2^24 inputs.
+     - tests/bin_error.py
+   * - S10
+     - INTEGER at 0 has no lag -1 entry, and a carry at 61 would need a 65th entry for tap 2.
+     - low
+     - INTEGER is held within 0 to 61, and lags outside the history are left out.
+     - bench run adapt
+   * - S11
+     - A host write to a shadow bin and the loop's first read of that bin after the pause can be captured at the same edge.
+     - low
+     - The loop's first read after a pause is captured at least one edge later.
+     - bench run tables
+   * - S12
+     - Register-map gaps: table select 3, bin wrap at 255, gains not sign-extended, shadow writes during an automatic commit, INTEGER above 61, the uplink during a core reset.
+     - low
+     - Each case is stated in the interface document.
+     - bench run registers
+
+Revision
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After init every dG is zero, so the first block's slope is 0 and can lock there; on a noise-like signal the slope turns negative in 11 of 60 blocks; a warm start drives it to -8.
+     - high
+     - Terms with dG of zero are skipped; the slope is replaced only with at least 16 terms and a positive I part; a warm start writes live and shadow alike.
+     - bench run adapt
+   * - R2
+     - The weighted difference shifted toward minus infinity settles the shadow word below every target (error power rose from 128 to 607 over 26 blocks in the review's model).
+     - high
+     - Add 2^(n-1) before the shift.
+     - loop proof; bench run adapt
+   * - R3
+     - An observation stream that stops for 50 cycles saturates the outstanding count, and pairing never recovers.
+     - high
+     - Saturation or FIFO overflow sets PAIRING_LOST, clears the count and discards errors until the next block; the radio returns one observation per transmitted sample.
+     - bench run adapt
+   * - R4
+     - The order of the history push and the pairing in one cycle was undefined, which shifts the pairing by one at each stall.
+     - low
+     - Index and count are taken before the same cycle's push.
+     - bench run adapt
+   * - R5
+     - A register-port reset while the host holds reg_req gives a replay or a deadlock.
+     - medium
+     - None in logic: the interface requires reg_req low while reg_rst_n is asserted.
+     - bench run resets
+   * - R6
+     - The window in which a core reset ends a transfer was undefined, and a read-data register cleared by the reset could return a mix.
+     - medium
+     - Requests within two reg_clk cycles after the reset falls may take either outcome; the read-data hold register has no reset.
+     - bench run resets
+   * - R7
+     - With short blocks, automatic commits queue behind a running commit and starve host access.
+     - low
+     - A commit requested while one runs is dropped; host access is served between commits.
+     - bench run tables
+   * - R8
+     - T overflows 16 bits at full-scale slope and error; SHIFT_BASE 0 has no rounding term; NUM can pass 2^36 with host commits; the gain bit fields were defined for the datapath only.
+     - low
+     - T saturates to 16 bits, SHIFT_BASE 0 acts as 1, the secant sums saturate at 48 bits, and every reader uses bits 13:0 and 29:16.
+     - loop proof; bench run registers
