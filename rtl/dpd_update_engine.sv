@@ -1,7 +1,8 @@
 // Update engine of one tap: projects each error onto the tap's sample, scales
-// it by the slope and runs the read-modify-write loop on the shadow and count
-// tables. It also reads the live gain of every updated bin and sums the secant
-// terms. Its registers run on a gated clock that stops when nothing is in flight.
+// it by the slope into the step T and runs the read-modify-write loop on the
+// shadow and count tables. The live gain of every updated bin is read one
+// cycle ahead of the loop's reads, and the secant terms of first hits after a
+// commit are summed. The registers run on a gated clock that stops when idle.
 
 module dpd_update_engine (
   input  logic        clk,
@@ -34,10 +35,24 @@ module dpd_update_engine (
   output logic [7:0]  count_wr_addr,
   output logic [31:0] count_wr_data,
   input  logic        secant_clear,
-  output logic [39:0] secant_num_i,
-  output logic [39:0] secant_num_q,
-  output logic [39:0] secant_den
+  output logic [47:0] secant_num_i,
+  output logic [47:0] secant_num_q,
+  output logic [47:0] secant_den,
+  output logic [15:0] secant_terms
 );
+
+  // Sums saturate at 48 bits. DEN only grows, so it stops at the largest positive value.
+  function automatic logic [47:0] saturating_sum(input logic [47:0] sum, input logic [47:0] term);
+    logic [47:0] total;
+    total = sum + term;
+    if (!sum[47] && !term[47] && total[47]) begin
+      saturating_sum = 48'h7fff_ffff_ffff;
+    end else if (sum[47] && term[47] && !total[47]) begin
+      saturating_sum = 48'h8000_0000_0000;
+    end else begin
+      saturating_sum = total;
+    end
+  endfunction
 
   logic               gated_clk;
   logic               clock_enable;
@@ -77,6 +92,13 @@ module dpd_update_engine (
   logic [11:0]        read_projection_i;
   logic [11:0]        read_projection_q;
   logic [3:0]         read_base;
+  logic [3:0]         round_shift;
+  logic signed [29:0] rounded_i;
+  logic signed [29:0] rounded_q;
+  logic signed [29:0] scaled_i;
+  logic signed [29:0] scaled_q;
+  logic [15:0]        step_i;
+  logic [15:0]        step_q;
 
   logic               read_pending;
   logic               loop_write_enable;
@@ -88,6 +110,9 @@ module dpd_update_engine (
   logic [11:0]        old_prev_q;
   logic [13:0]        live_gain_i;
   logic [13:0]        live_gain_q;
+  logic [13:0]        live_data_i;
+  logic [13:0]        live_data_q;
+  logic               first_hit;
 
   logic               delta_valid;
   logic signed [14:0] delta_gain_i;
@@ -99,6 +124,7 @@ module dpd_update_engine (
   logic signed [28:0] term_num_i;
   logic signed [28:0] term_num_q;
   logic [25:0]        term_den;
+  logic               step_nonzero;
 
   // Clock gate
   assign clock_enable = (upd_valid && adapt_run)
@@ -210,13 +236,54 @@ module dpd_update_engine (
     end
   end
 
-  // Table reads
+  // Step T = sat_16((s * q + 2^(B-1)) >>> B), B = max(1, SHIFT_BASE)
+  assign round_shift = (read_base == 4'd0) ? 4'd1 : read_base;
+  assign rounded_i = 30'(read_product_i) + (30'sd1 <<< (round_shift - 4'd1));
+  assign rounded_q = 30'(read_product_q) + (30'sd1 <<< (round_shift - 4'd1));
+  assign scaled_i = rounded_i >>> round_shift;
+  assign scaled_q = rounded_q >>> round_shift;
+
+  always_comb begin
+    if (scaled_i > 30'sd32767) begin
+      step_i = 16'h7fff;
+    end else if (scaled_i < -30'sd32768) begin
+      step_i = 16'h8000;
+    end else begin
+      step_i = scaled_i[15:0];
+    end
+  end
+
+  always_comb begin
+    if (scaled_q > 30'sd32767) begin
+      step_q = 16'h7fff;
+    end else if (scaled_q < -30'sd32768) begin
+      step_q = 16'h8000;
+    end else begin
+      step_q = scaled_q[15:0];
+    end
+  end
+
+  // Table reads. The live table does not change while adaptation runs, so it is read a cycle early.
+  assign live_rd_en = project_valid;
+  assign live_rd_addr = project_bin;
   assign shadow_rd_en = read_valid;
   assign shadow_rd_addr = read_bin;
   assign count_rd_en = read_valid;
   assign count_rd_addr = read_bin;
-  assign live_rd_en = read_valid;
-  assign live_rd_addr = read_bin;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_gain_i <= '0;
+      live_gain_q <= '0;
+      live_data_i <= '0;
+      live_data_q <= '0;
+    end else begin
+      live_gain_i <= live_rd_data[13:0];
+      live_gain_q <= live_rd_data[29:16];
+      live_data_i <= live_gain_i;
+      live_data_q <= live_gain_q;
+    end
+  end
 
   // Read-modify-write loop
   dpd_update_loop u_loop (
@@ -225,9 +292,10 @@ module dpd_update_engine (
     .history_clear     (history_clear),
     .read_valid        (read_valid),
     .read_bin          (read_bin),
-    .product_i         (read_product_i),
-    .product_q         (read_product_q),
-    .shift_base        (read_base),
+    .step_i            (step_i),
+    .step_q            (step_q),
+    .live_gain_i       (live_gain_i),
+    .live_gain_q       (live_gain_q),
     .projection_i      (read_projection_i),
     .projection_q      (read_projection_q),
     .shadow_rd_data    (shadow_rd_data),
@@ -261,16 +329,8 @@ module dpd_update_engine (
   // Port 0 can pass to another writer only in this state, so the loop forgets its history here.
   assign history_clear = !adapt_run && adapt_idle;
 
-  // Secant differences
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live_gain_i <= '0;
-      live_gain_q <= '0;
-    end else begin
-      live_gain_i <= live_rd_data[13:0];
-      live_gain_q <= live_rd_data[29:16];
-    end
-  end
+  // Secant differences dG = G_live - G and dq = q - prev, at the first hit after a commit
+  assign first_hit = loop_write_enable && count_wr_data[7:0] == 8'd1;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,15 +340,17 @@ module dpd_update_engine (
       delta_projection_i <= '0;
       delta_projection_q <= '0;
     end else begin
-      delta_valid <= loop_write_enable;
-      delta_gain_i <= signed'({old_gain_i[13], old_gain_i}) - signed'({live_gain_i[13], live_gain_i});
-      delta_gain_q <= signed'({old_gain_q[13], old_gain_q}) - signed'({live_gain_q[13], live_gain_q});
+      delta_valid <= first_hit;
+      delta_gain_i <= signed'({live_data_i[13], live_data_i}) - signed'({old_gain_i[13], old_gain_i});
+      delta_gain_q <= signed'({live_data_q[13], live_data_q}) - signed'({old_gain_q[13], old_gain_q});
       delta_projection_i <= signed'({count_wr_data[19], count_wr_data[19:8]}) - signed'({old_prev_i[11], old_prev_i});
       delta_projection_q <= signed'({count_wr_data[31], count_wr_data[31:20]}) - signed'({old_prev_q[11], old_prev_q});
     end
   end
 
-  // Secant terms dG * conj(dq) and |dq|^2
+  // Secant terms dG * conj(dq) and |dq|^2, for a step that is not zero
+  assign step_nonzero = delta_gain_i != '0 || delta_gain_q != '0;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
@@ -296,7 +358,7 @@ module dpd_update_engine (
       term_num_q <= '0;
       term_den <= '0;
     end else begin
-      term_valid <= delta_valid;
+      term_valid <= delta_valid && step_nonzero;
       term_num_i <= delta_gain_i * delta_projection_i + delta_gain_q * delta_projection_q;
       term_num_q <= delta_gain_q * delta_projection_i - delta_gain_i * delta_projection_q;
       term_den <= 26'(delta_projection_i * delta_projection_i + delta_projection_q * delta_projection_q);
@@ -309,14 +371,17 @@ module dpd_update_engine (
       secant_num_i <= '0;
       secant_num_q <= '0;
       secant_den <= '0;
+      secant_terms <= '0;
     end else if (secant_clear) begin
-      secant_num_i <= term_valid ? 40'(term_num_i) : '0;
-      secant_num_q <= term_valid ? 40'(term_num_q) : '0;
-      secant_den <= term_valid ? 40'(term_den) : '0;
+      secant_num_i <= term_valid ? 48'(term_num_i) : '0;
+      secant_num_q <= term_valid ? 48'(term_num_q) : '0;
+      secant_den <= term_valid ? 48'(term_den) : '0;
+      secant_terms <= term_valid ? 16'd1 : '0;
     end else if (term_valid) begin
-      secant_num_i <= secant_num_i + 40'(term_num_i);
-      secant_num_q <= secant_num_q + 40'(term_num_q);
-      secant_den <= secant_den + 40'(term_den);
+      secant_num_i <= saturating_sum(secant_num_i, 48'(term_num_i));
+      secant_num_q <= saturating_sum(secant_num_q, 48'(term_num_q));
+      secant_den <= saturating_sum(secant_den, 48'(term_den));
+      secant_terms <= (secant_terms == 16'hffff) ? secant_terms : secant_terms + 16'd1;
     end
   end
 

@@ -21,9 +21,10 @@ module update_engine_tb;
   logic [15:0] slope_q = '0;
   logic [3:0]  shift_base = '0;
   logic        secant_clear = 1'b0;
-  logic [39:0] secant_num_i;
-  logic [39:0] secant_num_q;
-  logic [39:0] secant_den;
+  logic [47:0] secant_num_i;
+  logic [47:0] secant_num_q;
+  logic [47:0] secant_den;
+  logic [15:0] secant_terms;
 
   logic        shadow_rd_en;
   logic [7:0]  shadow_rd_addr;
@@ -94,7 +95,8 @@ module update_engine_tb;
     .secant_clear   (secant_clear),
     .secant_num_i   (secant_num_i),
     .secant_num_q   (secant_num_q),
-    .secant_den     (secant_den)
+    .secant_den     (secant_den),
+    .secant_terms   (secant_terms)
   );
 
   assign engine_owns = !adapt_idle || adapt_run;
@@ -154,9 +156,11 @@ module update_engine_tb;
   longint      expect_num_i [$];
   longint      expect_num_q [$];
   longint      expect_den [$];
+  logic        expect_term [$];
   longint      model_num_i;
   longint      model_num_q;
   longint      model_den;
+  int          model_terms;
   logic        land_valid [2];
   longint      land_num_i [2];
   longint      land_num_q [2];
@@ -171,6 +175,8 @@ module update_engine_tb;
   int          host_writes = 0;
   int          host_then_update = 0;
   int          clears = 0;
+  int          terms = 0;
+  int          zero_steps = 0;
   int          gated_cycles = 0;
   logic [7:0]  last_host_bin = '0;
   logic        host_pending = 1'b0;
@@ -230,9 +236,12 @@ module update_engine_tb;
     longint delta_gain_q;
     longint delta_proj_i;
     longint delta_proj_q;
+    longint step_t_i;
+    longint step_t_q;
+    longint rounding;
     int     count;
     int     msb;
-    int     shift;
+    int     base;
     error_i = field({20'd0, upd_err_i}, 0, 12);
     error_q = field({20'd0, upd_err_q}, 0, 12);
     ref_i = field({20'd0, upd_ref_i}, 0, 12);
@@ -256,16 +265,19 @@ module update_engine_tb;
         msb = bit_index;
       end
     end
-    shift = int'(shift_base) + msb;
-    next_i = saturate(gain_i + (product_i >>> shift), 14);
-    next_q = saturate(gain_q + (product_q >>> shift), 14);
+    base = (shift_base == 4'd0) ? 1 : int'(shift_base);
+    step_t_i = saturate((product_i + (longint'(1) <<< (base - 1))) >>> base, 16);
+    step_t_q = saturate((product_q + (longint'(1) <<< (base - 1))) >>> base, 16);
+    rounding = (msb == 0) ? 0 : longint'(1) <<< (msb - 1);
+    next_i = saturate(gain_i + ((live_i + step_t_i - gain_i + rounding) >>> msb), 14);
+    next_q = saturate(gain_q + ((live_q + step_t_q - gain_q + rounding) >>> msb), 14);
     if (next_i == 8191 || next_i == -8192 || next_q == 8191 || next_q == -8192) begin
       saturated++;
     end
     model_shadow[upd_bin] = gain_word(next_i, next_q);
     model_count[upd_bin] = {12'(proj_q), 12'(proj_i), (count == 255) ? 8'd255 : 8'(count + 1)};
-    delta_gain_i = gain_i - live_i;
-    delta_gain_q = gain_q - live_q;
+    delta_gain_i = live_i - gain_i;
+    delta_gain_q = live_q - gain_q;
     delta_proj_i = proj_i - prev_i;
     delta_proj_q = proj_q - prev_q;
     expect_bin.push_back(upd_bin);
@@ -274,6 +286,10 @@ module update_engine_tb;
     expect_num_i.push_back(delta_gain_i * delta_proj_i + delta_gain_q * delta_proj_q);
     expect_num_q.push_back(delta_gain_q * delta_proj_i - delta_gain_i * delta_proj_q);
     expect_den.push_back(delta_proj_i * delta_proj_i + delta_proj_q * delta_proj_q);
+    expect_term.push_back(count == 0 && (delta_gain_i != 0 || delta_gain_q != 0));
+    if (count == 0 && delta_gain_i == 0 && delta_gain_q == 0) begin
+      zero_steps++;
+    end
     if (cycle - last_accept[upd_bin] == 1) begin
       distance_1++;
     end
@@ -301,11 +317,16 @@ module update_engine_tb;
         model_num_i = land_valid[1] ? land_num_i[1] : 0;
         model_num_q = land_valid[1] ? land_num_q[1] : 0;
         model_den = land_valid[1] ? land_den[1] : 0;
+        model_terms = land_valid[1] ? 1 : 0;
         clears++;
       end else if (land_valid[1]) begin
-        model_num_i += land_num_i[1];
-        model_num_q += land_num_q[1];
-        model_den += land_den[1];
+        model_num_i = saturate(model_num_i + land_num_i[1], 48);
+        model_num_q = saturate(model_num_q + land_num_q[1], 48);
+        model_den = saturate(model_den + land_den[1], 48);
+        model_terms = (model_terms == 65535) ? model_terms : model_terms + 1;
+      end
+      if (land_valid[1]) begin
+        terms++;
       end
 
       land_valid[1] = land_valid[0];
@@ -324,7 +345,7 @@ module update_engine_tb;
                    cycle, shadow_wr_addr, shadow_wr_data, count_wr_data, expect_bin[0], expect_shadow[0], expect_count[0]);
             errors++;
           end
-          land_valid[0] = 1'b1;
+          land_valid[0] = expect_term.pop_front();
           land_num_i[0] = expect_num_i.pop_front();
           land_num_q[0] = expect_num_q.pop_front();
           land_den[0] = expect_den.pop_front();
@@ -356,9 +377,11 @@ module update_engine_tb;
 
   always @(negedge clk) begin
     if (rst_n) begin
-      if (secant_num_i !== 40'(model_num_i) || secant_num_q !== 40'(model_num_q) || secant_den !== 40'(model_den)) begin
-        $error("cycle %0d: secant sums %h %h %h, expected %h %h %h", cycle,
-               secant_num_i, secant_num_q, secant_den, 40'(model_num_i), 40'(model_num_q), 40'(model_den));
+      if (secant_num_i !== 48'(model_num_i) || secant_num_q !== 48'(model_num_q) || secant_den !== 48'(model_den)
+          || secant_terms !== 16'(model_terms)) begin
+        $error("cycle %0d: secant sums %h %h %h %0d, expected %h %h %h %0d", cycle,
+               secant_num_i, secant_num_q, secant_den, secant_terms,
+               48'(model_num_i), 48'(model_num_q), 48'(model_den), model_terms);
         errors++;
       end
     end
@@ -397,6 +420,10 @@ module update_engine_tb;
     end
   endtask
 
+  function automatic logic [31:0] random_gain();
+    return gain_word(longint'($urandom_range(16383)) - 8192, longint'($urandom_range(16383)) - 8192);
+  endfunction
+
   task automatic host_write(logic [1:0] table_index, logic [7:0] bin, logic [31:0] word);
     host_en = 1'b1;
     host_table = table_index;
@@ -408,7 +435,8 @@ module update_engine_tb;
 
   // Pause: wait for the hand-over, write some words of the tables, and resume with the written bin
   task automatic pause();
-    logic [7:0] bin;
+    logic [7:0]  bin;
+    logic [31:0] live_word;
     adapt_run = 1'b0;
     upd_valid = $urandom_range(1) == 1;
     while (!adapt_idle) begin
@@ -418,15 +446,28 @@ module update_engine_tb;
     upd_valid = 1'b0;
     repeat ($urandom_range(3)) @(negedge clk);
     bin = $urandom_range(99) < 70 ? 8'd42 : pick_bin();
-    if ($urandom_range(99) < 80) begin
-      host_write(2'd1, bin, gain_word(longint'($urandom_range(16383)) - 8192, longint'($urandom_range(16383)) - 8192));
-      host_write(2'd2, bin, $urandom);
-      last_host_bin = bin;
-      host_pending = 1'b1;
-    end
-    if ($urandom_range(99) < 40) begin
-      host_write(2'd0, pick_bin(), gain_word(longint'($urandom_range(16383)) - 8192, longint'($urandom_range(16383)) - 8192));
-    end
+    case ($urandom_range(2))
+      0: begin
+        // As a commit does: swap live and shadow, clear the count and keep prev
+        live_word = model_live[bin];
+        host_write(2'd0, bin, model_shadow[bin]);
+        host_write(2'd1, bin, live_word);
+        host_write(2'd2, bin, {model_count[bin][31:8], 8'd0});
+      end
+      1: begin
+        // Warm start: the same word in live and shadow
+        live_word = random_gain();
+        host_write(2'd0, bin, live_word);
+        host_write(2'd1, bin, live_word);
+        host_write(2'd2, bin, {$urandom_range(1) == 1 ? 24'($urandom) : 24'd0, 8'd0});
+      end
+      default: begin
+        host_write(2'd1, bin, random_gain());
+        host_write(2'd2, bin, $urandom);
+      end
+    endcase
+    last_host_bin = bin;
+    host_pending = 1'b1;
     repeat ($urandom_range(6)) @(negedge clk);
     adapt_run = 1'b1;
     drive_update();
@@ -451,11 +492,13 @@ module update_engine_tb;
     expect_num_i.delete();
     expect_num_q.delete();
     expect_den.delete();
+    expect_term.delete();
     land_valid[0] = 1'b0;
     land_valid[1] = 1'b0;
     model_num_i = 0;
     model_num_q = 0;
     model_den = 0;
+    model_terms = 0;
     rst_n = 1'b1;
     adapt_run = 1'b1;
   endtask
@@ -469,6 +512,7 @@ module update_engine_tb;
     model_num_i = 0;
     model_num_q = 0;
     model_den = 0;
+    model_terms = 0;
     land_valid[0] = 1'b0;
     land_valid[1] = 1'b0;
     for (int bin = 0; bin < 256; bin++) begin
@@ -481,9 +525,9 @@ module update_engine_tb;
     rst_n = 1'b1;
     @(negedge clk);
     for (int bin = 0; bin < 256; bin++) begin
-      host_write(2'd0, 8'(bin), gain_word(longint'($urandom_range(16383)) - 8192, longint'($urandom_range(16383)) - 8192));
-      host_write(2'd1, 8'(bin), gain_word(longint'($urandom_range(16383)) - 8192, longint'($urandom_range(16383)) - 8192));
-      host_write(2'd2, 8'(bin), $urandom);
+      host_write(2'd0, 8'(bin), random_gain());
+      host_write(2'd1, 8'(bin), random_gain());
+      host_write(2'd2, 8'(bin), {24'($urandom), 8'd0});
     end
     slope_i = 16'($urandom);
     slope_q = 16'($urandom);
@@ -524,10 +568,10 @@ module update_engine_tb;
 
     $display("updates %0d, distance-1 %0d, distance-2 %0d, collisions %0d, saturated %0d",
              updates, distance_1, distance_2, u_shadow.u_macro.collision_count, saturated);
-    $display("host writes %0d, updates of a host-written bin at once %0d, secant clears %0d, gated cycles %0d",
-             host_writes, host_then_update, clears, gated_cycles);
+    $display("host writes %0d, updates of a host-written bin at once %0d, secant terms %0d, zero steps %0d, secant clears %0d, gated cycles %0d",
+             host_writes, host_then_update, terms, zero_steps, clears, gated_cycles);
     if (distance_1 == 0 || distance_2 == 0 || u_shadow.u_macro.collision_count == 0 || saturated == 0
-        || host_then_update == 0 || gated_cycles == 0) begin
+        || host_then_update == 0 || terms == 0 || zero_steps == 0 || gated_cycles == 0) begin
       $error("a case was not reached");
       errors++;
     end
