@@ -1,11 +1,10 @@
 // Feedback aligner. Observation samples leave the FIFO one per cycle, are
-// interpolated with the sample before by FRACTION, corrected in gain and phase
-// by c, and paired with the reference history at INTEGER, which gives the
-// error e and each tap's reference sample and bin. The history is a clock-gated
-// shift register that advances when a sample leaves tx_out. Only the entry at
-// INTEGER - 1 is selected from it, and the three older entries of the window
-// follow that entry through a short line, so a change of INTEGER leaves the
-// line stale until three more samples have advanced it.
+// interpolated with the sample before by FRACTION and corrected in gain and
+// phase by c. Each one is paired by count with the reference history: an
+// outstanding counter tracks the transmitted samples not yet paired, and the
+// pair takes the four history entries from outstanding - 2 + INTEGER on
+// through one funnel select. Losing count sends a PAIRING_LOST pulse and
+// discards errors until the estimator starts its next block.
 
 module dpd_feedback_aligner (
   input  logic        clk,
@@ -28,6 +27,7 @@ module dpd_feedback_aligner (
   input  logic [15:0] gain_i,
   input  logic [15:0] gain_q,
   input  logic        block_busy,
+  input  logic        block_start,
 
   output logic        upd_valid,
   output logic [11:0] upd_err_i,
@@ -55,12 +55,16 @@ module dpd_feedback_aligner (
   output logic [11:0] est_ref_p1_q,
   output logic [11:0] est_err_i,
   output logic [11:0] est_err_q,
+  output logic        est_side_valid,
 
   output logic        flush,
-  output logic        fifo_overflow
+  output logic        fifo_overflow,
+  output logic        pairing_lost
 );
 
-  localparam int HISTORY_DEPTH = 61;
+  localparam int HISTORY_DEPTH = 64;
+  localparam logic [5:0] OUTSTANDING_LAST = 6'd63;
+  localparam logic [6:0] LAST_PAIR_INDEX = 7'd61;
 
   function automatic logic [11:0] sat12(input logic signed [17:0] value);
     if (value > 18'sd2047) begin
@@ -139,17 +143,8 @@ module dpd_feedback_aligner (
   logic signed [28:0] partial_qq;
   logic signed [28:0] partial_iq;
   logic signed [28:0] partial_qi;
-  logic               product_valid;
   logic [12:0]        product_fi_i;
   logic [12:0]        product_fi_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= fi_valid;
-    end
-  end
 
   // The four products are registered apart and summed in the next stage,
   // which keeps each stage to one multiplier or one chain of adders.
@@ -186,47 +181,107 @@ module dpd_feedback_aligner (
     end
   end
 
-  // Pairing window
-  logic [31:0] entry [HISTORY_DEPTH + 1];
-  logic [31:0] window_m1;
-  logic [31:0] window_0;
-  logic [31:0] window_p1;
-  logic [31:0] window_p2;
-  logic        advanced;
-  logic [5:0]  window_integer;
-  logic [1:0]  stale_count;
+  // Outstanding count
+  logic [5:0] outstanding;
+  logic       pair;
+  logic       lost;
+  logic [6:0] pair_index;
+  logic       pair_inside;
 
-  // Entry 0 is the sample entering the history in this cycle, so INTEGER 0
-  // still has a newer neighbour for the lag -1 correlation.
-  always_comb begin
-    entry[0] = {ref_bin, ref_q, ref_i};
-    for (int index = 1; index <= HISTORY_DEPTH; index++) begin
-      entry[index] = history[index - 1];
-    end
-  end
+  assign pair = fi_valid && !flush && outstanding != 6'd0;
+  assign lost = fifo_overflow || (outstanding == OUTSTANDING_LAST && ref_valid && !pair);
+  assign pair_index = 7'(outstanding) + 7'(delay_integer) - 7'd1;
+  assign pair_inside = pair_index <= LAST_PAIR_INDEX;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_m1 <= '0;
-      window_0 <= '0;
-      window_p1 <= '0;
-      window_p2 <= '0;
-      advanced <= 1'b0;
-      window_integer <= '0;
-      stale_count <= '0;
+      outstanding <= '0;
+    end else if (flush || lost) begin
+      outstanding <= '0;
+    end else if (ref_valid && !pair) begin
+      outstanding <= outstanding + 6'd1;
+    end else if (pair && !ref_valid) begin
+      outstanding <= outstanding - 6'd1;
+    end
+  end
+
+  // Window select. Entry 0 of the funnel stands for index -1, the newer
+  // neighbour of a pair at index 0, which is not in the history yet. The
+  // select takes entries index - 1 to index + 2 in six shift stages.
+  logic [31:0] level6 [67];
+  logic [31:0] level5 [35];
+  logic [31:0] level4 [20];
+  logic [31:0] level3 [11];
+  logic [31:0] level2 [7];
+  logic [31:0] level1 [5];
+  logic [31:0] level0 [4];
+
+  always_comb begin
+    level6[0] = '0;
+    for (int index = 1; index <= HISTORY_DEPTH; index++) begin
+      level6[index] = history[index - 1];
+    end
+    level6[65] = '0;
+    level6[66] = '0;
+    for (int index = 0; index < 35; index++) begin
+      level5[index] = pair_index[5] ? level6[index + 32] : level6[index];
+    end
+    for (int index = 0; index < 20; index++) begin
+      level4[index] = pair_index[4] ? level5[index + 16] : level5[index];
+    end
+    for (int index = 0; index < 11; index++) begin
+      level3[index] = pair_index[3] ? level4[index + 8] : level4[index];
+    end
+    for (int index = 0; index < 7; index++) begin
+      level2[index] = pair_index[2] ? level3[index + 4] : level3[index];
+    end
+    for (int index = 0; index < 5; index++) begin
+      level1[index] = pair_index[1] ? level2[index + 2] : level2[index];
+    end
+    for (int index = 0; index < 4; index++) begin
+      level0[index] = pair_index[0] ? level1[index + 1] : level1[index];
+    end
+  end
+
+  // Pairing window
+  logic [23:0] window_m1;
+  logic [31:0] window_0;
+  logic [31:0] window_p1;
+  logic [31:0] window_p2;
+  logic        window_valid;
+  logic        window_side;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
     end else begin
-      window_m1 <= entry[delay_integer];
-      advanced <= ref_valid;
-      if (advanced) begin
-        window_0 <= window_m1;
-        window_p1 <= window_0;
-        window_p2 <= window_p1;
-      end
-      window_integer <= delay_integer;
-      if (window_integer != delay_integer) begin
-        stale_count <= 2'd3;
-      end else if (advanced && stale_count != 2'd0) begin
-        stale_count <= stale_count - 2'd1;
+      window_valid <= pair && pair_inside;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_m1 <= level0[0][23:0];
+    window_0 <= level0[1];
+    window_p1 <= level0[2];
+    window_p2 <= level0[3];
+    window_side <= pair_index != 7'd0;
+  end
+
+  // Loss of count. Errors stay discarded from a loss or a flush until the
+  // estimator starts a new block, and the set wins over a block start in the
+  // same cycle so that a flush during a block end still waits for the next.
+  logic discard;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pairing_lost <= 1'b0;
+      discard <= 1'b1;
+    end else begin
+      pairing_lost <= lost;
+      if (flush || lost) begin
+        discard <= 1'b1;
+      end else if (block_start) begin
+        discard <= 1'b0;
       end
     end
   end
@@ -250,7 +305,7 @@ module dpd_feedback_aligner (
   assign z_q = sat12(rounded_q);
   assign error_i = $signed({{6{window_0[11]}}, window_0[11:0]}) - $signed({{6{z_i[11]}}, z_i});
   assign error_q = $signed({{6{window_0[23]}}, window_0[23:12]}) - $signed({{6{z_q[11]}}, z_q});
-  assign pair_ok = product_valid && !flush && stale_count == 2'd0;
+  assign pair_ok = window_valid && !flush && !discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,6 +324,7 @@ module dpd_feedback_aligner (
     est_z_q <= z_q[11:4];
     est_fi_i <= product_fi_i;
     est_fi_q <= product_fi_q;
+    est_side_valid <= window_side;
     est_ref_m1_i <= window_m1[11:0];
     est_ref_m1_q <= window_m1[23:12];
     {upd_bin0, upd_ref0_q, upd_ref0_i} <= window_0;
