@@ -7,33 +7,33 @@ module dpd_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [40:0] dividend,
-  input  logic [39:0] divisor,
+  input  logic [47:0] dividend,
+  input  logic [47:0] divisor,
   input  logic        negate,
   output logic        done,
   output logic [15:0] quotient
 );
 
-  logic [40:0] magnitude;
-  logic [39:0] remainder;
+  logic [47:0] magnitude;
+  logic [47:0] remainder;
   logic [15:0] low_bits;
-  logic [39:0] divisor_held;
+  logic [47:0] divisor_held;
   logic        negative;
   logic [14:0] bits;
   logic [4:0]  step;
-  logic [40:0] shifted;
-  // Bit 40 of a fitting trial is always zero, because the remainder stays
+  logic [48:0] shifted;
+  // Bit 48 of a fitting trial is always zero, because the remainder stays
   // below the divisor.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [41:0] trial;
+  logic [49:0] trial;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        fits;
   logic [15:0] bits_next;
 
-  assign magnitude = dividend[40] ? -dividend : dividend;
+  assign magnitude = dividend[47] ? -dividend : dividend;
   assign shifted = {remainder, low_bits[15]};
   assign trial = {1'b0, shifted} - {2'b00, divisor_held};
-  assign fits = !trial[41];
+  assign fits = !trial[49];
   assign bits_next = {bits[14:0], fits};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,13 +65,13 @@ module dpd_divider (
   // magnitude without its four low bits, and a set bit 15 means saturation.
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= {3'b000, magnitude[40:4]};
+      remainder <= {4'h0, magnitude[47:4]};
       low_bits <= {magnitude[3:0], 12'h000};
       divisor_held <= divisor;
-      negative <= dividend[40] ^ negate;
+      negative <= dividend[47] ^ negate;
       bits <= '0;
     end else begin
-      remainder <= fits ? trial[39:0] : shifted[39:0];
+      remainder <= fits ? trial[47:0] : shifted[47:0];
       low_bits <= {low_bits[14:0], 1'b0};
       bits <= bits_next[14:0];
     end

@@ -3,7 +3,8 @@
 // correlations that compare the lags on either side. At the block end it
 // pauses updates, lets the taps' secant sums settle, and runs its divisions
 // one after the other on the shared divider: c from the lag-0 correlation,
-// then each tap's slope. FRACTION moves one step, ERROR_POWER and BLOCK_COUNT
+// then each tap's slope, which is replaced only after at least 16 secant terms
+// and with a positive I part. FRACTION moves one step, ERROR_POWER and BLOCK_COUNT
 // are written, a commit may start, and a new block begins.
 
 module dpd_estimator (
@@ -24,7 +25,9 @@ module dpd_estimator (
   input  logic [11:0] est_ref_p1_q,
   input  logic [11:0] est_err_i,
   input  logic [11:0] est_err_q,
+  input  logic        est_side_valid,
   input  logic        flush,
+  input  logic        pairing_lost,
 
   input  logic [15:0] block_length,
   input  logic        align_en,
@@ -33,15 +36,18 @@ module dpd_estimator (
   input  logic [5:0]  delay_integer,
   input  logic [7:0]  delay_fraction,
 
-  input  logic [39:0] secant0_num_i,
-  input  logic [39:0] secant0_num_q,
-  input  logic [39:0] secant0_den,
-  input  logic [39:0] secant1_num_i,
-  input  logic [39:0] secant1_num_q,
-  input  logic [39:0] secant1_den,
-  input  logic [39:0] secant2_num_i,
-  input  logic [39:0] secant2_num_q,
-  input  logic [39:0] secant2_den,
+  input  logic [47:0] secant0_num_i,
+  input  logic [47:0] secant0_num_q,
+  input  logic [47:0] secant0_den,
+  input  logic [15:0] secant0_terms,
+  input  logic [47:0] secant1_num_i,
+  input  logic [47:0] secant1_num_q,
+  input  logic [47:0] secant1_den,
+  input  logic [15:0] secant1_terms,
+  input  logic [47:0] secant2_num_i,
+  input  logic [47:0] secant2_num_q,
+  input  logic [47:0] secant2_den,
+  input  logic [15:0] secant2_terms,
 
   output logic        block_start,
   output logic        secant_clear,
@@ -64,6 +70,7 @@ module dpd_estimator (
   localparam logic [8:0]  FRACTION_STEP = 9'd16;
   localparam logic [4:0]  SETTLE_LAST = 5'd31;
   localparam logic [15:0] MIN_BLOCK = 16'd64;
+  localparam logic [15:0] MIN_TERMS = 16'd16;
 
   typedef enum logic [2:0] {
     RESTART,
@@ -127,7 +134,7 @@ module dpd_estimator (
     fi_square_q <= 23'($signed(est_fi_q) * $signed(est_fi_q));
     err_square_i <= 23'($signed(est_err_i) * $signed(est_err_i));
     err_square_q <= 23'($signed(est_err_q) * $signed(est_err_q));
-    side_term <= $signed(est_z_i) * side_diff_i + $signed(est_z_q) * side_diff_q;
+    side_term <= est_side_valid ? $signed(est_z_i) * side_diff_i + $signed(est_z_q) * side_diff_q : '0;
     center_term <= $signed(est_z_i) * $signed(est_ref_0_i[11:4]) + $signed(est_z_q) * $signed(est_ref_0_q[11:4]);
   end
 
@@ -181,8 +188,9 @@ module dpd_estimator (
   end
 
   // Divisions
-  logic [40:0] dividend;
-  logic [39:0] divisor;
+  logic [47:0] dividend;
+  logic [47:0] divisor;
+  logic [15:0] terms;
   logic        divide_start;
   logic        divide_done;
   logic [15:0] quotient;
@@ -190,25 +198,30 @@ module dpd_estimator (
 
   always_comb begin
     case (job)
-      3'd0: dividend = corr_i;
-      3'd1: dividend = corr_q;
-      3'd2: dividend = {secant0_num_i[39], secant0_num_i};
-      3'd3: dividend = {secant0_num_q[39], secant0_num_q};
-      3'd4: dividend = {secant1_num_i[39], secant1_num_i};
-      3'd5: dividend = {secant1_num_q[39], secant1_num_q};
-      3'd6: dividend = {secant2_num_i[39], secant2_num_i};
-      default: dividend = {secant2_num_q[39], secant2_num_q};
+      3'd0: dividend = {{7{corr_i[40]}}, corr_i};
+      3'd1: dividend = {{7{corr_q[40]}}, corr_q};
+      3'd2: dividend = secant0_num_i;
+      3'd3: dividend = secant0_num_q;
+      3'd4: dividend = secant1_num_i;
+      3'd5: dividend = secant1_num_q;
+      3'd6: dividend = secant2_num_i;
+      default: dividend = secant2_num_q;
     endcase
     case (job[2:1])
-      2'd0: divisor = fi_power;
+      2'd0: divisor = {8'd0, fi_power};
       2'd1: divisor = secant0_den;
       2'd2: divisor = secant1_den;
       default: divisor = secant2_den;
     endcase
+    case (job[2:1])
+      2'd1: terms = secant0_terms;
+      2'd2: terms = secant1_terms;
+      default: terms = secant2_terms;
+    endcase
     if (job[2:1] == 2'd0) begin
       job_enabled = align_en && fi_power != '0;
     end else begin
-      job_enabled = secant_en && divisor != '0;
+      job_enabled = secant_en && divisor != '0 && terms >= MIN_TERMS;
     end
   end
 
@@ -276,7 +289,7 @@ module dpd_estimator (
           end
         end
         COLLECT: begin
-          if (flush) begin
+          if (flush || pairing_lost) begin
             state <= RESTART;
           end else if (block_end) begin
             state <= SETTLE;
@@ -308,7 +321,7 @@ module dpd_estimator (
             end else if (job[2:1] == 2'd0) begin
               gain_load <= 1'b1;
             end else begin
-              slope_load[job[2:1] - 2'd1] <= 1'b1;
+              slope_load[job[2:1] - 2'd1] <= !quotient_held[15] && quotient_held != '0;
             end
             if (job == 3'd7) begin
               state <= FINISH;
