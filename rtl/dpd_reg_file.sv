@@ -21,6 +21,7 @@ module dpd_reg_file (
   input  logic        init_done,
   input  logic        commit_busy,
   input  logic        fifo_overflow,
+  input  logic        pairing_lost,
 
   input  logic        delay_load,
   input  logic [5:0]  new_delay_integer,
@@ -113,6 +114,7 @@ module dpd_reg_file (
   logic [7:0]  table_bin;
   logic        overflow_seen;
   logic        block_seen;
+  logic        pairing_lost_seen;
 
   // reg_clk side
   dpd_reg_front u_front (
@@ -300,6 +302,7 @@ module dpd_reg_file (
     if (!rst_n) begin
       overflow_seen <= 1'b0;
       block_seen <= 1'b0;
+      pairing_lost_seen <= 1'b0;
     end else begin
       if (fifo_overflow) begin
         overflow_seen <= 1'b1;
@@ -311,6 +314,11 @@ module dpd_reg_file (
       end else if (write_strobe && cmd_addr == ADDR_COMMAND && cmd_wdata[2]) begin
         block_seen <= 1'b0;
       end
+      if (pairing_lost) begin
+        pairing_lost_seen <= 1'b1;
+      end else if (write_strobe && cmd_addr == ADDR_COMMAND && cmd_wdata[3]) begin
+        pairing_lost_seen <= 1'b0;
+      end
     end
   end
 
@@ -319,7 +327,7 @@ module dpd_reg_file (
     case (cmd_addr)
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CONTROL: read_data = {28'd0, align_enable, secant_enable, auto_commit, adapt_enable};
-      ADDR_STATUS: read_data = {block_count, 12'd0, block_seen, overflow_seen, commit_busy, init_done};
+      ADDR_STATUS: read_data = {block_count, 11'd0, pairing_lost_seen, block_seen, overflow_seen, commit_busy, init_done};
       ADDR_BLOCK_LENGTH: read_data = {16'd0, block_length};
       ADDR_UPDATE_CONTROL: read_data = {28'd0, shift_base};
       ADDR_DELAY: read_data = {16'd0, delay_fraction, 2'd0, delay_integer};
