@@ -27,9 +27,10 @@ module dpd_tap #(
   input  logic [15:0] slope_q,
   input  logic [3:0]  shift_base,
   input  logic        secant_clear,
-  output logic [39:0] secant_num_i,
-  output logic [39:0] secant_num_q,
-  output logic [39:0] secant_den,
+  output logic [47:0] secant_num_i,
+  output logic [47:0] secant_num_q,
+  output logic [47:0] secant_den,
+  output logic [15:0] secant_terms,
 
   input  logic        adapt_enable,
   output logic        init_done,
@@ -152,7 +153,8 @@ module dpd_tap #(
     .secant_clear   (secant_clear),
     .secant_num_i   (secant_num_i),
     .secant_num_q   (secant_num_q),
-    .secant_den     (secant_den)
+    .secant_den     (secant_den),
+    .secant_terms   (secant_terms)
   );
 
   dpd_tap_port #(

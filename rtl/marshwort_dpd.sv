@@ -160,6 +160,7 @@ module marshwort_dpd #(
   logic        commit_start;
   logic        commit_busy;
   logic        fifo_overflow;
+  logic        pairing_lost;
 
   logic        host_req;
   logic        host_we;
@@ -199,6 +200,7 @@ module marshwort_dpd #(
     .init_done      (init_done),
     .commit_busy    (commit_busy),
     .fifo_overflow  (fifo_overflow),
+    .pairing_lost   (pairing_lost),
     .delay_load     (delay_load),
     .new_delay_integer  (new_delay_integer),
     .new_delay_fraction (new_delay_fraction),
@@ -266,6 +268,7 @@ module marshwort_dpd #(
   logic [11:0] est_ref_p1_q;
   logic [11:0] est_err_i;
   logic [11:0] est_err_q;
+  logic        est_side_valid;
   logic [7:0]  est_z_i;
   logic [7:0]  est_z_q;
   logic        flush;
@@ -289,6 +292,7 @@ module marshwort_dpd #(
     .gain_i         (gain_i),
     .gain_q         (gain_q),
     .block_busy     (block_busy),
+    .block_start    (block_start),
     .upd_valid      (upd_valid),
     .upd_err_i      (upd_err_i),
     .upd_err_q      (upd_err_q),
@@ -314,20 +318,25 @@ module marshwort_dpd #(
     .est_ref_p1_q   (est_ref_p1_q),
     .est_err_i      (est_err_i),
     .est_err_q      (est_err_q),
+    .est_side_valid (est_side_valid),
     .flush          (flush),
-    .fifo_overflow  (fifo_overflow)
+    .fifo_overflow  (fifo_overflow),
+    .pairing_lost   (pairing_lost)
   );
 
   // Taps
-  logic [39:0] secant0_num_i;
-  logic [39:0] secant0_num_q;
-  logic [39:0] secant0_den;
-  logic [39:0] secant1_num_i;
-  logic [39:0] secant1_num_q;
-  logic [39:0] secant1_den;
-  logic [39:0] secant2_num_i;
-  logic [39:0] secant2_num_q;
-  logic [39:0] secant2_den;
+  logic [47:0] secant0_num_i;
+  logic [47:0] secant0_num_q;
+  logic [47:0] secant0_den;
+  logic [15:0] secant0_terms;
+  logic [47:0] secant1_num_i;
+  logic [47:0] secant1_num_q;
+  logic [47:0] secant1_den;
+  logic [15:0] secant1_terms;
+  logic [47:0] secant2_num_i;
+  logic [47:0] secant2_num_q;
+  logic [47:0] secant2_den;
+  logic [15:0] secant2_terms;
 
   dpd_estimator u_estimator (
     .clk                (core_clk),
@@ -346,7 +355,9 @@ module marshwort_dpd #(
     .est_ref_p1_q       (est_ref_p1_q),
     .est_err_i          (est_err_i),
     .est_err_q          (est_err_q),
+    .est_side_valid     (est_side_valid),
     .flush              (flush),
+    .pairing_lost       (pairing_lost),
     .block_length       (block_length),
     .align_en           (align_enable),
     .secant_en          (secant_enable),
@@ -356,12 +367,15 @@ module marshwort_dpd #(
     .secant0_num_i      (secant0_num_i),
     .secant0_num_q      (secant0_num_q),
     .secant0_den        (secant0_den),
+    .secant0_terms      (secant0_terms),
     .secant1_num_i      (secant1_num_i),
     .secant1_num_q      (secant1_num_q),
     .secant1_den        (secant1_den),
+    .secant1_terms      (secant1_terms),
     .secant2_num_i      (secant2_num_i),
     .secant2_num_q      (secant2_num_q),
     .secant2_den        (secant2_den),
+    .secant2_terms      (secant2_terms),
     .secant_clear       (secant_clear),
     .block_start        (block_start),
     .block_busy         (block_busy),
@@ -431,6 +445,7 @@ module marshwort_dpd #(
     .secant_num_i (secant0_num_i),
     .secant_num_q (secant0_num_q),
     .secant_den   (secant0_den),
+    .secant_terms (secant0_terms),
     .adapt_enable (adapt_enable),
     .init_done    (tap_init_done[0]),
     .commit_start (commit_start),
@@ -475,6 +490,7 @@ module marshwort_dpd #(
     .secant_num_i (secant1_num_i),
     .secant_num_q (secant1_num_q),
     .secant_den   (secant1_den),
+    .secant_terms (secant1_terms),
     .adapt_enable (adapt_enable),
     .init_done    (tap_init_done[1]),
     .commit_start (commit_start),
@@ -517,6 +533,7 @@ module marshwort_dpd #(
       .secant_num_i (secant2_num_i),
       .secant_num_q (secant2_num_q),
       .secant_den   (secant2_den),
+      .secant_terms (secant2_terms),
       .adapt_enable (adapt_enable),
       .init_done    (tap_init_done[2]),
       .commit_start (commit_start),
@@ -535,6 +552,7 @@ module marshwort_dpd #(
     assign secant2_num_i = '0;
     assign secant2_num_q = '0;
     assign secant2_den = '0;
+    assign secant2_terms = '0;
     assign tap_init_done[2] = 1'b1;
     assign tap_commit_busy[2] = 1'b0;
     assign tap_host_ack[2] = 1'b0;
