@@ -24,7 +24,8 @@ Both clocks run at 75 MHz, so the FIFO normally holds three or four entries.
 A write into a full FIFO drops the sample and flips a toggle in the
 observation domain. The read side turns each change of the synchronized
 toggle into a one-cycle ``fifo_overflow`` pulse, which sets the sticky
-FIFO_OVERFLOW bit in STATUS.
+FIFO_OVERFLOW bit in STATUS. The aligner also counts it as a loss of pairing,
+because the dropped sample leaves the outstanding count one too high.
 
 Resets
 ~~~~~~
@@ -84,8 +85,9 @@ registers:
      - fi
      - ``fi = f[m] + (((f[m-1] - f[m]) * FRACTION) >>> 8)``, 13-bit
    * - t0 + 2
-     - four products
-     - fi_I c_I, fi_Q c_Q, fi_I c_Q, fi_Q c_I, 29-bit each
+     - four products, window
+     - fi_I c_I, fi_Q c_Q, fi_I c_Q, fi_Q c_I, 29-bit each, and the four
+       history entries of the pair
    * - t0 + 3
      - outputs
      - e, z, fi, the reference window, upd_valid, est_valid
@@ -98,23 +100,53 @@ while ``flush`` is high.
 Reference history and pairing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The history is a shift register of (x, bin) entries, newest first, that
+The history is a shift register of 64 (x, bin) entries, newest first, that
 shifts once for each ``ref_valid`` pulse (a sample that left tx_out). It runs
 on its own clock gate, enabled by ``ref_valid``, so it is clocked only when it
-advances. Entries 0 to 60 are held in the shift register.
+advances. A core reset clears it to zero.
 
-A sample read at t0 is paired with the history as it stood after edge
-t0 + 1, through a window of four entries at INTEGER - 1, INTEGER,
-INTEGER + 1 and INTEGER + 2. Only the entry at INTEGER - 1 is selected from
-the history (one 62-way select, registered). The three older entries follow
-it through a three-entry line that shifts one cycle after the history does,
-which gives the same values as three more selects at a quarter of the cost.
-The oldest history entry a window reaches is 63. For INTEGER 0 the entry at
-INTEGER - 1 is the reference sample that enters the history in that cycle.
+Observation samples are paired by count. The outstanding counter holds the
+number of samples that left tx_out and have not been paired yet. It goes up
+by one for each ``ref_valid`` and down by one for each paired observation,
+and both in one cycle leave it unchanged. A sample is paired in the cycle
+after edge t0 + 1, while fi is held, and it takes the counter and the history
+as they stand in that cycle, before that cycle's push. With o outstanding the
+pair index is::
 
-When INTEGER changes, the line holds entries of the old INTEGER until three
-more samples have advanced the history. The aligner drops its outputs until
-then.
+    p = o - 1 + INTEGER
+
+so with INTEGER 0 the oldest unpaired sample is taken. A sample that meets
+o = 0 is dropped and leaves the counter alone. Every other sample is paired
+and counted, but it reaches the outputs only when p is at most 61, so that
+tap 2's entry p + 2 is still in the history.
+
+The window is the four entries p - 1 to p + 2, registered at t0 + 2. They
+come from one funnel select that shifts a 67-entry view of the history by
+the six bits of p, most significant bit first, keeping only the entries that
+a later stage can still reach (35, 20, 11, 7, 5 and then 4 entries). Its
+first entry stands for index -1 and is zero. That is about a third more
+select logic than one 64-way select of a single entry, and the pair follows
+INTEGER and the counter in the same cycle, so nothing is stale after a
+change.
+
+For example, with a loop of ten samples in flight and INTEGER 0, an
+observation meets o = 10 and takes entry 9, the oldest sample not yet
+paired. If a push happens in the same cycle, the counter stays at 10, and
+the next observation takes entry 9 again, which is then the next sample.
+
+Loss of pairing
+~~~~~~~~~~~~~~~
+
+The counter loses its meaning when the radio drops observations or the FIFO
+overflows. When a push would take it to 64, or ``fifo_overflow`` pulses,
+the aligner clears the counter and raises ``pairing_lost`` for one cycle
+(the push in that cycle is not counted). The pulse sets STATUS.PAIRING_LOST
+and makes the estimator abandon its block. A ``discard`` flag is set by the
+loss and by ``flush``, and cleared by the next ``block_start``, and every
+sample that reaches the outputs while it is set is dropped. A set and a
+``block_start`` in the same cycle leave it set, so a flush during a block
+end still waits for the block after. The flag is set by a core reset. An
+observation reset clears the counter through ``flush``.
 
 Outputs
 ~~~~~~~
@@ -127,18 +159,20 @@ Outputs
    * - upd_err, est_err
      - e, to the update engines and the estimator
    * - upd_ref0, upd_bin0 (est_ref_0)
-     - window entry INTEGER, r and b for tap 0 and the lag-0 correlation
+     - entry p, r and b for tap 0 and the lag-0 correlation
    * - upd_ref1, upd_bin1 (est_ref_p1)
-     - window entry INTEGER + 1, tap 1 and the lag +1 correlation
+     - entry p + 1, tap 1 and the lag +1 correlation
    * - upd_ref2, upd_bin2
-     - window entry INTEGER + 2, tap 2
-   * - est_ref_m1
-     - window entry INTEGER - 1, lag -1 correlation
+     - entry p + 2, tap 2
+   * - est_ref_m1, est_side_valid
+     - entry p - 1 for the lag -1 correlation, and whether it is in the
+       history (p at least 1)
    * - est_fi, est_z
      - fi (13 bits) and the top eight bits of z
 
-``est_valid`` is high for a paired sample when ``flush`` is low and the window
-is current. ``upd_valid`` also needs ``block_busy`` low. The update engines
+``est_valid`` is high for a sample that was paired with p at most 61 while
+``flush`` and ``discard`` are low. ``upd_valid`` also needs ``block_busy``
+low. The update engines
 apply ADAPT_EN themselves, so the aligner does not.
 
 Estimator
@@ -151,7 +185,7 @@ A capture block is BLOCK_LENGTH samples with ``est_valid`` high, or 64 when
 BLOCK_LENGTH is below 64. Each sample's products are registered on a clock
 gate enabled by ``est_valid`` and added one cycle later into accumulators on a
 second gate, which also opens for ``block_start`` to clear them. With
-r = the entry at INTEGER, h-1 and h+1 its neighbours, and ``v8 = v >>> 4``:
+r = the entry at p, h-1 and h+1 its neighbours, and ``v8 = v >>> 4``:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +214,9 @@ r = the entry at INTEGER, h-1 and h+1 its neighbours, and ``v8 = v >>> 4``:
 
 The widths hold a block of 65,535 samples without overflow, because fi stays
 within 2049 in magnitude. S and C only steer FRACTION, so they use the top
-eight or nine bits of their operands.
+eight or nine bits of their operands. A sample whose h-1 is not in the
+history (``est_side_valid`` low, p = 0) adds nothing to S, because one side
+alone would pull FRACTION towards the other.
 
 Block end
 ~~~~~~~~~
@@ -194,8 +230,10 @@ It then runs up to eight divisions on the shared divider, in this order:
 
 #. When ALIGN_EN is set and P_fi is not 0:
    ``c = sat_16((R * 4096) / P_fi)``, I and Q, then ``gain_load``.
-#. When SECANT_EN is set, for each tap k whose DEN is not 0:
-   ``s_k = sat_16(-(NUM_k * 4096) / DEN_k)``, I and Q, then ``slope_load[k]``.
+#. When SECANT_EN is set, for each tap k whose DEN is not 0 and whose term
+   count is at least 16: ``s_k = sat_16(-(NUM_k * 4096) / DEN_k)``, I and Q.
+   ``slope_load[k]`` follows only when the I part is above 0. Otherwise the
+   slope register keeps its value.
 
 In the cycle after the divisions:
 
@@ -225,15 +263,17 @@ Reset and flush
 
 After a core reset, and whenever ``flush`` is high, the estimator waits. When
 ``flush`` falls it pulses ``block_start`` and starts a new block, so no error
-from before a reset of either side reaches a table or an estimate. A flush
-during a block end lets the block end finish first.
+from before a reset of either side reaches a table or an estimate. A
+``pairing_lost`` pulse during a block abandons it in the same way, and the
+next cycle starts a new block. A flush or a loss during a block end lets the
+block end finish first.
 
 Divider
 ~~~~~~~
 
 ``dpd_divider`` forms ``sat_16((dividend * 4096) / divisor)``, rounded toward
-zero and negated when ``negate`` is set, for a 41-bit signed dividend and a
-40-bit unsigned divisor. It runs a restoring division of the magnitude, one
+zero and negated when ``negate`` is set, for a 48-bit signed dividend and a
+48-bit unsigned divisor. The correlations and P_fi are extended to 48 bits. It runs a restoring division of the magnitude, one
 quotient bit per cycle from bit 15 down, and saturates when bit 15 is set.
 A division takes 16 cycles after ``start``, and ``quotient`` holds its result
 from ``done`` until the next one ends.
@@ -283,6 +323,10 @@ Ports
      - in
      - 1
      - estimator block end, pauses updates
+   * - block_start
+     - in
+     - 1
+     - a new block starts, ends the discard after a loss or flush
    * - upd_valid
      - out
      - 1
@@ -311,6 +355,10 @@ Ports
      - out
      - 12 each
      - window entries and e
+   * - est_side_valid
+     - out
+     - 1
+     - entry p - 1 is in the history
    * - flush
      - out
      - 1
@@ -319,6 +367,10 @@ Ports
      - out
      - 1
      - one pulse per overflow seen
+   * - pairing_lost
+     - out
+     - 1
+     - one pulse per loss of pairing
 
 ``dpd_estimator``:
 
@@ -333,7 +385,7 @@ Ports
      - in
      - 1, 1, 1
      - core_clk, synchronized core reset, clock-gate test enable
-   * - est_valid and est_* data, flush
+   * - est_valid, est_* data, est_side_valid, flush, pairing_lost
      - in
      -
      - from the aligner, as above
@@ -347,8 +399,12 @@ Ports
      - DELAY, the base of the fraction step
    * - secant{0,1,2}_num_i, _num_q, _den
      - in
-     - 40 each
+     - 48 each
      - the taps' secant sums (NUM signed, DEN unsigned)
+   * - secant{0,1,2}_terms
+     - in
+     - 16 each
+     - the taps' counts of summed secant terms
    * - block_start, secant_clear
      - out
      - 1, 1
@@ -385,11 +441,14 @@ Timing
 ------
 
 The longest stages are the gain-phase products in the aligner (a 13 x 16
-multiply from the fi register) and the correlation products in the estimator
-(a 12 x 13 multiply from the aligner's output registers). Synthesized at
-ss_100C_1v60 with the ports given 2 ns of delay, both units meet an 11.0 ns
-clock, which leaves 2.3 ns of the 13.333 ns period beyond the 0.4 ns
-uncertainty for wire. The read of the FIFO entry into the core_clk register
-is a crossing path and takes the crossing constraint. The aligner comes to
-about 8,300 cells with 2,950 flip-flops, most of them the 61 history entries,
-and the estimator to about 6,400 cells.
+multiply from the fi register) and the correlation products and accumulators
+in the estimator. The pairing select is a 7-bit add for p and six levels of
+2-to-1 selects, which is shorter. Synthesized alone at ss_100C_1v60 with the
+13.333 ns clock and 0.4 ns uncertainty, both units meet the clock, with their
+latest paths in those multiplies and adds. The read of the FIFO entry into
+the core_clk register is a crossing path and takes the crossing constraint.
+The aligner comes to about 8,800 cells with 3,040 flip-flops, 2,048 of them
+in the history, and the estimator to about 5,800 cells. With the same
+settings, the aligner that paired at a fixed INTEGER through one select and
+a three-entry line came to about 7,900 cells, so the pairing by count costs
+about 900 cells, or 6% of the aligner's area.
