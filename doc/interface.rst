@@ -346,7 +346,8 @@ Requests that meet
    * - a host read and an estimator load of the same register in the same
        cycle
      - The read returns the value before the load.
-   * - an overflow (or a block start) in the cycle of its clear
+   * - an overflow, a block start or a pairing loss in the cycle of its
+       clear
      - The bit stays set.
    * - COMMIT from the host and the estimator's automatic commit, together
        or while a commit is pending or running
