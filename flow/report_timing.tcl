@@ -26,6 +26,6 @@ foreach corner {slow fast} {
 close $channel
 report_checks -path_delay max -group_path_count 25 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
-report_checks -path_delay max -path_count 2 -digits 3 >> $report
+report_checks -path_delay max -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "timing report: $report"
