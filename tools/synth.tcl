@@ -33,3 +33,5 @@ report_design_area
 report_cell_usage
 report_wns
 report_tns
+report_checks -path_count 10 -format end
+report_checks -path_count 1
