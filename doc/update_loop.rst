@@ -3,13 +3,16 @@ Update engine and loop
 
 Every tap has its own update engine (``dpd_update_engine``, instance
 ``u_update`` in each ``u_tapK``). For every error that arrives while
-adaptation runs, it projects the error onto the tap's sample, scales it by the
-tap's slope and adds it to the shadow gain of the sample's bin, with a step
-that shrinks as the bin's count grows. The shadow and count tables are read on
-port 1 and written on port 0, one update per cycle, so an update often reads a
-bin whose last one or two updates have not reached the SRAM yet. The
-read-modify-write loop (``u_loop``) forwards those values. The engine also
-reads the live gain of the bin on live port 0 and sums the secant terms.
+adaptation runs, it projects the error onto the tap's sample and scales it by
+the tap's slope into a step T. The shadow gain of the sample's bin then moves
+towards the live gain plus T, by a weight 2^-n that shrinks as the bin's
+count grows, so over a capture block the shadow word settles at the live gain
+plus the mean step. The shadow and count tables are read on port 1 and
+written on port 0, one update per cycle, so an update often reads a bin whose
+last one or two updates have not reached the SRAM yet. The read-modify-write
+loop (``u_loop``) forwards those values. The engine reads the live gain of
+the bin on live port 0 and sums the secant terms of the first hit of each bin
+after a commit.
 
 Pipeline
 --------
@@ -28,15 +31,15 @@ high. The engine never stalls, so every update takes exactly these edges.
      - q = sat_12((e * conj(r_k)) >>> 11)
    * - A+1
      - projection
-     - product s * q (29 bits)
+     - product s * q (29 bits), live read address on the SRAM pins
    * - A+2
-     - step product
-     - read addresses on the SRAM pins, base shift and step flags
+     - step product, live SRAM captures the read
+     - step T, shadow and count read addresses on the SRAM pins
    * - A+3
-     - SRAMs capture the reads, loop wait stage
-     - forward compares for the next cycle
+     - live gain, loop wait stage (T), SRAMs capture the reads
+     - target B = G_live + T, forward compares for the next cycle
    * - A+4
-     - registered read data, forward selects
+     - registered read data, B, forward selects
      - loop: new gain and count, write data on din0
    * - A+5
      - SRAMs capture the writes, write history, secant differences dG and dq
@@ -45,12 +48,16 @@ high. The engine never stalls, so every update takes exactly these edges.
      - secant products
      - sums
    * - A+7
-     - NUM, DEN
+     - NUM, DEN, TERMS
      -
 
 The update rule and the secant sums are those of the specification (Update
-and Secant slope). The count word keeps the new q as the bin's previous
-error, so the write of count port 0 carries count' and prev' together.
+and Secant slope). T is formed outside the loop, from the registered product,
+with SHIFT_BASE 0 taken as 1. The live table does not change while
+adaptation runs, so its read is issued one cycle before the shadow and count
+reads and its data is ready when the loop's wait stage needs it. The count
+word keeps the new q as the bin's previous error, so the write of count
+port 0 carries count' and prev' together.
 
 Forwarding
 ----------
@@ -68,9 +75,9 @@ as a history. Distance 1 wins over distance 2. The match uses the write enable
 as well as the bin, so a suppressed write is never forwarded and the SRAM or
 the older entry supplies the value.
 
-Example: bin 42 holds G = (1000, -200) with count 5, and SHIFT_BASE is 8.
-Three updates of bin 42 are accepted at edges 10, 11 and 13, with step
-products (20480, -4096), (10240, 2048) and (-8192, 0).
+Example: bin 42 holds G = (1000, -200) with count 5 (n = 2, R = 2), and
+its live gain is (960, -160). Three updates of bin 42 are accepted at edges
+10, 11 and 13, with steps T of (100, -40), (60, 20) and (-40, 0).
 
 .. list-table::
    :header-rows: 1
@@ -79,29 +86,29 @@ products (20480, -4096), (10240, 2048) and (-8192, 0).
      - Read
      - Loop cycle
      - Source
-     - Count, shift
+     - G_live + T - G + R
      - New gain, count
      - Write
    * - U1 (edge 10)
      - 13
      - 14 to 15
      - SRAM
-     - 5, 8 + 2
-     - (1020, -204), 6
+     - (62, 2), shifted by 2
+     - (1015, -200), 6
      - 15
    * - U2 (edge 11)
      - 14
      - 15 to 16
      - distance 1 (U1)
-     - 6, 8 + 2
-     - (1030, -202), 7
+     - (7, 62), shifted by 2
+     - (1016, -185), 7
      - 16
    * - U3 (edge 13)
      - 16
      - 17 to 18
      - distance 2 (U2)
-     - 7, 8 + 2
-     - (1022, -202), 8
+     - (-94, 27), shifted by 2
+     - (992, -179), 8
      - 18
 
 U3's read and U2's write of bin 42 are both captured at edge 16, so U3's read
@@ -119,6 +126,10 @@ captured. The tap hands port 0 to another writer only while adapt_run is low
 and adapt_idle is high, and in exactly that state the engine clears the
 write history, so a value that the other writer replaces is never forwarded.
 History entries also age out by themselves two cycles after their write.
+The live read is issued from the projection stage, which adapt_idle counts
+too. After a pause the first reads are captured at A+2 (live) and A+3
+(shadow and count), so any write that another writer issued before
+adapt_run rose has landed.
 
 The engine runs on its own gated clock (``dpd_clock_gate``, scan_en on the
 test enable). The clock runs while an update is accepted or in flight, while
@@ -126,19 +137,24 @@ the history holds an entry, while secant terms are on their way to the sums,
 and at secant_clear. A clear therefore always acts, and the history is
 cleared before the clock stops.
 
-secant_clear loads the sums at its edge with the term that lands there, or
-with zero, so every update's term is counted in exactly one block. The 40-bit
-sums wrap on overflow.
+A secant term is summed only when the loop's source count is zero (count'
+is 1) and the step dG = G_live - G is not zero in I or Q. NUM and DEN
+saturate at 48 bits (DEN at the largest positive value, since it only grows)
+and TERMS counts the summed terms, saturating at 65535. secant_clear loads
+the sums at its edge with the term that lands there, or with zero, so every
+term is counted in exactly one block.
 
 Restructuring
 -------------
 
-The frozen reference loop, ``dpd_update_loop_ref``, does everything in the
-loop cycle: compare the bin with both history entries, select the source,
-find the count's highest bit, shift the 29-bit product by SHIFT_BASE plus
-that bit, add it to the gain at 30 bits and saturate from the 17 upper bits.
-``dpd_update_loop`` has the same ports and the same cycle behaviour and moves
-what it can out of the loop cycle.
+The reference loop, ``dpd_update_loop_ref``, does everything in the loop
+cycle: compare the bin with both history entries, select the source, find the
+count's highest bit n, form G_live + T - G + 2^(n-1), shift it by n, add G at
+19 bits and saturate. It follows the specification's update rule and changes
+only with that rule (it was frozen first for the earlier rule without the
+live gain, and frozen again when the rule changed). ``dpd_update_loop`` has
+the same ports and the same cycle behaviour and moves what it can out of the
+loop cycle.
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +165,26 @@ what it can out of the loop cycle.
    * - forward compare
      - in the loop cycle
      - in the wait cycle, registered as forward_match_1 and forward_match_2
-   * - base shift
-     - in the loop cycle, together with the count shift
-     - before the wait register
-   * - count shift
-     - 23-way shift of 29 bits
-     - choice of 8 windows of 14 bits by a one-hot highest bit
-   * - distance-2 sum
+   * - target B = G_live + T
+     - in the loop cycle
+     - in the wait cycle, registered
+   * - weight n
+     - priority encoder on the selected count
+     - one-hot per source, registered: from the SRAM output, from count_next and from the last write's count
+   * - distance-2 result
      - in the loop cycle
      - finished a cycle early from the last write and registered
-   * - distance-1 sum
-     - in the loop cycle
-     - step chosen a cycle early from count_next, so only a 14-bit add remains
-   * - saturation
-     - compare of the sum's upper bits
-     - carry of a 14-bit add and three step flags made before the loop
+   * - new gain
+     - subtract, shift, add, saturate
+     - one three-operand add, then the shift and the saturation
 
-The saturation works as follows. With the step d split as d_hi * 16384 + d_lo
-(d_lo unsigned, 14 bits), the loop forms u = (G + 8192) + d_lo, a 14-bit add
-with its carry u[14]. The flags say whether d_hi is above 0, below -1 or
-exactly -1, and are made for each of the 8 count shifts before the loop. The
-new gain is the maximum when d_hi is above 0 or when d_hi is 0 and u[14] is
-set, the minimum when d_hi is below -1 or when d_hi is -1 and u[14] is clear,
-and otherwise u[13:0] with bit 13 inverted.
+The new gain G + ((B + R - G) >>> n) equals (B + G * 2^n + R - G) >>> n,
+because G * 2^n only changes bits above the shift. The loop forms it as
+B + ((G << n) | R) + ~G + 1. The rounding bit R = 2^(n-1) lies below the
+lowest bit of G << n, so it is ORed in, and the +1 is the adder's carry-in.
+What remains in the loop cycle is a one-hot select of G << n, a carry-save
+stage, one 22-bit add, a one-hot select of the shifted sum and the
+saturation.
 
 The write enable (loop_write_enable), the forward selects (forward_match_1,
 forward_match_2) and the count update (count_next) are separate signals. The
@@ -198,15 +211,15 @@ correspondence, starting from one reset cycle. Its tool commands are in
      - Time
    * - ``rtl/dpd_update_loop.sv``
      - equivalent, certificate accepted by the checker
-     - 46 s
+     - 5 min 7 s
    * - a copy without the history clear in the distance-2 compare
      - not equivalent, first difference on count_wr_data[0]
-     - 3 s
+     - 2 s
 
-The first run of the proof found a real fault. The step flags were computed
-from a shift inside an unsigned comparison, which did not extend the sign, so
-the step's upper bits never read as -1. The flags are now shifted into their
-own signed variables first.
+The checker is set to 4 threads but used about 6.5 cores on average in the
+passing run. Under the earlier update rule the proof also found a real fault
+in the first restructured loop: a shift inside an unsigned comparison did not
+extend the sign.
 
 Timing
 ------
@@ -229,26 +242,26 @@ its typical-only view, so these figures are estimates.
      - Worst path of the engine
      - Cells
    * - engine, restructured loop, 13.333 ns
-     - +2.93 ns (from hist1_gain, arrival 8.51 ns)
-     - +1.25 ns (forward select to the secant difference)
-     - 8,528
+     - +3.40 ns (from hist1_shift, arrival 8.03 ns)
+     - +1.28 ns (forward select to the secant difference)
+     - 9,797
    * - engine, reference loop, 13.333 ns
-     - +3.16 ns
-     - +1.25 ns
-     - 8,314
+     - +3.25 ns (arrival 8.18 ns)
+     - +1.23 ns (secant sum)
+     - 9,123
    * - loop alone, restructured, synthesized for 6 ns
-     - +7.35 ns (arrival 4.08 ns)
+     - +5.76 ns (arrival 5.67 ns)
      -
-     - 2,687
+     - 3,200
    * - loop alone, reference, synthesized for 6 ns
-     - +5.23 ns (arrival 6.20 ns)
+     - +3.70 ns (arrival 7.73 ns)
      -
-     - 1,498
+     - 1,709
 
 At the target clock the synthesis trades spare time for area, so the first
 two rows show what it left, not what the loop needs. The runs at 6 ns show
 the shortest loop each form reaches: the restructured loop is 2.1 ns faster,
-for about 1,200 more cells when synthesized for speed and about 200 more at
+for about 1,500 more cells when synthesized for speed and about 700 more at
 the target clock. The slack left is for the wires across the loop channel.
 The placed timing of the loop is part of the layout runs.
 
@@ -263,9 +276,12 @@ against it. Bins are drawn mostly from 42, 43 and 7, so forwards at both
 distances and same-edge collisions are frequent. Adaptation pauses at random
 while the host writes the bin that is then updated first, secant_clear and
 scan_en toggle at random, and one reset falls in the middle of the traffic.
-The bench fails unless distance-1 and distance-2 forwards, collisions,
-saturation, an update right after a host write and a stopped clock have all
-occurred.
+During a pause the host either swaps the live and shadow words of a bin and
+clears its count as a commit does, writes the same word to both as a warm
+start does, or writes random words. The bench fails unless distance-1 and
+distance-2 forwards, collisions, saturation, an update right after a host
+write, summed secant terms, first hits with a zero step and a stopped clock
+have all occurred.
 
 It runs under Verilator in under a second after an 11 s build, with the
 kit's cell models for the clock gate::
@@ -283,15 +299,18 @@ kit's cell models for the clock gate::
    * - Run (seed 7)
      - Result
    * - restructured loop
-     - pass, 28,610 updates, 8,669 distance-1 and 4,824 distance-2 forwards, 8,469 collisions
+     - pass, 28,393 updates, 8,409 distance-1 and 4,837 distance-2 forwards, 8,287 collisions, 411 secant terms
    * - reference loop in the engine
      - pass, same figures
    * - restructured loop without the distance-2 forward
-     - fail at cycle 785, count word of bin 43 differs
+     - fail at cycle 794, write data of bin 42 differs
+   * - engine that also sums first hits with a zero step
+     - fail at cycle 795, DEN and TERMS differ
 
-Seeds 1 to 5, 11 and 12 pass as well. With seed 3, line coverage reaches
-every line of the engine and the loop. The same bench also passes in the
-simulator in four states (seed 1, with the same cell models), where the
-collided read data is unknown and must not reach a write.
+Seeds 1 to 5 pass as well. With seed 3, line coverage reaches every line of
+the loop and every line of the engine except the saturation of the secant
+sums, which would take about 2^19 large terms in one block. The same bench
+also passes in the simulator in four states (seed 1, with the same cell
+models), where the collided read data is unknown and must not reach a write.
 
 Timing after placement is not checked here.
