@@ -196,8 +196,14 @@ module update_engine_tb;
   endfunction
 
   function automatic longint field(logic [31:0] word, int low, int bits);
-    longint value;
-    value = longint'((word >> low) & ((32'd1 << bits) - 1));
+    longint      value;
+    logic [31:0] shifted;
+    logic [31:0] mask;
+    logic [31:0] bits_kept;
+    shifted = word >> low;
+    mask = (32'd1 << bits) - 32'd1;
+    bits_kept = shifted & mask;
+    value = longint'(bits_kept);
     if (value >= (longint'(1) <<< (bits - 1))) begin
       value = value - (longint'(1) <<< bits);
     end
