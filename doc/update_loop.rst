@@ -283,7 +283,7 @@ distance-2 forwards, collisions, saturation, an update right after a host
 write, summed secant terms, first hits with a zero step and a stopped clock
 have all occurred.
 
-It runs under Verilator in under a second after an 11 s build, with the
+It runs under Verilator in under a second after a build of about 20 s, with the
 kit's cell models for the clock gate::
 
     verilator --binary --timing -DFUNCTIONAL -DUNIT_DELAY= --top-module update_engine_tb \
