@@ -48,9 +48,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_blockages.tcl
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
 
 # Clock tree
@@ -65,7 +65,7 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/routing_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antenna.tcl
 
 # Finishing
