@@ -57,13 +57,13 @@ $(STAMP_DIR)/$(1).md5: FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)))
-$(eval $(call content_stamp,floorplan,$(PROJECT_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/core_size.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/report_utilization.tcl $(FLOW_SCRIPTS)/floorplan_util.tcl,2_1_floorplan.odb))
+$(eval $(call content_stamp,floorplan,$(PROJECT_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/core_size.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/report_utilization.tcl $(FLOW_SCRIPTS)/floorplan_util.tcl $(FLOW_SCRIPTS)/routing_layers.tcl,2_1_floorplan.odb))
 $(eval $(call content_stamp,macros,$(FLOW_SCRIPTS)/macro_place.tcl,2_2_floorplan_macro.odb))
 $(eval $(call content_stamp,tapcell,$(FLOW_SCRIPTS)/tapcell.tcl,2_3_floorplan_tapcell.odb))
 $(eval $(call content_stamp,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/supply_pins.tcl,2_4_floorplan_pdn.odb))
 $(eval $(call content_stamp,place,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/channel_blockages.tcl $(FLOW_SCRIPTS)/placement_padding.tcl,3_1_place_gp_skip_io.odb))
 $(eval $(call content_stamp,cts,$(FLOW_SCRIPTS)/post_cts.tcl,4_1_cts.odb))
-$(eval $(call content_stamp,grt,$(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/antenna.tcl,5_1_grt.odb))
+$(eval $(call content_stamp,grt,$(FLOW_SCRIPTS)/global_route_setup.tcl $(FLOW_SCRIPTS)/antenna.tcl,5_1_grt.odb))
 
 STAMPS := $(addprefix $(STAMP_DIR)/,floorplan.md5 macros.md5 tapcell.md5 pdn.md5 place.md5 cts.md5 grt.md5)
 
