@@ -140,6 +140,16 @@ module marshwort_dpd_tb;
     return total * 0.866;
   endfunction
 
+  // Register model and cycle count
+  int core_cycle = 0;
+  logic [31:0] register_model [REGISTER_COUNT];
+  logic [31:0] register_mask [REGISTER_COUNT];
+  int reg_transfer_cycles = 0;
+  bit reg_in_reset = 1'b1;
+  int reg_edges = 0;
+  int reg_reset_edge = 0;
+  bit reg_expect_ack = 1'b0;
+
   // Errors and the end of a run
   int error_count = 0;
   int check_count = 0;
@@ -361,7 +371,6 @@ module marshwort_dpd_tb;
   tx_entry_t tx_queue [$];
   sample_record_t accepted_history [2];
   logic [23:0] departed [$];
-  int core_cycle = 0;
   int reset_assert_cycle = 0;
   int reset_release_cycle = 0;
   bit core_in_reset = 1'b1;
@@ -376,7 +385,6 @@ module marshwort_dpd_tb;
   int departure_count = 0;
   int max_latency = 0;
   int min_latency = 1000;
-  int max_outstanding = 0;
   logic [27:0] expected_directed [$];
 
   function automatic sample_record_t record_of(logic [23:0] x);
@@ -676,9 +684,6 @@ module marshwort_dpd_tb;
           first_accept_cycle = core_cycle;
         end
         last_accept_cycle = core_cycle;
-        if (tx_queue.size() > max_outstanding) begin
-          max_outstanding = tx_queue.size();
-        end
       end
     end
   end
@@ -833,15 +838,6 @@ module marshwort_dpd_tb;
 
   // Register port
 
-  logic [31:0] register_model [REGISTER_COUNT];
-  logic [31:0] register_mask [REGISTER_COUNT];
-  int reg_transfer_cycles = 0;
-  int reg_in_flight = 0;
-  bit reg_in_reset = 1'b1;
-  int reg_edges = 0;
-  int reg_reset_edge = 0;
-  bit reg_expect_ack = 1'b0;
-
   function automatic void registers_after_reset();
     register_model[ADDR_ID] = ID_VALUE;
     register_model[ADDR_CONTROL] = 0;
@@ -918,7 +914,6 @@ module marshwort_dpd_tb;
       reg_wdata <= data;
       reg_req <= 1'b1;
       reg_expect_ack = 1'b1;
-      reg_in_flight++;
       do begin
         @(posedge reg_clk);
         edges++;
@@ -955,7 +950,6 @@ module marshwort_dpd_tb;
         fail($sformatf("reg_ack fell %0d reg_clk edges after reg_req fell, at most 2 allowed", edges - 2));
       end
       reg_expect_ack = 1'b0;
-      reg_in_flight--;
       reg_transfer_cycles = core_cycle - start_cycle;
     endtask
 
@@ -1478,11 +1472,10 @@ module marshwort_dpd_tb;
       tx_valid_percent = 100;
       ready_stall_percent = 0;
       ready_hold_low = 1'b1;
-      max_outstanding = 0;
       wait_cycles(200);
       check_count++;
-      if (max_outstanding < BUFFER_DEPTH) begin
-        fail($sformatf("only %0d samples were taken during a long stall", max_outstanding));
+      if (tx_queue.size() < BUFFER_DEPTH) begin
+        fail($sformatf("only %0d samples are held after a long stall", tx_queue.size()));
       end
       ready_hold_low = 1'b0;
       wait_cycles(500);
