@@ -34,7 +34,11 @@
     {"port": "obs_rst_n", "active": "low", "sync": false},
     {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {"top": "marshwort_dpd_tb", "files": ["tb/marshwort_dpd_tb.sv"], "inc": [], "data": ["tests/cases"],
+            "seconds": 20, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=stalls", "+test=stalls +seed=2", "+test=registers",
+                         "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",
+                         "+test=resets +seed=4", "+test=uplink"]},
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
