@@ -34,6 +34,9 @@ FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 .PHONY: runtime synth floorplan place cts grt route finish placed-def FORCE
 FORCE:
 
+# Databases reached through the pattern rules below are results, never intermediate files
+.SECONDARY:
+
 # Run-time copies of the SRAM views
 # The Liberty loses its 0.04 ns limit on the address and mask pins, and every
 # input pin of the LEF gets an antenna gate area, so the router protects it.
