@@ -25,17 +25,17 @@ met5 straps, where the supply pins are.
    * - Item
      - First integrated netlist
    * - cells after synthesis
-     - 50,995 (8,841 flops)
+     - 57,730 (9,122 flops)
    * - standard cells with scan flops
-     - 607,374 um2
+     - 650,824 um2
    * - nine SRAMs (479.78 x 397.5 um each)
      - 1,716,413 um2
    * - core at 46%
-     - 5,053,002 um2
+     - 5,147,338 um2
    * - core width x height
-     - 2,752.18 x 1,836.00 um
+     - 2,778.86 x 1,852.32 um
    * - die width x height
-     - 2,772.42 x 1,857.76 um
+     - 2,799.10 x 1,874.08 um
    * - utilization at floorplan (``flow/report_utilization.tcl``)
      - 45.99%
 
@@ -75,19 +75,19 @@ grid and to row boundaries.
      - tap 0
    * - count
      - R0
-     - (560.28, 1321.92)
-     - (1268.68, 1321.92)
-     - (1977.54, 1321.92)
+     - (560.28, 1332.80)
+     - (1276.96, 1332.80)
+     - (1993.18, 1332.80)
    * - shadow
      - MX
-     - (560.28, 699.04)
-     - (1268.68, 699.04)
-     - (1977.54, 699.04)
+     - (560.28, 704.48)
+     - (1276.96, 704.48)
+     - (1993.18, 704.48)
    * - live
      - MX
-     - (560.28, 204.00)
-     - (1268.68, 204.00)
-     - (1977.54, 204.00)
+     - (560.28, 209.44)
+     - (1276.96, 209.44)
+     - (1993.18, 209.44)
 
 .. list-table:: Strips and channels on the first integrated netlist
    :header-rows: 1
@@ -99,25 +99,25 @@ grid and to row boundaries.
      - 550.2 wide
      - input stage, index unit, register file, FIFO, aligner, estimator, west pins
    * - tap 2 to tap 1 channel
-     - 228.6 wide
+     - 236.9 wide
      - update logic of both taps
    * - tap 1 to tap 0 channel
-     - 229.1 wide
+     - 236.4 wide
      - uplink, update logic of both taps
    * - east strip
-     - 305.0 wide
+     - 316.0 wide
      - last partial-sum add, rounding, output buffer, east pins
    * - south band
-     - 193.1 high
+     - 198.6 high
      - tap engines, first uplink stage
    * - middle channel
      - 97.5 high
      - secant reads of live port 0 and update reads of shadow port 1
    * - loop channel
-     - 225.4 high
+     - 230.8 high
      - update loops between the shadow and count din0 rows
    * - north band
-     - 127.5 high
+     - 132.9 high
      - count table reads, second uplink stage
 
 Rows stop 10.12 um from a macro's sides and 5.44 um (two rows) above and
@@ -149,10 +149,10 @@ stages to its north pin.
      - tx_out_*, tx_out_ready
    * - south
      - met2
-     - ul_in_* (66), between x = 1,758.5 and 1,967.5 um
+     - ul_in_* (66), between x = 1,766.7 and 1,983.2 um
    * - north
      - met2
-     - ul_out_* (66), between x = 1,758.5 and 1,967.5 um
+     - ul_out_* (66), between x = 1,766.7 and 1,983.2 um
 
 Power grid
 ----------
@@ -187,10 +187,10 @@ The supply pins of the block are 5 um long pieces at the west and east ends
 of every met5 strap (``flow/supply_pins.tcl``), which is where the chip feeds
 the grid, so the static drop is taken from those points. As an estimate, the
 block draws about 150 mW (nine SRAMs at 7.9 mW each by their Liberty power
-plus 5 mW, and the logic), which is 83 mA from 1.8 V. With 33 or 34 straps per net,
-each strap carries about 2.4 mA over 2,772 um at 0.0285 ohm per square and
-3.2 um width, which is 24.7 ohm. A strap fed at both ends with an even load
-drops I x R / 8, about 7.4 mV or 0.4% of the supply. The met4 and met1 parts
+plus 5 mW, and the logic), which is 83 mA from 1.8 V. With 34 straps per net,
+each strap carries about 2.4 mA over 2,799 um at 0.0285 ohm per square and
+3.2 um width, which is 24.9 ohm. A strap fed at both ends with an even load
+drops I x R / 8, about 7.5 mV or 0.4% of the supply. The met4 and met1 parts
 add less than a tenth of that, so the 3% limit leaves a wide margin.
 
 Scan
@@ -214,10 +214,10 @@ the RTL ties low, are moved to the last flop of each chain.
      - Flops
    * - 0 to 4
      - core_clk
-     - 1,388 each
+     - 1,435 each
    * - 5
      - core_clk
-     - 1,384
+     - 1,430
    * - 6
      - obs_clk
      - 433
@@ -251,7 +251,13 @@ and met4 free for pin access (``flow/routing_layers.tcl``). After global
 routing, antennas are repaired with a ratio margin of 30%
 (``flow/antenna.tcl``). The SRAM's LEF gives no antenna gate area, so the
 flow reads a run-time copy that gives every input pin 0.06 um2, and the
-repair then also protects the nets into the SRAMs.
+repair then also protects the nets into the SRAMs. The diodes load the nets
+they protect, so transitions and timing are repaired once more after them.
+
+The adjustments are set just before global routing and not at the
+floorplan, because the routability-driven placer reads them as well and
+then inflates every cell. Placement aims at a density of 0.5 and is driven
+by timing only.
 
 Checks
 ------
