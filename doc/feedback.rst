@@ -24,7 +24,11 @@ Both clocks run at 75 MHz, so the FIFO normally holds three or four entries.
 A write into a full FIFO drops the sample and flips a toggle in the
 observation domain. The read side turns each change of the synchronized
 toggle into a one-cycle ``fifo_overflow`` pulse, which sets the sticky
-FIFO_OVERFLOW bit in STATUS. The aligner also counts it as a loss of pairing,
+FIFO_OVERFLOW bit in STATUS. The read side returns the toggle through a
+second synchronizer, and the write side flips it again only once that copy
+matches, because two flips within one core_clk cycle would cancel out. A
+fast or bursty obs_clk can drop a sample in most of its cycles, and the
+overflows between two flips are merged into the next one. The aligner also counts it as a loss of pairing,
 because the dropped sample leaves the outstanding count one too high.
 
 Resets

@@ -46,7 +46,11 @@ module dpd_obs_fifo (
   logic [4:0] rd_gray_obs;
   logic       full;
   logic       write;
+  logic       dropped;
   logic       overflow_toggle;
+  logic       overflow_pending;
+  logic       overflow_ack;
+  logic       overflow_send;
 
   logic [23:0] memory [16];
 
@@ -54,21 +58,29 @@ module dpd_obs_fifo (
   assign write = in_valid && write_open && !full;
   assign wr_bin_next = wr_bin + 5'd1;
 
+  // The toggle flips again only after the read side has returned its last
+  // change, because two flips within one core_clk cycle would cancel out.
+  // Overflows in the meantime are merged into the pending flip.
+  assign dropped = in_valid && write_open && full;
+  assign overflow_send = (dropped || overflow_pending) && overflow_toggle == overflow_ack;
+
   always_ff @(posedge obs_clk or negedge obs_rst_n) begin
     if (!obs_rst_n) begin
       write_open <= 1'b0;
       wr_bin <= '0;
       wr_gray <= '0;
       overflow_toggle <= 1'b0;
+      overflow_pending <= 1'b0;
     end else begin
       write_open <= 1'b1;
       if (write) begin
         wr_bin <= wr_bin_next;
         wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
       end
-      if (in_valid && write_open && full) begin
+      if (overflow_send) begin
         overflow_toggle <= !overflow_toggle;
       end
+      overflow_pending <= (dropped || overflow_pending) && !overflow_send;
     end
   end
 
@@ -142,7 +154,7 @@ module dpd_obs_fifo (
 
   assign overflow = read_open && overflow_seen != overflow_last;
 
-  // Read pointer to the write side
+  // Read pointer and overflow acknowledge to the write side
   dpd_sync #(
     .WIDTH (5)
   ) u_rd_gray_sync (
@@ -150,6 +162,13 @@ module dpd_obs_fifo (
     .rst_n (obs_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_obs)
+  );
+
+  dpd_sync u_overflow_ack_sync (
+    .clk   (obs_clk),
+    .rst_n (obs_rst_n),
+    .d     (overflow_seen),
+    .q     (overflow_ack)
   );
 
 endmodule
