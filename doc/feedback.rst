@@ -248,7 +248,8 @@ In the cycle after the divisions:
   down, with a borrow that raises INTEGER by 1. A carry at INTEGER 0 or a
   borrow at INTEGER 61 leaves DELAY unchanged. A change gives ``delay_load``.
 * ERROR_POWER becomes ``P_e >> 8``, BLOCK_COUNT goes up by 1 (wrapping at
-  16 bits), and ``commit_start`` pulses when AUTO_COMMIT is set.
+  16 bits), ``commit_start`` pulses when AUTO_COMMIT is set, and
+  ``block_done`` pulses to set STATUS.BLOCK_SEEN.
 
 The next cycle ``block_start`` pulses. It clears the accumulators and, as
 ``secant_clear``, the taps' secant sums, and the next block starts. A block
@@ -269,7 +270,8 @@ After a core reset, and whenever ``flush`` is high, the estimator waits. When
 ``flush`` falls it pulses ``block_start`` and starts a new block, so no error
 from before a reset of either side reaches a table or an estimate. A
 ``pairing_lost`` pulse during a block abandons it in the same way, and the
-next cycle starts a new block. A flush or a loss during a block end lets the
+next cycle starts a new block. These starts give no ``block_done``, so
+STATUS keeps its reset value until the first block has ended. A flush or a loss during a block end lets the
 block end finish first.
 
 Divider
@@ -413,6 +415,10 @@ Ports
      - out
      - 1, 1
      - a new block starts (one signal)
+   * - block_done
+     - out
+     - 1
+     - a block has ended and its results are written, sets BLOCK_SEEN
    * - block_busy
      - out
      - 1

@@ -293,9 +293,11 @@ STATUS reads INIT_DONE as 1 in practice, because no transfer is served
 during init. COMMIT_BUSY is high from a commit request until the last tap
 has copied its last word. FIFO_OVERFLOW is set by every overflow of the
 observation FIFO and stays set until CLEAR_OVERFLOW. BLOCK_SEEN is set at
-the start of every capture block, the first after a reset included, and
-stays set until CLEAR_BLOCK_SEEN, so a host that clears it and later finds
-it set knows that ERROR_POWER and BLOCK_COUNT have moved on. PAIRING_LOST is
+the end of every capture block, the first after a reset included, when
+ERROR_POWER and BLOCK_COUNT take its results. It stays set until
+CLEAR_BLOCK_SEEN, so a host that clears it and later finds it set knows that
+ERROR_POWER and BLOCK_COUNT have moved on. A block abandoned because of a
+reset or a loss of pairing does not set it. PAIRING_LOST is
 set when the aligner loses the pairing of observation and transmitted
 samples (see the specification's feedback alignment) and stays set until
 CLEAR_PAIRING_LOST. BLOCK_COUNT is the estimator's count of capture blocks.
@@ -346,7 +348,7 @@ Requests that meet
    * - a host read and an estimator load of the same register in the same
        cycle
      - The read returns the value before the load.
-   * - an overflow, a block start or a pairing loss in the cycle of its
+   * - an overflow, a block end or a pairing loss in the cycle of its
        clear
      - The bit stays set.
    * - COMMIT from the host and the estimator's automatic commit, together

@@ -50,6 +50,7 @@ module dpd_estimator (
   input  logic [15:0] secant2_terms,
 
   output logic        block_start,
+  output logic        block_done,
   output logic        secant_clear,
   output logic        block_busy,
   output logic        commit_start,
@@ -265,6 +266,7 @@ module dpd_estimator (
       count <= '0;
       job <= '0;
       block_start <= 1'b0;
+      block_done <= 1'b0;
       commit_start <= 1'b0;
       delay_load <= 1'b0;
       new_delay_integer <= '0;
@@ -276,6 +278,7 @@ module dpd_estimator (
       block_count <= '0;
     end else begin
       block_start <= 1'b0;
+      block_done <= 1'b0;
       commit_start <= 1'b0;
       delay_load <= 1'b0;
       gain_load <= 1'b0;
@@ -334,6 +337,7 @@ module dpd_estimator (
         default: begin
           state <= COLLECT;
           block_start <= 1'b1;
+          block_done <= 1'b1;
           count <= '0;
           commit_start <= auto_commit;
           error_power <= {1'b0, err_power[38:8]};

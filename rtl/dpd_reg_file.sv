@@ -34,7 +34,7 @@ module dpd_reg_file (
   input  logic [15:0] new_slope_q,
   input  logic [31:0] error_power,
   input  logic [15:0] block_count,
-  input  logic        block_start,
+  input  logic        block_done,
 
   output logic        adapt_enable,
   output logic        auto_commit,
@@ -309,7 +309,7 @@ module dpd_reg_file (
       end else if (write_strobe && cmd_addr == ADDR_COMMAND && cmd_wdata[1]) begin
         overflow_seen <= 1'b0;
       end
-      if (block_start) begin
+      if (block_done) begin
         block_seen <= 1'b1;
       end else if (write_strobe && cmd_addr == ADDR_COMMAND && cmd_wdata[2]) begin
         block_seen <= 1'b0;

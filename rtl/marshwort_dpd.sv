@@ -173,6 +173,7 @@ module marshwort_dpd #(
 
   // Estimator results
   logic        block_start;
+  logic        block_done;
   logic        secant_clear;
   logic        delay_load;
   logic [5:0]  new_delay_integer;
@@ -212,7 +213,7 @@ module marshwort_dpd #(
     .new_slope_q    (new_slope_q),
     .error_power    (error_power),
     .block_count    (block_count),
-    .block_start    (block_start),
+    .block_done     (block_done),
     .adapt_enable   (adapt_enable),
     .auto_commit    (auto_commit),
     .secant_enable  (secant_enable),
@@ -378,6 +379,7 @@ module marshwort_dpd #(
     .secant2_terms      (secant2_terms),
     .secant_clear       (secant_clear),
     .block_start        (block_start),
+    .block_done         (block_done),
     .block_busy         (block_busy),
     .commit_start       (auto_commit_start),
     .delay_load         (delay_load),
