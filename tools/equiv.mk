@@ -1,0 +1,28 @@
+# Equivalence of the placed netlist against the RTL with eqcheck: make -f tools/equiv.mk placed-equiv
+# The placed netlist comes from laypnr's 3_place.odb. Scan is held off, and scan_out,
+# which the RTL ties low and the chains drive, is taken off both designs.
+
+EQUIV_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+EQUIV_DIR ?= $(EQUIV_ROOT)/build/equiv
+EQUIV_STAGE ?= 3_place
+EQUIV_RESULTS ?= $(EQUIV_ROOT)/build/flow/results/sky130hd/marshwort_dpd/base
+PDK_ROOT ?= /opt/pdk
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(EQUIV_ROOT)/build/flow/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_ROOT)/design.json"))["files"]))'))
+
+.PHONY: placed-equiv
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with the inputs one folder below.
+placed-equiv:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	echo 'read_db $(EQUIV_RESULTS)/$(EQUIV_STAGE).odb; write_verilog $(EQUIV_DIR)/in/placed.v' > $(EQUIV_DIR)/write_netlist.tcl
+	laypnr -exit $(EQUIV_DIR)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	python3 $(EQUIV_ROOT)/tools/drop_port.py scan_out $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v
+	gatesyn ref --top marshwort_dpd --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_ROOT)/tools/placed_equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -n 1 eqcheck.log; exit $$status
