@@ -4,11 +4,12 @@ SHELL := /bin/bash
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIM := $(MAKE) --no-print-directory -f tools/sim.mk
 PROOF := $(MAKE) --no-print-directory -f tools/proof.mk
+EQUIV := $(MAKE) --no-print-directory -f tools/equiv.mk
 CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: bench bench-fourstate xcheck loop-proof synth floorplan place cts grt route finish \
-	placed-def check-floorplan function-checks early test signoff
+	placed-def placed-equiv check-floorplan function-checks early test signoff
 
 # Simulation and proofs
 bench:
@@ -22,6 +23,10 @@ xcheck:
 
 loop-proof:
 	$(PROOF) loop-proof
+
+# The placed netlist against the RTL
+placed-equiv:
+	$(EQUIV) placed-equiv
 
 # Synthesis and layout stages
 synth floorplan place cts grt route finish placed-def:
