@@ -174,9 +174,8 @@ Outputs
    * - est_fi, est_z
      - fi (13 bits) and the top eight bits of z
 
-``est_valid`` is high for a sample that was paired with p at most 61 while
-``flush`` and ``discard`` are low. ``upd_valid`` also needs ``block_busy``
-low. The update engines
+``est_valid`` and ``upd_valid`` are high for a sample that was paired with
+p at most 61 while ``flush`` and ``discard`` are low. The update engines
 apply ADAPT_EN themselves, so the aligner does not.
 
 Estimator
@@ -225,12 +224,15 @@ alone would pull FRACTION towards the other.
 Block end
 ~~~~~~~~~
 
-When the last sample of the block is taken, ``block_busy`` rises and the
-estimator ignores further samples. The aligner stops issuing updates, so the
-taps' secant sums stay still while they are read. The estimator first waits
-32 cycles, so every update issued before the block end has reached the secant
-sums (the update engines must add a sum within 32 cycles of ``upd_valid``).
-It then runs up to eight divisions on the shared divider, in this order:
+When the last sample of the block is taken, the estimator ignores further
+samples until the next block starts. The aligner goes on issuing updates,
+because the specification applies every error while adaptation runs. The
+estimator first waits 32 cycles, so every update issued before the block end
+has reached the secant sums (the update engines must add a sum within 32
+cycles of ``upd_valid``). It then raises ``secant_hold`` until the next
+block starts, and the taps drop any secant term that lands meanwhile, so
+the sums stay still while they are read. The table updates themselves go on.
+It runs up to eight divisions on the shared divider, in this order:
 
 #. When ALIGN_EN is set and P_fi is not 0:
    ``c = sat_16((R * 4096) / P_fi)``, I and Q, then ``gain_load``.
@@ -325,10 +327,6 @@ Ports
      - in
      - 16, 16
      - GAIN_PHASE
-   * - block_busy
-     - in
-     - 1
-     - estimator block end, pauses updates
    * - block_start
      - in
      - 1
@@ -419,10 +417,10 @@ Ports
      - out
      - 1
      - a block has ended and its results are written, sets BLOCK_SEEN
-   * - block_busy
+   * - secant_hold
      - out
      - 1
-     - block end in progress
+     - the taps' secant sums are being divided, terms are dropped
    * - commit_start
      - out
      - 1

@@ -141,8 +141,9 @@ A secant term is summed only when the loop's source count is zero (count'
 is 1) and the step dG = G_live - G is not zero in I or Q. NUM and DEN
 saturate at 48 bits (DEN at the largest positive value, since it only grows)
 and TERMS counts the summed terms, saturating at 65535. secant_clear loads
-the sums at its edge with the term that lands there, or with zero, so every
-term is counted in exactly one block.
+the sums at its edge with the term that lands there, or with zero. A term
+that lands while secant_hold is high, during the estimator's divisions at a
+block end, is dropped, so the sums stay still while they are read.
 
 Restructuring
 -------------

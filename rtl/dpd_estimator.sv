@@ -1,7 +1,7 @@
 // Estimator. Over a capture block it sums the lag-0 correlation of reference
 // and interpolated feedback, the feedback and error powers, and two coarse
 // correlations that compare the lags on either side. At the block end it
-// pauses updates, lets the taps' secant sums settle, and runs its divisions
+// lets the taps' secant sums settle, holds them, and runs its divisions
 // one after the other on the shared divider: c from the lag-0 correlation,
 // then each tap's slope, which is replaced only after at least 16 secant terms
 // and with a positive I part. FRACTION moves one step, ERROR_POWER and BLOCK_COUNT
@@ -52,7 +52,7 @@ module dpd_estimator (
   output logic        block_start,
   output logic        block_done,
   output logic        secant_clear,
-  output logic        block_busy,
+  output logic        secant_hold,
   output logic        commit_start,
   output logic        delay_load,
   output logic [5:0]  new_delay_integer,
@@ -93,8 +93,8 @@ module dpd_estimator (
   assign count_last = ((block_length < MIN_BLOCK) ? MIN_BLOCK : block_length) - 16'd1;
   assign accept = est_valid && state == COLLECT;
   assign block_end = accept && count == count_last;
-  assign block_busy = block_end || (state != COLLECT && state != RESTART);
   assign secant_clear = block_start;
+  assign secant_hold = state == DIVIDE || state == WAIT || state == FINISH;
 
   // Products
   logic               product_clk;

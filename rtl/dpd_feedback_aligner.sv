@@ -26,7 +26,6 @@ module dpd_feedback_aligner (
   input  logic [7:0]  delay_fraction,
   input  logic [15:0] gain_i,
   input  logic [15:0] gain_q,
-  input  logic        block_busy,
   input  logic        block_start,
 
   output logic        upd_valid,
@@ -313,7 +312,7 @@ module dpd_feedback_aligner (
       upd_valid <= 1'b0;
     end else begin
       est_valid <= pair_ok;
-      upd_valid <= pair_ok && !block_busy;
+      upd_valid <= pair_ok;
     end
   end
 

@@ -35,6 +35,7 @@ module dpd_update_engine (
   output logic [7:0]  count_wr_addr,
   output logic [31:0] count_wr_data,
   input  logic        secant_clear,
+  input  logic        secant_hold,
   output logic [47:0] secant_num_i,
   output logic [47:0] secant_num_q,
   output logic [47:0] secant_den,
@@ -365,7 +366,9 @@ module dpd_update_engine (
     end
   end
 
-  // Secant sums. A term that lands with secant_clear starts the new sums, so none is lost.
+  // Secant sums. A term that lands with secant_clear starts the new sums. A term
+  // that lands while secant_hold is high is dropped, so the sums stay still while
+  // the estimator divides them at a block end.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       secant_num_i <= '0;
@@ -377,7 +380,7 @@ module dpd_update_engine (
       secant_num_q <= term_valid ? 48'(term_num_q) : '0;
       secant_den <= term_valid ? 48'(term_den) : '0;
       secant_terms <= term_valid ? 16'd1 : '0;
-    end else if (term_valid) begin
+    end else if (term_valid && !secant_hold) begin
       secant_num_i <= saturating_sum(secant_num_i, 48'(term_num_i));
       secant_num_q <= saturating_sum(secant_num_q, 48'(term_num_q));
       secant_den <= saturating_sum(secant_den, 48'(term_den));

@@ -273,7 +273,7 @@ module marshwort_dpd #(
   logic [7:0]  est_z_i;
   logic [7:0]  est_z_q;
   logic        flush;
-  logic        block_busy;
+  logic        secant_hold;
 
   dpd_feedback_aligner u_aligner (
     .clk            (core_clk),
@@ -292,7 +292,6 @@ module marshwort_dpd #(
     .delay_fraction (delay_fraction),
     .gain_i         (gain_i),
     .gain_q         (gain_q),
-    .block_busy     (block_busy),
     .block_start    (block_start),
     .upd_valid      (upd_valid),
     .upd_err_i      (upd_err_i),
@@ -380,7 +379,7 @@ module marshwort_dpd #(
     .secant_clear       (secant_clear),
     .block_start        (block_start),
     .block_done         (block_done),
-    .block_busy         (block_busy),
+    .secant_hold        (secant_hold),
     .commit_start       (auto_commit_start),
     .delay_load         (delay_load),
     .new_delay_integer  (new_delay_integer),
@@ -444,6 +443,7 @@ module marshwort_dpd #(
     .slope_q      (slope0_q),
     .shift_base   (shift_base),
     .secant_clear (secant_clear),
+    .secant_hold  (secant_hold),
     .secant_num_i (secant0_num_i),
     .secant_num_q (secant0_num_q),
     .secant_den   (secant0_den),
@@ -489,6 +489,7 @@ module marshwort_dpd #(
     .slope_q      (slope1_q),
     .shift_base   (shift_base),
     .secant_clear (secant_clear),
+    .secant_hold  (secant_hold),
     .secant_num_i (secant1_num_i),
     .secant_num_q (secant1_num_q),
     .secant_den   (secant1_den),
@@ -532,6 +533,7 @@ module marshwort_dpd #(
       .slope_q      (slope2_q),
       .shift_base   (shift_base),
       .secant_clear (secant_clear),
+    .secant_hold  (secant_hold),
       .secant_num_i (secant2_num_i),
       .secant_num_q (secant2_num_q),
       .secant_den   (secant2_den),
