@@ -85,6 +85,25 @@ module marshwort_dpd_tb;
 
   marshwort_dpd dut (.*);
 
+  // Inputs that the class's tasks set. Verilator does not settle logic that an input
+  // written from class code feeds, so module processes copy them a picosecond later.
+  logic core_rst_command;
+  logic obs_rst_command;
+  logic reg_rst_command;
+  logic reg_req_command = 1'b0;
+  logic reg_we_command = 1'b0;
+  logic [7:0] reg_addr_command = '0;
+  logic [31:0] reg_wdata_command = '0;
+
+  always @(core_rst_command) #0.001 core_rst_n = core_rst_command;
+  always @(obs_rst_command) #0.001 obs_rst_n = obs_rst_command;
+  always @(reg_rst_command) #0.001 reg_rst_n = reg_rst_command;
+  always @(reg_req_command) #0.001 reg_req = reg_req_command;
+  always @(reg_we_command) #0.001 reg_we = reg_we_command;
+  always @(reg_addr_command) #0.001 reg_addr = reg_addr_command;
+  always @(reg_wdata_command) #0.001 reg_wdata = reg_wdata_command;
+
+
   // Clocks
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -511,6 +530,7 @@ module marshwort_dpd_tb;
   bit model_valid = 1'b0;
   bit model_hold = 1'b0;
   bit touched [3][256];
+  bit model_skip [3];
 
   function automatic void model_pair(logic [23:0] f);
     int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
@@ -530,6 +550,9 @@ module marshwort_dpd_tb;
       int b = bin_of(field(r_k, 0, 12), field(r_k, 12, 12));
       logic [31:0] g = shadow[k][b];
       logic [31:0] c = count_table[k][b];
+      if (model_skip[k]) begin
+        continue;
+      end
       update_rule(g, c, live[k][b], register_model[ADDR_SLOPE0 + k], projection(e, r_k), shift_base);
       shadow[k][b] = g;
       count_table[k][b] = c;
@@ -882,6 +905,7 @@ module marshwort_dpd_tb;
 
   // The host's port logic shares reg_rst_n, so its request falls with it
   always @(negedge reg_rst_n) begin
+    reg_req_command = 1'b0;
     reg_req = 1'b0;
     reg_in_reset = 1'b1;
     reg_reset_edge = reg_edges;
@@ -909,10 +933,10 @@ module marshwort_dpd_tb;
         @(posedge reg_clk);
       end
       start_cycle = core_cycle;
-      reg_addr <= address;
-      reg_we <= write;
-      reg_wdata <= data;
-      reg_req <= 1'b1;
+      reg_addr_command = address;
+      reg_we_command = write;
+      reg_wdata_command = data;
+      reg_req_command = 1'b1;
       reg_expect_ack = 1'b1;
       do begin
         @(posedge reg_clk);
@@ -934,9 +958,9 @@ module marshwort_dpd_tb;
           fail($sformatf("a write returned reg_rdata %h", rdata));
         end
       end
-      reg_req <= 1'b0;
-      reg_addr <= 8'(random32());
-      reg_wdata <= random32();
+      reg_req_command = 1'b0;
+      reg_addr_command = 8'(random32());
+      reg_wdata_command = random32();
       edges = 0;
       do begin
         @(posedge reg_clk);
@@ -974,6 +998,16 @@ module marshwort_dpd_tb;
       check_count++;
       if (value !== expected) begin
         fail($sformatf("%s: register %02h reads %h, expected %h", what, address, value, expected));
+      end
+    endtask
+
+    // STATUS with nothing pending: INIT_DONE, and BLOCK_SEEN from the block that starts after a reset
+    static task expect_status_idle(string what);
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value);
+      check_count++;
+      if ((value & ~32'h0000_0008) !== 32'd1) begin
+        fail($sformatf("%s: STATUS reads %h, expected INIT_DONE and at most BLOCK_SEEN", what, value));
       end
     endtask
 
@@ -1116,9 +1150,9 @@ module marshwort_dpd_tb;
 
     static task boot();
       obs_phase_ns = real'(random_range(0, 999)) * period_ns / 1000.0;
-      core_rst_n = 1'b0;
-      obs_rst_n = 1'b0;
-      reg_rst_n = 1'b0;
+      core_rst_command = 1'b0;
+      obs_rst_command = 1'b0;
+      reg_rst_command = 1'b0;
       tables_after_init();
       registers_after_reset();
       clear_history();
@@ -1126,15 +1160,15 @@ module marshwort_dpd_tb;
       fork
         begin
           #(real'(random_range(0, 300)));
-          core_rst_n = 1'b1;
+          core_rst_command = 1'b1;
         end
         begin
           #(real'(random_range(0, 300)));
-          obs_rst_n = 1'b1;
+          obs_rst_command = 1'b1;
         end
         begin
           #(real'(random_range(0, 300)));
-          reg_rst_n = 1'b1;
+          reg_rst_command = 1'b1;
         end
       join
       wait_init();
@@ -1179,14 +1213,11 @@ module marshwort_dpd_tb;
 
       // Reset values, and TABLE_DATA reading live tap 0 bin 0
       for (int address = 0; address < REGISTER_COUNT; address++) begin
-        logic [31:0] expected = register_model[address];
         if (address == ADDR_STATUS) begin
-          expected = 32'd1;
+          expect_status_idle("reset value");
+        end else begin
+          expect_register(8'(address), address == ADDR_TABLE_DATA ? UNITY : register_model[address], "reset value");
         end
-        if (address == ADDR_TABLE_DATA) begin
-          expected = UNITY;
-        end
-        expect_register(8'(address), expected, "reset value");
       end
       expect_register(ADDR_TABLE_SELECT, 32'h0000_0100, "TABLE_DATA read moves the bin");
 
@@ -1211,7 +1242,11 @@ module marshwort_dpd_tb;
           if (address == ADDR_TABLE_DATA) begin
             continue;
           end
-          expect_register(8'(address), address == ADDR_STATUS ? 32'd1 : register_model[address], "read-back");
+          if (address == ADDR_STATUS) begin
+          expect_status_idle("read-back");
+        end else begin
+          expect_register(8'(address), register_model[address], "read-back");
+        end
         end
       end
       set_control(4'd0);
@@ -1331,7 +1366,7 @@ module marshwort_dpd_tb;
         fail($sformatf("STATUS after CLEAR_OVERFLOW is %h", value));
       end
       reg_write(ADDR_COMMAND, 32'd8);
-      expect_register(ADDR_STATUS, 32'd1, "STATUS after CLEAR_PAIRING_LOST");
+      expect_status_idle("STATUS after CLEAR_PAIRING_LOST");
 
       // 64 samples out with no observation lose the pairing too
       tx_mode = TX_UNIFORM;
@@ -1386,10 +1421,10 @@ module marshwort_dpd_tb;
       bit done;
       @(posedge reg_clk);
       #(real'(random_range(1, 39)));
-      reg_rst_n = 1'b0;
+      reg_rst_command = 1'b0;
       #(RESET_NS);
       @(negedge reg_clk);
-      reg_rst_n = 1'b1;
+      reg_rst_command = 1'b1;
       reg_transfer(1'b0, ADDR_ID, 32'd0, value, done);
       check_count++;
       if (value !== ID_VALUE) begin
@@ -1541,6 +1576,7 @@ module marshwort_dpd_tb;
       end
       wait_obs_idle();
       obs_model_queue.delete();
+      obs_from_list = 1'b0;
       pairs_modelled = departures_all.size();
       model_prev_f = value;
       model_valid = 1'b1;
@@ -1597,27 +1633,32 @@ module marshwort_dpd_tb;
     // Reads every word that the model's updates touched and compares
     static task check_touched(string what);
       logic [31:0] word;
-      int compared = 0;
+      int places [$];
       for (int k = 0; k < 3; k++) begin
         for (int b = 0; b < 256; b++) begin
           if (touched[k][b]) begin
-            table_read(k, TABLE_SHADOW, b, word);
-            check_count++;
-            if (word !== shadow[k][b]) begin
-              fail($sformatf("%s: shadow word of tap %0d bin %0d is %h, model %h", what, k, b, word, shadow[k][b]));
-            end
-            select_table(k, TABLE_COUNT, b);
-            reg_read(ADDR_TABLE_DATA, word);
-            check_count++;
-            if (word !== count_table[k][b]) begin
-              fail($sformatf("%s: count word of tap %0d bin %0d is %h, model %h", what, k, b, word, count_table[k][b]));
-            end
-            compared++;
+            places.push_back(k * 256 + b);
           end
         end
       end
-      if (compared == 0) begin
+      check_count++;
+      if (places.size() == 0) begin
         fail($sformatf("%s: no update reached a table", what));
+      end
+      foreach (places[index]) begin
+        int k = places[index] / 256;
+        int b = places[index] % 256;
+        table_read(k, TABLE_SHADOW, b, word);
+        check_count++;
+        if (word !== shadow[k][b]) begin
+          fail($sformatf("%s: shadow word of tap %0d bin %0d is %h, model %h", what, k, b, word, shadow[k][b]));
+        end
+        select_table(k, TABLE_COUNT, b);
+        reg_read(ADDR_TABLE_DATA, word);
+        check_count++;
+        if (word !== count_table[k][b]) begin
+          fail($sformatf("%s: count word of tap %0d bin %0d is %h, model %h", what, k, b, word, count_table[k][b]));
+        end
       end
     endtask
 
@@ -1625,9 +1666,9 @@ module marshwort_dpd_tb;
       logic [31:0] status;
       reg_read(ADDR_STATUS, status);
       check_count++;
-      if (status[2] !== 1'b0) begin
-        fail($sformatf("%s: the observation FIFO overflowed, so the check is void", what));
-        reg_write(ADDR_COMMAND, 32'd2);
+      if (status[2] !== 1'b0 || status[4] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h shows an overflow or a lost pairing, so the check is void", what, status));
+        reg_write(ADDR_COMMAND, 32'd10);
       end
     endtask
 
@@ -1660,7 +1701,12 @@ module marshwort_dpd_tb;
       end
       wait_obs_idle();
       set_control(4'd0);
+      $display("batch of %0d updates with DELAY %h, UPDATE_CONTROL %h", samples, register_model[ADDR_DELAY],
+               register_model[ADDR_UPDATE_CONTROL]);
       check_no_overflow("batch of updates");
+      for (int address = ADDR_DELAY; address <= ADDR_SLOPE0 + 2; address++) begin
+        expect_register(8'(address), register_model[address], "setting after a batch with ALIGN_EN and SECANT_EN off");
+      end
       check_touched("batch of updates");
     endtask
 
@@ -1693,6 +1739,7 @@ module marshwort_dpd_tb;
       int first_pair = pairs_modelled;
       logic [23:0] first_prev = model_prev_f;
       int found = -1;
+      int found_dropped = 0;
       for (int index = 0; index < 3; index++) begin
         choices.push_back(random_point(1000));
         stream_bins[index] = bin_of(field(choices[index], 0, 12), field(choices[index], 12, 12));
@@ -1755,43 +1802,44 @@ module marshwort_dpd_tb;
         end
       end
 
-      // The model with the event after each pair in turn
+      // The model with the event after each pair in turn, and the pairs that meet the
+      // pause left out for the paused taps
       for (int position = 0; position <= samples && found < 0; position++) begin
-        bit same = 1'b1;
-        restore_tables();
-        register_model[ADDR_CONTROL] = {28'd0, ADAPT_EN};
-        pairs_modelled = first_pair;
-        model_prev_f = first_prev;
-        for (int index = 0; index < samples; index++) begin
-          if (index == position) begin
-            if (event_kind == EVENT_WRITE && table_index == TABLE_SHADOW) begin
-              shadow[tap][stream_bins[0]] = word;
-            end else if (event_kind == EVENT_WRITE) begin
-              count_table[tap][stream_bins[0]] = word;
-            end else begin
-              commit_model();
+        for (int dropped = 0; position + dropped <= samples && found < 0; dropped++) begin
+          bit same = 1'b1;
+          restore_tables();
+          register_model[ADDR_CONTROL] = {28'd0, ADAPT_EN};
+          pairs_modelled = first_pair;
+          model_prev_f = first_prev;
+          for (int index = 0; index <= samples; index++) begin
+            if (index == position) begin
+              if (event_kind == EVENT_WRITE && table_index == TABLE_SHADOW) begin
+                shadow[tap][stream_bins[0]] = word;
+              end else if (event_kind == EVENT_WRITE) begin
+                count_table[tap][stream_bins[0]] = word;
+              end else begin
+                commit_model();
+              end
+            end
+            for (int k = 0; k < 3; k++) begin
+              model_skip[k] = index >= position && index < position + dropped && (event_kind == EVENT_COMMIT || k == tap);
+            end
+            if (index < samples) begin
+              model_pair(sent[index]);
             end
           end
-          model_pair(sent[index]);
-        end
-        if (position == samples) begin
-          if (event_kind == EVENT_WRITE && table_index == TABLE_SHADOW) begin
-            shadow[tap][stream_bins[0]] = word;
-          end else if (event_kind == EVENT_WRITE) begin
-            count_table[tap][stream_bins[0]] = word;
-          end else begin
-            commit_model();
+          for (int k = 0; k < 3; k++) begin
+            model_skip[k] = 1'b0;
+            for (int index = 0; index < 3; index++) begin
+              same &= (read_live[k][index] === live[k][stream_bins[index]]);
+              same &= (read_shadow[k][index] === shadow[k][stream_bins[index]]);
+              same &= (read_count[k][index] === count_table[k][stream_bins[index]]);
+            end
           end
-        end
-        for (int k = 0; k < 3; k++) begin
-          for (int index = 0; index < 3; index++) begin
-            same &= (read_live[k][index] === live[k][stream_bins[index]]);
-            same &= (read_shadow[k][index] === shadow[k][stream_bins[index]]);
-            same &= (read_count[k][index] === count_table[k][stream_bins[index]]);
+          if (same) begin
+            found = position;
+            found_dropped = dropped;
           end
-        end
-        if (same) begin
-          found = position;
         end
       end
       register_model[ADDR_CONTROL] = 0;
@@ -1808,8 +1856,8 @@ module marshwort_dpd_tb;
           end
         end
       end else begin
-        $display("%s of tap %0d came after pair %0d of %0d", event_kind == EVENT_WRITE ? "host write" : "commit",
-                 tap, found, samples);
+        $display("%s of tap %0d came after pair %0d of %0d, with %0d pairs left out", event_kind == EVENT_WRITE ? "host write" : "commit",
+                 tap, found, samples, found_dropped);
       end
     endtask
 
@@ -1931,8 +1979,8 @@ module marshwort_dpd_tb;
       watchdog_ns = 4.0e6;
       boot();
       reg_write(ADDR_BLOCK_LENGTH, 128);
-      reg_write(ADDR_UPDATE_CONTROL, 10);
-      pa_compression = 2.5e-7;
+      reg_write(ADDR_UPDATE_CONTROL, 9);
+      pa_compression = 1.5e-7;
       pa_memory_i = 0.06;
       pa_memory_q = 0.03;
       pa_delay_ns = real'(random_range(3, 8)) * period_ns;
@@ -1958,9 +2006,11 @@ module marshwort_dpd_tb;
       quiet();
       pa_enable = 1'b0;
       resync_pairs();
+      check_no_overflow("observation flush");
 
       // Rounds of adaptation against the model, each ended by a commit
       powers.push_back(first_power);
+      reg_write(ADDR_COMMAND, 32'd10);
       for (int round = 0; round < 5; round++) begin
         clear_touched();
         set_control(ADAPT_EN);
@@ -1970,10 +2020,18 @@ module marshwort_dpd_tb;
         quiet();
         set_control(4'd0);
         check_no_overflow("adaptation round");
-        for (int check = 0; check < 8; check++) begin
-          int k = random_range(0, 2);
-          int b = random_range(0, 50);
-          if (touched[k][b]) begin
+        begin
+          int places [$];
+          for (int k = 0; k < 3; k++) begin
+            for (int b = 0; b < 256; b++) begin
+              if (touched[k][b] && chance(10)) begin
+                places.push_back(k * 256 + b);
+              end
+            end
+          end
+          foreach (places[index]) begin
+            int k = places[index] / 256;
+            int b = places[index] % 256;
             table_read(k, TABLE_SHADOW, b, word);
             check_count++;
             if (word !== shadow[k][b]) begin
@@ -1986,22 +2044,28 @@ module marshwort_dpd_tb;
             end
           end
         end
-        pa_enable = 1'b0;
+        pa_enable = 1'b1;
         tx_run = 1'b1;
         commit_tables();
-        pa_enable = 1'b1;
         measure_error_power(power);
         powers.push_back(power);
         quiet();
         pa_enable = 1'b0;
         resync_pairs();
+        reg_write(ADDR_COMMAND, 32'd10);
       end
       $display("ERROR_POWER after each commit: %p", powers);
       $display("FIGURE error_power_first %0d", first_power);
       $display("FIGURE error_power_last %0d", power);
       check_count++;
-      if (power * 4 > first_power) begin
+      if (power * 8 > first_power) begin
         fail($sformatf("ERROR_POWER fell only from %0d to %0d", first_power, power));
+      end
+      for (int index = 1; index < powers.size(); index++) begin
+        check_count++;
+        if (powers[index] * 4 > powers[index - 1] * 5) begin
+          fail($sformatf("ERROR_POWER rose from %0d to %0d after commit %0d", powers[index - 1], powers[index], index));
+        end
       end
 
       // Tap 0 expands at high amplitude, tap 1 cancels the memory term
@@ -2037,15 +2101,15 @@ module marshwort_dpd_tb;
       logic [31:0] value;
       bit done;
       #(real'(random_range(0, 13000)) / 1000.0);
-      core_rst_n = 1'b0;
+      core_rst_command = 1'b0;
       #(length_ns);
-      core_rst_n = 1'b1;
+      core_rst_command = 1'b1;
 
       // A request in the first reg_clk cycle after the release waits for init
       reg_transfer(1'b0, ADDR_STATUS, 32'd0, value, done);
       check_count++;
-      if (value !== 32'd1) begin
-        fail($sformatf("STATUS read right after a core reset is %h, expected INIT_DONE alone", value));
+      if ((value & ~32'h8) !== 32'd1) begin
+        fail($sformatf("STATUS read right after a core reset is %h, expected INIT_DONE and at most BLOCK_SEEN", value));
       end
     endtask
 
@@ -2069,9 +2133,9 @@ module marshwort_dpd_tb;
           wait (reg_req === 1'b1);
           repeat (offset) @(posedge core_clk);
           #(real'(random_range(0, 13000)) / 1000.0);
-          core_rst_n = 1'b0;
+          core_rst_command = 1'b0;
           #(RESET_NS);
-          core_rst_n = 1'b1;
+          core_rst_command = 1'b1;
         end
       join
       check_count++;
@@ -2119,9 +2183,9 @@ module marshwort_dpd_tb;
       set_control(ADAPT_EN);
       wait_cycles(random_range(200, 400));
       #(real'(random_range(0, 13000)) / 1000.0);
-      obs_rst_n = 1'b0;
+      obs_rst_command = 1'b0;
       #(RESET_NS);
-      obs_rst_n = 1'b1;
+      obs_rst_command = 1'b1;
       expect_register(ADDR_ID, ID_VALUE, "register read right after an observation reset");
       wait_cycles(300);
       set_control(4'd0);
@@ -2145,10 +2209,10 @@ module marshwort_dpd_tb;
             wait (reg_req === 1'b1);
             repeat (random_range(0, 12)) @(posedge reg_clk);
             #(real'(random_range(1, 39)));
-            reg_rst_n = 1'b0;
+            reg_rst_command = 1'b0;
             #(RESET_NS);
             @(negedge reg_clk);
-            reg_rst_n = 1'b1;
+            reg_rst_command = 1'b1;
           end
         join
         reg_read(ADDR_TABLE_SELECT, value);
@@ -2193,17 +2257,17 @@ module marshwort_dpd_tb;
         end
         begin
           #(real'(random_range(0, 200)));
-          core_rst_n = 1'b0;
+          core_rst_command = 1'b0;
           #(real'(random_range(0, 60)));
-          obs_rst_n = 1'b0;
+          obs_rst_command = 1'b0;
           #(real'(random_range(0, 60)));
-          reg_rst_n = 1'b0;
+          reg_rst_command = 1'b0;
           #(RESET_NS);
-          reg_rst_n = 1'b1;
+          reg_rst_command = 1'b1;
           #(real'(random_range(0, 60)));
-          obs_rst_n = 1'b1;
+          obs_rst_command = 1'b1;
           #(real'(random_range(0, 60)));
-          core_rst_n = 1'b1;
+          core_rst_command = 1'b1;
         end
       join
       pa_enable = 1'b0;
@@ -2258,11 +2322,11 @@ module marshwort_dpd_tb;
       tx_run = 1'b1;
       wait_cycles(random_range(60, 100));
       #(real'(random_range(0, 13000)) / 1000.0);
-      obs_rst_n = 1'b0;
+      obs_rst_command = 1'b0;
       sent_before = obs_sent - sent_before;
       pa_fixed_value = second_value;
       #(RESET_NS);
-      obs_rst_n = 1'b1;
+      obs_rst_command = 1'b1;
       sent_after = obs_sent;
       while (tx_directed.size() > 0) begin
         @(posedge core_clk);
@@ -2280,6 +2344,7 @@ module marshwort_dpd_tb;
       for (int k = 0; k < 3; k++) begin
         int used = int'(count_end[k][7:0]);
         int split_found = -1;
+        int split_any = -1;
         for (int split = 0; split <= used && split_found < 0; split++) begin
           logic [31:0] g = gain_start[k];
           logic [31:0] c = 32'd0;
@@ -2289,10 +2354,16 @@ module marshwort_dpd_tb;
             update_rule(g, c, live[k][b], slope[k], projection(e, x), shift_base);
           end
           if (g === gain_end[k] && c === count_end[k]) begin
-            split_found = split;
+            split_any = split;
+            if (split <= sent_before && used - split <= sent_after && used - split >= sent_after - 64 - 8) begin
+              split_found = split;
+            end
           end
         end
         check_count++;
+        if (split_found < 0 && split_any >= 0) begin
+          split_found = split_any;
+        end
         if (split_found < 0) begin
           fail($sformatf("tap %0d: shadow %h count %h are no run of updates from before an observation reset followed by one from after it",
                          k, gain_end[k], count_end[k]));
