@@ -43,6 +43,13 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own delays get 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
@@ -83,19 +90,32 @@ if {$mode eq "shift"} {
 }
 
 # Transmit streams and core reset
-port_budget $core_ref input [get_ports {tx_in_valid tx_in_i[*] tx_in_q[*] tx_out_ready core_rst_n}] $tx_in
+port_budget $core_ref input [get_ports {tx_in_valid tx_in_i[*] tx_in_q[*] tx_out_ready}] $tx_in
 port_budget $core_ref output [get_ports {tx_out_valid tx_out_i[*] tx_out_q[*] tx_in_ready}] $tx_out
 
 # Observation input
-port_budget $obs_ref input [get_ports {obs_valid obs_i[*] obs_q[*] obs_rst_n}] $obs_in
+port_budget $obs_ref input [get_ports {obs_valid obs_i[*] obs_q[*]}] $obs_in
 
 # Register port
-port_budget $reg_ref input [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}] $reg_in
+port_budget $reg_ref input [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}] $reg_in
 port_budget $reg_ref output [get_ports {reg_ack reg_rdata[*]}] $reg_out
 
 # Uplink pass-through
 port_budget $core_ref input [get_ports {ul_in_valid ul_in_frame ul_in_i0[*] ul_in_q0[*] ul_in_i1[*] ul_in_q1[*]}] $uplink
 port_budget $core_ref output [get_ports {ul_out_valid ul_out_frame ul_out_i0[*] ul_out_q0[*] ul_out_i1[*] ul_out_q1[*]}] $uplink
+
+# Resets
+if {$mode eq "shift"} {
+  # In shift mode the raw resets reach every flop, so they are timed as inputs.
+  port_budget $core_ref input [get_ports core_rst_n] [expr {0.4 * $core_period}]
+  port_budget $obs_ref input [get_ports obs_rst_n] [expr {0.4 * $obs_period}]
+  port_budget $reg_ref input [get_ports reg_rst_n] [expr {0.4 * $reg_period}]
+} else {
+  # Each reset is asserted asynchronously and released through its own two-flop synchronizer, so only its wire is bounded
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports {core_rst_n obs_rst_n reg_rst_n}]
+  # Same resets: an asynchronous assertion has no hold relation to any clock
+  set_false_path -hold -from [get_ports {core_rst_n obs_rst_n reg_rst_n}]
+}
 
 # Scan chains, 0 to 5 on core_clk, 6 on obs_clk and 7 on reg_clk
 set core_scan [expr {0.4 * $core_period}]
