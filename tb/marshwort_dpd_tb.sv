@@ -2238,6 +2238,7 @@ module marshwort_dpd_tb;
       select_table(0, TABLE_LIVE, 0);
       reg_read(ADDR_ID, value);
       transfer_cycles = reg_transfer_cycles + 4;
+      $display("core reset at each of %0d core_clk cycles of a transfer", transfer_cycles);
       drain_transmit();
       for (int offset = 0; offset < transfer_cycles; offset++) begin
         core_reset_in_transfer(offset, offset % 2 == 0);

@@ -1,0 +1,280 @@
+Verification
+============
+
+Marshwort-DPD is verified at its ports by one self-checking testbench,
+``tb/marshwort_dpd_tb.sv``, written from the specification and the interface
+document. It drives all three clocks, the three resets, the two sample
+streams, the observation port, the register port and the uplink, and checks
+what comes back against a reference model. No check looks inside the block.
+
+The reference model is ``model/marshwort_model.py``. It computes the bin,
+the three-tap output with its rounding and saturation, the aligned
+observation, the error and its projection, the mean-step update of a shadow
+word and its count, the commit and the pairing of observations with
+transmitted samples. The bench carries its own copy of the same arithmetic in
+SystemVerilog, because it has to follow random traffic as it runs. The two
+are held together by the directed cases in ``tests/cases/``, which
+``model/generate_cases.py`` writes from the Python model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Used by
+   * - ``transmit_directed.hex``
+     - 96 table words and 200 samples with their outputs, starting from a
+       zero history: both saturation limits, rounding ties, every bin edge,
+       bin 255 from x = (-2048, -2048)
+     - the stalls run, against the block and against the bench's model
+   * - ``update_rule.hex``
+     - 400 updates (G, G_live, s, q, SHIFT_BASE, count) with their results,
+       half of them on extreme values, SHIFT_BASE 0 included
+     - the registers run, against the bench's model
+   * - ``error_rule.hex``
+     - 400 sets of (r, f, previous f, FRACTION, c, r_k) with z, e and q
+     - the registers run, against the bench's model
+
+Running it
+----------
+
+``make -f tools/sim.mk bench-verilator`` builds the bench in Verilator and
+runs every entry of the bench block in ``design.json``.
+``make -f tools/sim.mk bench-fourstate`` runs the same entries in the
+four-state simulator, and ``make -f tools/sim.mk xcheck`` runs the reset
+check described below. Each run prints ``BENCH PASS`` or ``BENCH FAIL`` as
+its last line, with one ``ERROR`` line per failed check before it, and takes
+``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (core and observation clock
+period, 13.333 by default). The register clock is fixed at 40 ns, and the
+observation clock starts at a random phase. All ten runs take about 4 s in
+Verilator.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - transmit data
+     - every tx_out sample equals the model's output for the samples accepted,
+       with the gains that the live tables held when each sample's bin was read
+   * - transmit timing
+     - tx_out_valid is high exactly when the oldest sample in flight was
+       accepted at least 7 edges ago, so the latency is 7 and a stall of k
+       cycles delays the samples behind it by k
+   * - stall
+     - tx_out data do not change while tx_out_valid waits for tx_out_ready
+   * - core reset
+     - tx_in_ready and tx_out_valid are low from the second edge after
+       core_rst_n falls, tx_in_ready stays low for at least 256 cycles after
+       release, and the samples in flight are dropped
+   * - register port
+     - reg_ack only answers a request, is low while reg_rst_n is low, rises
+       at most 8 reg_clk edges after the request is sampled (TABLE_DATA
+       aside), falls 2 edges after reg_req falls, and a write returns
+       reg_rdata 0
+   * - uplink
+     - ul_out equals ul_in two core_clk edges earlier, except within four
+       cycles of a core reset
+   * - unknown values
+     - tx_in_ready, tx_out_valid and reg_ack are never unknown outside reset
+   * - watchdog
+     - every run ends by a fixed simulated time (1 to 4 ms)
+
+While the host writes a live word or a commit runs, a sample may meet the old
+or the new word. The bench then accepts either word for each tap on its own,
+which still fails a sample that used an undefined read.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - workload
+     - random live tables in all 768 words, then 12,000 full-scale samples
+       with tx_in_valid and tx_out_ready held high. Adaptation runs on the
+       amplifier's feedback for the middle half, and all clocks run
+       throughout, so this run also gives the activity for power. Prints
+       ``FIGURE tx_samples_per_kcycle`` from the first to the last accept.
+     - throughput (DR2), sustained traffic
+   * - stalls
+     - the directed transmit case with gaps and stalls, then eight phases of
+       random tables and traffic with tx_in_valid between 20 and 100% and
+       stalls of 1 to 12 cycles, then 200 stalled cycles, after which at
+       least 10 samples must be held
+     - DR1, DR4, DR6, output buffer depth
+   * - registers
+     - the model cross-checks, every register's reset value, write and read
+       back of every field with all ones, zeros and random data, unlisted
+       bits reading 0, BLOCK_LENGTH below 64 and INTEGER above 61, 40
+       unmapped addresses, every table of every tap with the bin moving on
+       and wrapping, tap 3 and table 3, a commit swapping hit bins only,
+       FIFO_OVERFLOW and PAIRING_LOST from an observation clock three times
+       too fast, PAIRING_LOST from 64 unanswered samples, BLOCK_SEEN and
+       BLOCK_COUNT, each COMMAND bit, and a transfer in the first reg_clk
+       cycle after a reg_clk reset
+     - register map, DR8 (reg_clk side)
+   * - tables
+     - five batches of 30 to 45 updates over four bins per tap with random
+       FRACTION, INTEGER, c, slopes and SHIFT_BASE, every touched shadow and
+       count word compared bit for bit; three streams with a host write
+       (shadow and count) and three with a commit at an unknown point; then
+       host table access and commits under traffic and adaptation
+     - update rule, forwarding, DR5, DR7
+   * - adapt
+     - the amplifier model with traffic, 3% output stalls and one
+       observation for every sample, ERROR_POWER with INTEGER 0 against 2,
+       then five rounds of four blocks of adaptation, each checked against
+       the model and ended by a commit under traffic. ERROR_POWER must fall
+       8 times and never rise by more than a quarter, tap 0 must expand
+       above unity at bin 40 and tap 1 must go negative at bin 20
+     - convergence, pairing by count under stalls (DR6)
+   * - resets
+     - a core reset in mid-traffic with a STATUS read in the first reg_clk
+       cycle after it, an observation reset in mid-traffic and in a stream
+       of updates, six reg_clk resets at random cycles of a TABLE_DATA
+       write, a core reset at each of the 34 core_clk
+       cycles from reg_req rising to reg_ack falling, reads and writes in
+       turn, and all three resets together from
+       traffic, adaptation and a transfer
+     - DR3, DR8, reset table of the specification
+   * - uplink
+     - a walking one and a walking zero through all 66 bits, random words,
+       and a core reset
+     - uplink pass-through
+
+The adaptation model
+--------------------
+
+Observations are paired with transmitted samples by count, so the bench can
+follow adaptation exactly without knowing the aligner's latency. Pair P takes
+the sample that left tx_out as number P - INTEGER since the core reset, as
+long as no observation was lost. The bench replays every observation it
+sent on its copy of the tables, with the settings in force, and compares the
+shadow and count words it reads back.
+
+Three things put the model out of step, and the bench handles each:
+
+* After a reset, errors are discarded until a capture block starts. Each run
+  that checks updates first passes two blocks with adaptation off.
+* After an observation reset, a lost pairing or a flush, the number of
+  outstanding samples is not known. The bench then stops the transmit
+  stream and sends 70 observations, which pair every outstanding sample and
+  are discarded after that, so the next pair takes the next sample.
+* Settings change only while no observation is in flight.
+
+An event at an unknown point of a stream (a host write, a commit) is checked
+by replaying the model with the event after each pair in turn, and with the
+pairs that met the pause left out for the paused taps. One replay must give
+every word read back. A loop that forwards a value another writer has
+replaced, or a commit that copies a word before the last update has landed,
+fits none.
+
+Four-state reset check
+----------------------
+
+``tb/marshwort_dpd_xcheck_tb.sv`` drives every input to a known value, asserts
+the three resets from an unknown start, and from three edges on fails on any
+unknown tx_in_ready, tx_out_valid, reg_ack, ul_out_valid or scan_out. It then
+releases the resets, reads a register and sends 20 samples. It passes on the
+block. On a scratch top whose reg_ack came from a flop without reset it
+reported ``unknown reg_ack at 180.0 ns`` and failed.
+
+Questions to the specification
+------------------------------
+
+The bench takes the reading given here where the documents leave room.
+
+* SHIFT_BASE 0 gives a step rounded as if SHIFT_BASE were 1 (the
+  specification's B = max(1, SHIFT_BASE)).
+* Errors paired while a tap pauses for a host access or a commit may be
+  applied afterwards or dropped. The block drops them (up to 15 pairs at a
+  commit in the tables run). Neither document says which.
+* When the first capture block after a reset starts is not stated. The bench
+  accepts BLOCK_SEEN set or clear in STATUS after a reset.
+* The interpolation's previous sample after a reset is not stated, so
+  FRACTION is 0 in every check that follows a reset.
+* A core reset during a read may return 0 or the value read. Both are
+  accepted, as the interface document allows.
+
+Results
+-------
+
+At commit a377f71, every run passes in Verilator and in the four-state
+simulator, and sign-off's design and bench groups pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state
+     - Figures
+   * - workload
+     - pass
+     - pass
+     - tx_samples_per_kcycle 1000, latency_cycles 7
+   * - stalls, seeds 1 and 2
+     - pass
+     - pass
+     - latency_cycles 7
+   * - registers
+     - pass
+     - pass
+     -
+   * - tables, seeds 1 and 3
+     - pass
+     - pass
+     - latency_cycles 7
+   * - adapt
+     - pass
+     - pass
+     - error_power_first 2567, error_power_last 89, latency_cycles 7
+   * - resets, seeds 1 and 4
+     - pass
+     - pass
+     - latency_cycles 7
+   * - uplink
+     - pass
+     - pass
+     -
+   * - reset X check
+     -
+     - pass
+     -
+
+ERROR_POWER after each commit of the adapt run was 2567, 837, 434, 265, 118
+and 89.
+
+While the block was brought up, the bench failed on these points of the
+RTL, each since changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failure
+     - Change
+   * - registers, uplink
+     - STATUS read 0x00000009 after a core reset with no paired sample
+     - BLOCK_SEEN set at a block end only (daffc8b)
+   * - tables
+     - the second batch of updates lost pairs at a capture-block boundary
+       (tap 0 bin 10 counted 34 against the model's 42)
+     - tables keep updating through a block end (8e1b8b0)
+
+Not checked
+-----------
+
+* The secant slope and the estimator's alignment are checked only through
+  convergence, because SECANT_EN and ALIGN_EN stay off in every exact check.
+* AUTO_COMMIT is set only before the combined reset.
+* Scan shift is not simulated here.
+* A request raised during a core reset is covered only at the reset's end,
+  not for every cycle of the reset.
