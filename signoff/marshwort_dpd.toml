@@ -33,3 +33,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "obs_rst_n", "reg_rst_n"]
+reason = "in shift mode test_mode passes each raw reset to every flop of its domain; the resets are held released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aligner.u_fifo.wr_gray", "u_aligner.u_fifo.rd_gray", "u_aligner.u_fifo.overflow_toggle", "u_aligner.u_fifo.overflow_seen", "u_regs.u_front.req_level", "u_regs.state"]
+reason = "FIFO pointers in Gray code, the overflow toggle and its acknowledge, the register request level and the core's alive, idle and acknowledge levels, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "obs_rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer; a core reset also enters the observation side's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_aligner.u_fifo.write_open"]
+reason = "the FIFO's open flag clears the read side's synchronizers while the write side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aligner.u_fifo.memory"]
+to = ["u_aligner.u_fifo.rd_i", "u_aligner.u_fifo.rd_q"]
+reason = "FIFO words, read only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.held_addr", "u_regs.u_front.held_we", "u_regs.u_front.held_wdata"]
+reason = "request fields held stable by the four-phase handshake, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regs.u_front.reg_rdata"]
+reason = "read data held stable by the handshake, taken when the synchronized acknowledge rises"
