@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Write a faulty copy of a netlist, to see the scan and reset checks fail:
-cut one chain link, swap two neighbouring links, or take the reset off the
-flop behind an output port."""
+"""Faulty netlist copies on which the scan and reset checks must fail."""
 
 import argparse
 import re

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a stitched marshwort_dpd netlist from each scan_out
-port back through the scan flops' SCD pins to its scan_in port."""
+"""Scan chains of a stitched marshwort_dpd netlist, traced from scan_out back to scan_in."""
 
 import argparse
 import re
@@ -247,8 +246,8 @@ def main():
 
     gates = sorted(name for name, (cell, _) in netlist.instances.items() if family(cell).startswith("sdlclkp"))
     gated = defaultdict(int)
-    for name, clock in clock_of.items():
-        kind, source, _, _, passed = netlist.source(netlist.instances[name][1].get("CLK"), through_gates=True)
+    for name in clock_of:
+        _, _, _, _, passed = netlist.source(netlist.instances[name][1].get("CLK"), through_gates=True)
         for cell in passed:
             if cell in gates:
                 gated[cell] += 1
