@@ -27,7 +27,10 @@ module dpd_update_engine (
   input  logic [31:0] count_rd_data,
   output logic        live_rd_en,
   output logic [7:0]  live_rd_addr,
+  // Bits 15:14 and 31:30 only repeat the gains' sign bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] live_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        shadow_wr_en,
   output logic [7:0]  shadow_wr_addr,
   output logic [31:0] shadow_wr_data,

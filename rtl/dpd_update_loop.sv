@@ -17,7 +17,10 @@ module dpd_update_loop (
   input  logic [13:0] live_gain_q,
   input  logic [11:0] projection_i,
   input  logic [11:0] projection_q,
+  // Bits 15:14 and 31:30 of a gain word only repeat its sign bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] shadow_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] count_rd_data,
   output logic        loop_write_enable,
   output logic [7:0]  write_bin,
