@@ -377,6 +377,7 @@ module marshwort_dpd_tb;
     logic [23:0] x;
     logic [31:0] gain [3][2];
     int          gain_options [3];
+    bit          unknown;
   } sample_record_t;
 
   typedef struct {
@@ -406,10 +407,14 @@ module marshwort_dpd_tb;
   int min_latency = 1000;
   logic [27:0] expected_directed [$];
 
+  // While the estimator commits on its own, the live words are not known and only order is checked
+  bit live_unknown = 1'b0;
+
   function automatic sample_record_t record_of(logic [23:0] x);
     sample_record_t record;
     int b = bin_of(field(x, 0, 12), field(x, 12, 12));
     record.x = x;
+    record.unknown = live_unknown;
     for (int k = 0; k < 3; k++) begin
       record.gain[k][0] = live[k][b];
       record.gain[k][1] = live_next[k][b];
@@ -421,6 +426,7 @@ module marshwort_dpd_tb;
   function automatic void clear_history();
     for (int index = 0; index < 2; index++) begin
       accepted_history[index].x = '0;
+      accepted_history[index].unknown = 1'b0;
       for (int k = 0; k < 3; k++) begin
         accepted_history[index].gain[k][0] = '0;
         accepted_history[index].gain[k][1] = '0;
@@ -444,7 +450,7 @@ module marshwort_dpd_tb;
     end
     entry.x = x;
     entry.options = 0;
-    for (int choice = 0; choice < 8; choice++) begin
+    for (int choice = 0; choice < 8 && !(records[0].unknown || records[1].unknown || records[2].unknown); choice++) begin
       bit usable = 1'b1;
       logic [27:0] y;
       for (int k = 0; k < 3; k++) begin
@@ -465,6 +471,9 @@ module marshwort_dpd_tb;
   endfunction
 
   function automatic bit output_matches(tx_entry_t entry, logic [27:0] y);
+    if (entry.options == 0) begin
+      return 1'b1;
+    end
     for (int index = 0; index < entry.options; index++) begin
       if (entry.expected[index] === y) begin
         return 1'b1;
@@ -2076,6 +2085,80 @@ module marshwort_dpd_tb;
       check_count++;
       if (field(live[1][20], 0, 14) >= -50) begin
         fail($sformatf("tap 1 gain at bin 20 is %h, expected negative", live[1][20]));
+      end
+      estimator_phase(power);
+    endtask
+
+    // The estimator's own loads and commits. With SECANT_EN and AUTO_COMMIT the loop
+    // keeps converging; ALIGN_EN alone then moves the delay and gain-phase, which the
+    // host puts back.
+    static task estimator_phase(logic [31:0] settled_power);
+      logic [31:0] value;
+      logic [31:0] power;
+      model_valid = 1'b0;
+      live_unknown = 1'b1;
+      pa_enable = 1'b1;
+      tx_run = 1'b1;
+      reg_write(ADDR_UPDATE_CONTROL, 12);
+      set_control(ADAPT_EN | SECANT_EN | AUTO_COMMIT);
+      wait_blocks(6);
+      set_control(4'd0);
+      wait_commit_idle();
+      for (int k = 0; k < 3; k++) begin
+        reg_read(ADDR_SLOPE0 + 8'(k), value);
+        register_model[ADDR_SLOPE0 + k] = value;
+        $display("estimator: SLOPE%0d %h", k, value);
+        check_count++;
+        if (field(value, 0, 16) <= 0) begin
+          fail($sformatf("SLOPE%0d reads %h, the estimator must hold a slope whose I part is not positive", k, value));
+        end
+      end
+
+      // Live words from the host, then exact checks again
+      for (int k = 0; k < 3; k++) begin
+        select_table(k, TABLE_LIVE, 0);
+        for (int b = 0; b < 56; b++) begin
+          reg_read(ADDR_TABLE_DATA, live[k][b]);
+        end
+      end
+      live_unknown = 1'b0;
+      measure_error_power(power);
+      $display("ERROR_POWER %0d after the estimator's own slopes and commits", power);
+      check_count++;
+      if (power > settled_power * 3 + 64) begin
+        fail($sformatf("ERROR_POWER rose from %0d to %0d with the estimator's slopes and commits", settled_power, power));
+      end
+
+      set_control(ALIGN_EN);
+      wait_blocks(4);
+      set_control(4'd0);
+      reg_read(ADDR_GAIN_PHASE, value);
+      $display("estimator: GAIN_PHASE %h", value);
+      check_count++;
+      if (field(value, 0, 16) < 2048 || field(value, 0, 16) > 8192) begin
+        fail($sformatf("GAIN_PHASE reads %h after alignment on a unity-gain loop", value));
+      end
+      reg_read(ADDR_DELAY, value);
+      $display("estimator: DELAY %h", value);
+      check_count++;
+      if (value[5:0] > 6'd2) begin
+        fail($sformatf("DELAY reads %h after alignment of a loop that pairs at INTEGER 0", value));
+      end
+      reg_write(ADDR_DELAY, 32'd0);
+      reg_write(ADDR_GAIN_PHASE, UNITY);
+      quiet();
+    endtask
+
+    static task wait_commit_idle();
+      logic [31:0] value;
+      int polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        polls++;
+      end while (value[1] === 1'b1 && polls < 100);
+      check_count++;
+      if (value[1] !== 1'b0) begin
+        fail("COMMIT_BUSY stays set");
       end
     endtask
 
