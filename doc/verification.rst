@@ -133,8 +133,12 @@ Runs
        then five rounds of four blocks of adaptation, each checked against
        the model and ended by a commit under traffic. ERROR_POWER must fall
        8 times and never rise by more than a quarter, tap 0 must expand
-       above unity at bin 40 and tap 1 must go negative at bin 20
-     - convergence, pairing by count under stalls (DR6)
+       above unity at bin 40 and tap 1 must go negative at bin 20. Six more
+       blocks with SECANT_EN and AUTO_COMMIT must not raise ERROR_POWER
+       more than three times, every slope's I part must stay positive, and
+       four blocks of ALIGN_EN must leave GAIN_PHASE between 0.5 and 2 and
+       INTEGER at 2 or less.
+     - convergence, pairing by count under stalls (DR6), estimator loads
    * - resets
      - a core reset in mid-traffic with a STATUS read in the first reg_clk
        cycle after it, an observation reset in mid-traffic and in a stream
@@ -202,6 +206,14 @@ The bench takes the reading given here where the documents leave room.
   FRACTION is 0 in every check that follows a reset.
 * A core reset during a read may return 0 or the value read. Both are
   accepted, as the interface document allows.
+* The size of ALIGN_EN's step of FRACTION is not given. The block moves it
+  by 16 (1/16 of a sample) per block. With the amplifier's memory term, the
+  side lag one sample back is the stronger, so FRACTION moves away from 0
+  although the pairing is exact, and ERROR_POWER grows. The bench therefore
+  checks ALIGN_EN only for sane values and writes DELAY and GAIN_PHASE back.
+* The secant slope is scaled for SHIFT_BASE 12 (a slope of 4096 then asks
+  for the step q). With a smaller SHIFT_BASE the loaded slopes overshoot,
+  so the secant phase runs at SHIFT_BASE 12.
 
 Results
 -------
@@ -273,8 +285,11 @@ Not checked
 -----------
 
 * The secant slope and the estimator's alignment are checked only through
-  convergence, because SECANT_EN and ALIGN_EN stay off in every exact check.
-* AUTO_COMMIT is set only before the combined reset.
+  convergence and sane register values, because SECANT_EN and ALIGN_EN
+  stay off in every exact check, and the estimator's arithmetic is not
+  specified bit for bit.
+* While AUTO_COMMIT runs under traffic, tx_out is checked for order and
+  timing only, until the host has read the live words back.
 * Scan shift is not simulated here.
 * A request raised during a core reset is covered only at the reset's end,
   not for every cycle of the reset.

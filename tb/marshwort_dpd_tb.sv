@@ -1634,7 +1634,8 @@ module marshwort_dpd_tb;
         int b = bin_of(field(choices[index], 0, 12), field(choices[index], 12, 12));
         for (int k = 0; k < 3; k++) begin
           table_write(k, TABLE_SHADOW, b, random_gain(3000, k == 0 ? 4096 : 0));
-          table_write(k, TABLE_COUNT, b, count_word(random_range(0, 40), random_range(-2048, 2047), random_range(-2048, 2047)));
+          table_write(k, TABLE_COUNT, b, count_word(chance(30) ? random_range(120, 255) : random_range(0, 40),
+                                                    random_range(-2048, 2047), random_range(-2048, 2047)));
         end
       end
     endtask
@@ -2112,6 +2113,9 @@ module marshwort_dpd_tb;
         if (field(value, 0, 16) <= 0) begin
           fail($sformatf("SLOPE%0d reads %h, the estimator must hold a slope whose I part is not positive", k, value));
         end
+        if (k == 0 && value == UNITY) begin
+          fail("SLOPE0 was never loaded in six blocks of SECANT_EN with a commit in each");
+        end
       end
 
       // Live words from the host, then exact checks again
@@ -2135,14 +2139,14 @@ module marshwort_dpd_tb;
       reg_read(ADDR_GAIN_PHASE, value);
       $display("estimator: GAIN_PHASE %h", value);
       check_count++;
-      if (field(value, 0, 16) < 2048 || field(value, 0, 16) > 8192) begin
+      if (field(value, 0, 16) < 2048 || field(value, 0, 16) > 8192 || value == UNITY) begin
         fail($sformatf("GAIN_PHASE reads %h after alignment on a unity-gain loop", value));
       end
       reg_read(ADDR_DELAY, value);
       $display("estimator: DELAY %h", value);
       check_count++;
-      if (value[5:0] > 6'd2) begin
-        fail($sformatf("DELAY reads %h after alignment of a loop that pairs at INTEGER 0", value));
+      if (value[5:0] > 6'd2 || value[15:0] == 16'd0) begin
+        fail($sformatf("DELAY reads %h after alignment, with the amplifier's memory on the side lag one back", value));
       end
       reg_write(ADDR_DELAY, 32'd0);
       reg_write(ADDR_GAIN_PHASE, UNITY);
