@@ -107,7 +107,7 @@ that the placer's repair built, because the layout constraints leave scan_en
 free. On the placed netlist it has 954 cells (673 inverters, 84 clock
 inverters, 178 buffers, 16 clock buffers and 3 ``bufinv``), and the longest
 path from the pin passes 17 of them. The trace checks that every SCE pin
-sees scan_en with even polarity.
+sees scan_en without inversion.
 
 test_mode drives only the select of the three reset bypass multiplexers, one
 for each reset synchronizer. With test_mode at 1 the raw reset pins reach
@@ -165,7 +165,7 @@ and shifts a separate 31-bit LFSR sequence into every chain at once, each on
 its own clock at 50 ns, for twice the longest chain plus 64 bits (2,934 on
 the placed netlist). scan_in is driven and scan_out sampled at the falling
 edge. Every bit after the first full chain length is compared, so unknown
-bits from the random start state fall outside the comparison, while an X
+bits from the unknown start state fall outside the comparison, while an X
 inside it fails. When a chain mismatches, the testbench also searches for
 the delay at which the output does follow the input, which tells a length
 disagreement with the trace from a broken link.
