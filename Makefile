@@ -5,10 +5,11 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIM := $(MAKE) --no-print-directory -f tools/sim.mk
 PROOF := $(MAKE) --no-print-directory -f tools/proof.mk
 EQUIV := $(MAKE) --no-print-directory -f tools/equiv.mk
+SCAN := $(MAKE) --no-print-directory -f tools/scan.mk
 CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
-.PHONY: bench bench-fourstate xcheck loop-proof synth floorplan place cts grt route finish \
+.PHONY: bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
 	placed-def placed-equiv check-floorplan function-checks early test signoff
 
 # Simulation and proofs
@@ -23,6 +24,10 @@ xcheck:
 
 loop-proof:
 	$(PROOF) loop-proof
+
+# Scan shift through every chain, and no control output unknown after reset, on a layout netlist
+scan-shift netlist-xcheck:
+	$(SCAN) $@
 
 # The placed netlist against the RTL
 placed-equiv:
