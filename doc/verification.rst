@@ -122,11 +122,14 @@ Runs
      - register map, DR8 (reg_clk side)
    * - tables
      - five batches of 30 to 45 updates over four bins per tap with random
-       FRACTION, INTEGER, c, slopes and SHIFT_BASE, every touched shadow and
-       count word compared bit for bit; three streams with a host write
-       (shadow and count) and three with a commit at an unknown point; then
-       host table access and commits under traffic and adaptation
-     - update rule, forwarding, DR5, DR7
+       FRACTION, INTEGER, c, slopes and SHIFT_BASE and counts up to 255,
+       every touched shadow and count word compared bit for bit. Two bursts
+       of first hits after a commit, after which every SLOPE register must
+       equal the slope that the model forms from the secant terms (the
+       second burst drives the slopes into saturation). Three streams with a
+       host write (shadow and count) and three with a commit at an unknown
+       point. Host table access and commits under traffic and adaptation.
+     - update rule, forwarding, secant slope, DR5, DR7
    * - adapt
      - the amplifier model with traffic, 3% output stalls and one
        observation for every sample, ERROR_POWER with INTEGER 0 against 2,
@@ -155,6 +158,12 @@ Runs
 
 The adaptation model
 --------------------
+
+The secant slope is checked the same way. The model records the terms of
+every first hit after a commit, and the slope that the block holding them
+loads must be the model's, with any cut of the burst by a block edge
+allowed.
+
 
 Observations are paired with transmitted samples by count, so the bench can
 follow adaptation exactly without knowing the aligner's latency. Pair P takes
@@ -284,10 +293,8 @@ RTL, each since changed:
 Not checked
 -----------
 
-* The secant slope and the estimator's alignment are checked only through
-  convergence and sane register values, because SECANT_EN and ALIGN_EN
-  stay off in every exact check, and the estimator's arithmetic is not
-  specified bit for bit.
+* The estimator's alignment (c, FRACTION, INTEGER) is checked only for sane
+  values, because its arithmetic is not specified bit for bit.
 * While AUTO_COMMIT runs under traffic, tx_out is checked for order and
   timing only, until the host has read the live words back.
 * Scan shift is not simulated here.

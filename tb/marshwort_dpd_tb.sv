@@ -541,6 +541,10 @@ module marshwort_dpd_tb;
   bit touched [3][256];
   bit model_skip [3];
 
+  // Secant terms of first hits after a commit: tap, dG I, dG Q, dq I, dq Q, one word each
+  bit record_terms = 1'b0;
+  longint secant_log [$];
+
   function automatic void model_pair(logic [23:0] f);
     int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
     int fraction = int'(register_model[ADDR_DELAY][15:8]);
@@ -562,12 +566,82 @@ module marshwort_dpd_tb;
       if (model_skip[k]) begin
         continue;
       end
+      if (record_terms && c[7:0] == 8'd0 && live[k][b] != g) begin
+        logic [23:0] q = projection(e, r_k);
+        secant_log.push_back(k);
+        secant_log.push_back(longint'(field(live[k][b], 0, 14)) - field(g, 0, 14));
+        secant_log.push_back(longint'(field(live[k][b], 16, 14)) - field(g, 16, 14));
+        secant_log.push_back(longint'(field(q, 0, 12)) - field(c, 8, 12));
+        secant_log.push_back(longint'(field(q, 12, 12)) - field(c, 20, 12));
+      end
       update_rule(g, c, live[k][b], register_model[ADDR_SLOPE0 + k], projection(e, r_k), shift_base);
       shadow[k][b] = g;
       count_table[k][b] = c;
       touched[k][b] = 1'b1;
     end
   endfunction
+
+  // Slope that a block with terms first to last of a tap loads, or the slope held
+  function automatic int secant_count(int tap);
+    int terms = 0;
+    for (int index = 0; index < secant_log.size(); index += 5) begin
+      terms += (secant_log[index] == tap) ? 1 : 0;
+    end
+    return terms;
+  endfunction
+
+  function automatic logic [31:0] secant_slope(int tap, int first, int last, logic [31:0] held);
+    longint num_i = 0;
+    longint num_q = 0;
+    longint den = 0;
+    longint slope_i;
+    longint slope_q;
+    int term = 0;
+    for (int index = 0; index < secant_log.size(); index += 5) begin
+      longint dg_i = secant_log[index + 1];
+      longint dg_q = secant_log[index + 2];
+      longint dq_i = secant_log[index + 3];
+      longint dq_q = secant_log[index + 4];
+      if (secant_log[index] != tap) begin
+        continue;
+      end
+      term++;
+      if (term <= first || term > last) begin
+        continue;
+      end
+      num_i += dg_i * dq_i + dg_q * dq_q;
+      num_q += dg_q * dq_i - dg_i * dq_q;
+      den += dq_i * dq_i + dq_q * dq_q;
+    end
+    if (last - first < 16 || den == 0) begin
+      return held;
+    end
+    slope_i = -(num_i * 4096) / den;
+    slope_q = -(num_q * 4096) / den;
+    if (sat(slope_i, 16) <= 0) begin
+      return held;
+    end
+    return gain_word(sat(slope_i, 16), sat(slope_q, 16));
+  endfunction
+
+  task automatic check_secant_slopes(logic [31:0] slopes [3]);
+    for (int k = 0; k < 3; k++) begin
+      int terms = secant_count(k);
+      bit found = 1'b0;
+      for (int cut = 0; cut <= terms && !found; cut++) begin
+        logic [31:0] after_cut = secant_slope(k, cut, terms, UNITY);
+        logic [31:0] before_cut = secant_slope(k, 0, cut, UNITY);
+        found = slopes[k] === (after_cut != UNITY ? after_cut : before_cut);
+      end
+      $display("secant: tap %0d SLOPE %h from %0d terms, model %h for the whole burst", k, slopes[k], terms,
+               secant_slope(k, 0, terms, UNITY));
+      check_count++;
+      if (!found) begin
+        fail($sformatf("SLOPE%0d reads %h, which no cut of its %0d secant terms gives", k, slopes[k], terms));
+      end
+      register_model[ADDR_SLOPE0 + k] = slopes[k];
+    end
+  endtask
 
   function automatic void model_catch_up();
     while (!model_hold && obs_model_queue.size() > 0) begin
@@ -930,7 +1004,7 @@ module marshwort_dpd_tb;
   // Tasks with timing live in a class, so that the simulators keep them as calls
   class bench_runs;
 
-    // One four-phase transfer; returns 0 when it was ended by a reg_clk reset
+    // One four-phase transfer, with done clear when a reg_clk reset ended it
     static task reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
                                 output logic [31:0] rdata, output bit done);
       int edges = 0;
@@ -1871,6 +1945,88 @@ module marshwort_dpd_tb;
       end
     endtask
 
+    // First hits after a commit give secant terms, and the block that holds them loads
+    // the slope. The block edge can fall anywhere in the burst, so every cut is tried.
+    // With observations close to the samples and prev close to 0 the slopes saturate.
+    static task secant_check(bit small_errors);
+      logic [31:0] slopes [3];
+      logic [23:0] points [$];
+      logic [23:0] sent [$];
+      bit used_bins [256];
+      logic [31:0] value;
+      int start;
+      for (int attempt = 0; attempt < 400 && points.size() < 24; attempt++) begin
+        logic [23:0] x = random_point(1000);
+        int b = bin_of(field(x, 0, 12), field(x, 12, 12));
+        if (!used_bins[b]) begin
+          used_bins[b] = 1'b1;
+          points.push_back(x);
+        end
+      end
+
+      // Hit bins with words that differ from live, then a commit swaps them
+      foreach (points[index]) begin
+        int b = bin_of(field(points[index], 0, 12), field(points[index], 12, 12));
+        for (int k = 0; k < 3; k++) begin
+          table_write(k, TABLE_SHADOW, b, random_gain(2500, k == 0 ? 4096 : 0));
+          table_write(k, TABLE_COUNT, b, small_errors ? count_word(random_range(1, 30), random_range(-20, 20), random_range(-20, 20))
+                                                      : count_word(random_range(1, 30), random_range(-300, 300), random_range(-300, 300)));
+        end
+      end
+      reg_write(ADDR_UPDATE_CONTROL, 12);
+      reg_write(ADDR_DELAY, 0);
+      reg_write(ADDR_GAIN_PHASE, UNITY);
+      for (int k = 0; k < 3; k++) begin
+        reg_write(ADDR_SLOPE0 + 8'(k), UNITY);
+      end
+      commit_tables();
+
+      // A block with adaptation off clears the sums
+      set_control(SECANT_EN);
+      obs_from_list = 1'b0;
+      pa_fixed = 1'b0;
+      pa_delay_ns = 4.0 * period_ns;
+      pa_enable = 1'b1;
+      tx_mode = TX_UNIFORM;
+      tx_radius = 1000;
+      tx_run = 1'b1;
+      wait_blocks(1);
+      quiet();
+      pa_enable = 1'b0;
+      resync_pairs();
+      set_control(SECANT_EN);
+
+      // The burst
+      secant_log.delete();
+      record_terms = 1'b1;
+      set_control(SECANT_EN | ADAPT_EN);
+      send_directed(points);
+      obs_from_list = 1'b1;
+      foreach (points[index]) begin
+        logic [23:0] near = {12'(field(points[index], 12, 12) + random_range(-8, 8)), 12'(field(points[index], 0, 12) + random_range(-8, 8))};
+        sent.push_back(small_errors ? near : random_point(1800));
+      end
+      obs_list = sent;
+      wait_obs_idle();
+      set_control(SECANT_EN);
+      record_terms = 1'b0;
+
+      // Blocks end with adaptation off, then every tap's slope must be one of the cuts
+      obs_from_list = 1'b0;
+      pa_enable = 1'b1;
+      tx_mode = TX_UNIFORM;
+      tx_run = 1'b1;
+      wait_blocks(2);
+      quiet();
+      pa_enable = 1'b0;
+      set_control(4'd0);
+      for (int k = 0; k < 3; k++) begin
+        reg_read(ADDR_SLOPE0 + 8'(k), slopes[k]);
+      end
+      check_secant_slopes(slopes);
+      resync_pairs();
+    endtask
+
     static task run_tables();
       logic [31:0] value;
       watchdog_ns = 3.0e6;
@@ -1883,6 +2039,10 @@ module marshwort_dpd_tb;
       for (int round = 0; round < 5; round++) begin
         batch_update_check(random_range(30, 45));
       end
+
+      // Secant sums and the slopes they load
+      secant_check(1'b0);
+      secant_check(1'b1);
 
       // Host writes into a running loop, then commits into it
       stream_with_event(EVENT_WRITE, 0, TABLE_SHADOW, 40, random_range(4, 30));
@@ -2091,8 +2251,8 @@ module marshwort_dpd_tb;
     endtask
 
     // The estimator's own loads and commits. With SECANT_EN and AUTO_COMMIT the loop
-    // keeps converging; ALIGN_EN alone then moves the delay and gain-phase, which the
-    // host puts back.
+    // keeps converging. ALIGN_EN alone then moves the delay and gain-phase, and the
+    // host puts them back.
     static task estimator_phase(logic [31:0] settled_power);
       logic [31:0] value;
       logic [31:0] power;
@@ -2233,7 +2393,7 @@ module marshwort_dpd_tb;
       end
       wait_init();
 
-      // Nothing replayed: the select is at its reset value and live tap 0 bin 0 is unity
+      // Nothing replayed, so the select is at its reset value and live tap 0 bin 0 is unity
       wait_cycles(random_range(0, 40));
       expect_register(ADDR_TABLE_SELECT, 32'd0, $sformatf("TABLE_SELECT after a core reset at cycle %0d of a transfer", offset));
       expect_register(ADDR_TABLE_DATA, UNITY, $sformatf("live tap 0 bin 0 after a core reset at cycle %0d of a transfer", offset));
@@ -2261,7 +2421,7 @@ module marshwort_dpd_tb;
       wait_cycles(300);
       reg_write(ADDR_BLOCK_LENGTH, 64);
 
-      // Observation reset alone, in mid-traffic; the transmit path goes on untouched
+      // Observation reset alone, in mid-traffic, with the transmit path untouched
       reg_write(ADDR_DELAY, 8);
       pa_compression = 1.0e-7;
       pa_delay_ns = 3.0 * period_ns;
@@ -2282,7 +2442,7 @@ module marshwort_dpd_tb;
       // Observation reset in a stream of updates to one bin: nothing from before it is replayed
       observation_reset_check();
 
-      // reg_clk reset alone, in mid-transfer: the TABLE_DATA write happens once or not at all
+      // reg_clk reset alone, in mid-transfer, with the TABLE_DATA write done once or not at all
       tx_run = 1'b1;
       for (int round = 0; round < 6; round++) begin
         table_write(1, TABLE_SHADOW, 100, 32'd0);
