@@ -10,8 +10,8 @@ what comes back against a reference model. No check looks inside the block.
 The reference model is ``model/marshwort_model.py``. It computes the bin,
 the three-tap output with its rounding and saturation, the aligned
 observation, the error and its projection, the mean-step update of a shadow
-word and its count, the commit and the pairing of observations with
-transmitted samples. The bench carries its own copy of the same arithmetic in
+word and its count, the commit, the secant slope and the pairing of
+observations with transmitted samples. The bench carries its own copy of the same arithmetic in
 SystemVerilog, because it has to follow random traffic as it runs. The two
 are held together by the directed cases in ``tests/cases/``, which
 ``model/generate_cases.py`` writes from the Python model:

@@ -153,12 +153,26 @@ class Pairing:
         return tuple(self.history[index + k] for k in range(3))
 
 
-def secant_slope(num, den, slope):
-    if den == 0:
+def secant_term(live, gain, q, prev):
+    """(dG, dq) of the first update of a bin after a commit."""
+    return (live[0] - gain[0], live[1] - gain[1]), (q[0] - prev[0], q[1] - prev[1])
+
+
+def secant_slope(terms, slope):
+    """Slope loaded at the end of a block from its (dG, dq) terms, or the slope held."""
+    num = [0, 0]
+    den = 0
+    for dg, dq in terms:
+        num[0] += dg[0] * dq[0] + dg[1] * dq[1]
+        num[1] += dg[1] * dq[0] - dg[0] * dq[1]
+        den += dq[0] * dq[0] + dq[1] * dq[1]
+    if len(terms) < 16 or den == 0:
         return slope
     out = []
     for part in num:
         value = -(part * 4096)
         quotient = abs(value) // den
         out.append(sat(quotient if value >= 0 else -quotient, 16))
+    if out[0] <= 0:
+        return slope
     return tuple(out)
