@@ -123,13 +123,17 @@ Runs
    * - tables
      - five batches of 30 to 45 updates over four bins per tap with random
        FRACTION, INTEGER, c, slopes and SHIFT_BASE and counts up to 255,
-       every touched shadow and count word compared bit for bit. Two bursts
+       every touched shadow and count word compared bit for bit. A block of
+       64 to 100 pairs, found one pair at a time, must move BLOCK_COUNT by
+       exactly one at its last pair, and ERROR_POWER must equal the model's
+       error energy shifted right by 8. Two bursts
        of first hits after a commit, after which every SLOPE register must
        equal the slope that the model forms from the secant terms (the
        second burst drives the slopes into saturation). Three streams with a
        host write (shadow and count) and three with a commit at an unknown
        point. Host table access and commits under traffic and adaptation.
-     - update rule, forwarding, secant slope, DR5, DR7
+     - update rule, forwarding, block length, error power, secant slope,
+       DR5, DR7
    * - adapt
      - the amplifier model with traffic, 3% output stalls and one
        observation for every sample, ERROR_POWER with INTEGER 0 against 2,

@@ -540,6 +540,7 @@ module marshwort_dpd_tb;
   bit model_hold = 1'b0;
   bit touched [3][256];
   bit model_skip [3];
+  longint error_energy = 0;
 
   // Secant terms of first hits after a commit: tap, dG I, dG Q, dq I, dq Q, one word each
   bit record_terms = 1'b0;
@@ -554,10 +555,14 @@ module marshwort_dpd_tb;
     logic [23:0] e;
     pairs_modelled++;
     model_prev_f = f;
-    if (!model_valid || !register_model[ADDR_CONTROL][0] || d < 2 || d >= departures_all.size()) begin
+    if (!model_valid || d < 2 || d >= departures_all.size()) begin
       return;
     end
     e = error_of(departures_all[d], z);
+    error_energy += longint'(field(e, 0, 12)) * field(e, 0, 12) + longint'(field(e, 12, 12)) * field(e, 12, 12);
+    if (!register_model[ADDR_CONTROL][0]) begin
+      return;
+    end
     for (int k = 0; k < 3; k++) begin
       logic [23:0] r_k = departures_all[d - k];
       int b = bin_of(field(r_k, 0, 12), field(r_k, 12, 12));
@@ -2027,6 +2032,81 @@ module marshwort_dpd_tb;
       resync_pairs();
     endtask
 
+    // A capture block is exactly BLOCK_LENGTH pairs, and ERROR_POWER is the energy of
+    // its errors shifted right by 8. One pair at a time finds a block's end first.
+    static task send_pairs(int count);
+      logic [23:0] samples [$];
+      logic [23:0] sent [$];
+      for (int index = 0; index < count; index++) begin
+        samples.push_back(random_point(1000));
+        sent.push_back(random_point(1800));
+      end
+      send_directed(samples);
+      obs_from_list = 1'b1;
+      obs_list = sent;
+      wait_obs_idle();
+    endtask
+
+    static task block_check();
+      logic [31:0] status;
+      logic [31:0] power;
+      int length = random_range(64, 100);
+      int start;
+      longint expected;
+      int polls = 0;
+      reg_write(ADDR_BLOCK_LENGTH, length);
+      reg_write(ADDR_COMMAND, 32'd4);
+      do begin
+        send_pairs(1);
+        reg_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[3] !== 1'b1 && polls < 250);
+      reg_write(ADDR_COMMAND, 32'd4);
+      start = int'(status[31:16]);
+
+      // One block of pairs in chunks, so that outstanding stays small
+      model_catch_up();
+      error_energy = 0;
+      for (int sent = 0; sent < length; sent += 32) begin
+        send_pairs(length - sent < 32 ? length - sent : 32);
+      end
+      model_catch_up();
+      expected = error_energy >>> 8;
+      if (expected > 64'hFFFF_FFFF) begin
+        expected = 64'hFFFF_FFFF;
+      end
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERROR_POWER, power);
+      $display("block of %0d pairs: BLOCK_COUNT %0d to %0d, ERROR_POWER %0d, model %0d", length, start,
+               status[31:16], power, expected);
+      check_count++;
+      if (int'(status[31:16]) != start + 1 || status[3] !== 1'b1) begin
+        fail($sformatf("STATUS %h after exactly one block of %0d pairs, BLOCK_COUNT was %0d", status, length, start));
+      end
+      check_count++;
+      if (power !== expected[31:0]) begin
+        fail($sformatf("ERROR_POWER %0d after a block of %0d known errors, model %0d", power, length, expected));
+      end
+
+      // One pair short of the next block, then the pair that ends it
+      reg_write(ADDR_COMMAND, 32'd4);
+      for (int sent = 0; sent < length - 1; sent += 32) begin
+        send_pairs(length - 1 - sent < 32 ? length - 1 - sent : 32);
+      end
+      reg_read(ADDR_STATUS, status);
+      check_count++;
+      if (int'(status[31:16]) != start + 1 || status[3] !== 1'b0) begin
+        fail($sformatf("STATUS %h one pair before the end of a block of %0d", status, length));
+      end
+      send_pairs(1);
+      reg_read(ADDR_STATUS, status);
+      check_count++;
+      if (int'(status[31:16]) != start + 2 || status[3] !== 1'b1) begin
+        fail($sformatf("STATUS %h after the pair that ends a block of %0d", status, length));
+      end
+      reg_write(ADDR_BLOCK_LENGTH, 64);
+    endtask
+
     static task run_tables();
       logic [31:0] value;
       watchdog_ns = 3.0e6;
@@ -2039,6 +2119,9 @@ module marshwort_dpd_tb;
       for (int round = 0; round < 5; round++) begin
         batch_update_check(random_range(30, 45));
       end
+
+      // Block length and error power
+      block_check();
 
       // Secant sums and the slopes they load
       secant_check(1'b0);
