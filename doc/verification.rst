@@ -231,8 +231,9 @@ The bench takes the reading given here where the documents leave room.
 Results
 -------
 
-At commit a377f71, every run passes in Verilator and in the four-state
-simulator, and sign-off's design and bench groups pass:
+At commit a58f79d every run passes in Verilator and in the four-state
+simulator, and sign-off passes its design, bench, coverage and mutant
+groups:
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +241,7 @@ simulator, and sign-off's design and bench groups pass:
    * - Run
      - Verilator
      - Four-state
-     - Figures
+     - Figures (Verilator, four-state)
    * - workload
      - pass
      - pass
@@ -252,7 +253,7 @@ simulator, and sign-off's design and bench groups pass:
    * - registers
      - pass
      - pass
-     -
+     - latency_cycles 7
    * - tables, seeds 1 and 3
      - pass
      - pass
@@ -260,7 +261,7 @@ simulator, and sign-off's design and bench groups pass:
    * - adapt
      - pass
      - pass
-     - error_power_first 2567, error_power_last 89, latency_cycles 7
+     - error_power_first 2567 and 2545, error_power_last 89 and 86
    * - resets, seeds 1 and 4
      - pass
      - pass
@@ -275,7 +276,35 @@ simulator, and sign-off's design and bench groups pass:
      -
 
 ERROR_POWER after each commit of the adapt run was 2567, 837, 434, 265, 118
-and 89.
+and 89 in Verilator. The ten runs took 9 s together in Verilator, on a
+loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Result
+     - Bar
+   * - coverage, lines
+     - 99.2% (1032 of 1040)
+     - 90%
+   * - coverage, branches
+     - 97.8% (402 of 411)
+     - 90%
+   * - mutants, all
+     - 27 of 30 caught (90%)
+     - 85%
+   * - mutants, control
+     - 19 of 20 caught (95%)
+     - 70%
+
+The lines left uncovered are the estimator's steps of FRACTION that carry
+into INTEGER, which four blocks of ALIGN_EN do not reach. The surviving
+mutants change the estimator's alignment loads (delay load sequencing, a
+constant in the lag-0 correlation's reset) and the divider's sign register
+on a path that no slope of these runs took, and one never resets a secant
+term flag, which only a random start would show. Alignment is not specified
+bit for bit, so no exact check catches the first two.
 
 While the block was brought up, the bench failed on these points of the
 RTL, each since changed:
