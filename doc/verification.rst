@@ -298,8 +298,10 @@ loaded machine.
      - 19 of 20 caught (95%)
      - 70%
 
-The lines left uncovered are the estimator's steps of FRACTION that carry
-into INTEGER, which four blocks of ALIGN_EN do not reach. The surviving
+The points left uncovered are ALIGN_EN's step of FRACTION downwards and its
+carries into INTEGER, the reset synchronizers' scan bypass, the saturation
+of the 48-bit secant sums and of the term count, and a host request that
+arrives just as a tap's port returns to idle. The surviving
 mutants change the estimator's alignment loads (delay load sequencing, a
 constant in the lag-0 correlation's reset) and the divider's sign register
 on a path that no slope of these runs took, and one never resets a secant
