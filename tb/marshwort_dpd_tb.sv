@@ -2412,6 +2412,8 @@ module marshwort_dpd_tb;
     static task run_uplink();
       watchdog_ns = 1.0e6;
       boot();
+      tx_mode = TX_UNIFORM;
+      tx_run = 1'b1;
       ul_walk = 1;
       wait_cycles(66 * 2 + 2);
       ul_walk = 0;
