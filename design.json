@@ -25,25 +25,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "obs_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "reg_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "obs_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "obs_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "obs_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": {"top": "marshwort_dpd_tb", "files": ["tb/marshwort_dpd_tb.sv"], "inc": [], "data": ["tests/cases"],
-            "seconds": 20, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=stalls", "+test=stalls +seed=2", "+test=registers",
-                         "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",
-                         "+test=resets +seed=4", "+test=uplink"]},
+  "bench": {
+    "top": "marshwort_dpd_tb",
+    "files": [
+      "tb/marshwort_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=registers",
+      "+test=tables",
+      "+test=tables +seed=3",
+      "+test=adapt",
+      "+test=resets",
+      "+test=resets +seed=4",
+      "+test=uplink"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "model": "model/marshwort_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/marshwort_dpd.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/marshwort_dpd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
