@@ -38,17 +38,27 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_pins.tcl
 export MACRO_PLACE_HALO = 10 10
+# Shares of the spare height for the south band, middle channel, loop channel
+# and north band, and of the spare width for each channel between columns
+export STACK_SHARES = 0.30 0.15 0.35 0.20
+export CHANNEL_WIDTH_SHARE = 0.37
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT = 1.5
 export SKIP_REPAIR_TIE_FANOUT = 0
 
 # Placement
+# Regions cost wire and overflow in every set tried (runs 003 to 009), so
+# none is selected, and the script only reports the nets between units.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/placement_regions.tcl
+export PLACEMENT_REGIONS =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_blockages.tcl
+export CHANNEL_MAX_DENSITY = 30
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/release_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl

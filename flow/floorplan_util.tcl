@@ -75,20 +75,25 @@ proc floorplan_plan {} {
   set macro_width 479.78
   set macro_height 397.5
 
-  # West to east: west strip, tap 2, channel, tap 1, uplink channel, tap 0, east strip
+  # West to east: west strip, tap 2, channel, tap 1, uplink channel, tap 0,
+  # east strip. Each channel between columns takes CHANNEL_WIDTH_SHARE of the
+  # width left by the strip and the columns, and the east strip the rest.
   set west_strip 550.0
   set spare [expr {$width - $west_strip - 3 * $macro_width}]
-  set channel [expr {max(60.0, 0.3 * $spare)}]
+  set channel [expr {max(60.0, $::env(CHANNEL_WIDTH_SHARE) * $spare)}]
   set columns [dict create \
     2 [expr {$x0 + $west_strip}] \
     1 [expr {$x0 + $west_strip + $macro_width + $channel}] \
     0 [expr {$x0 + $west_strip + 2 * ($macro_width + $channel)}]]
 
-  # South to north: tap engine band, live, channel, shadow, loop channel, count, north band
+  # South to north: tap engine band, live, channel, shadow, loop channel, count,
+  # north band. STACK_SHARES splits the height left by the SRAMs between the
+  # south band, the middle channel, the loop channel and the north band.
   set spare [expr {$height - 3 * $macro_height}]
-  set south_band [expr {0.30 * $spare}]
-  set middle_channel [expr {max(60.0, 0.15 * $spare)}]
-  set loop_channel [expr {max(60.0, 0.35 * $spare)}]
+  lassign $::env(STACK_SHARES) south_share middle_share loop_share
+  set south_band [expr {$south_share * $spare}]
+  set middle_channel [expr {max(60.0, $middle_share * $spare)}]
+  set loop_channel [expr {max(60.0, $loop_share * $spare)}]
   set rows [dict create \
     live [expr {$y0 + $south_band}] \
     shadow [expr {$y0 + $south_band + $macro_height + $middle_channel}] \
