@@ -64,7 +64,7 @@ $(eval $(call content_stamp,floorplan,$(PROJECT_ROOT)/flow/config.mk $(FLOW_SCRI
 $(eval $(call content_stamp,macros,$(FLOW_SCRIPTS)/macro_place.tcl,2_2_floorplan_macro.odb))
 $(eval $(call content_stamp,tapcell,$(FLOW_SCRIPTS)/tapcell.tcl,2_3_floorplan_tapcell.odb))
 $(eval $(call content_stamp,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/supply_pins.tcl,2_4_floorplan_pdn.odb))
-$(eval $(call content_stamp,place,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/channel_blockages.tcl $(FLOW_SCRIPTS)/placement_padding.tcl,3_1_place_gp_skip_io.odb))
+$(eval $(call content_stamp,place,$(FLOW_SCRIPTS)/placement_regions.tcl $(FLOW_SCRIPTS)/release_regions.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/channel_blockages.tcl $(FLOW_SCRIPTS)/placement_padding.tcl,3_1_place_gp_skip_io.odb))
 $(eval $(call content_stamp,cts,$(FLOW_SCRIPTS)/post_cts.tcl,4_1_cts.odb))
 $(eval $(call content_stamp,grt,$(FLOW_SCRIPTS)/global_route_setup.tcl $(FLOW_SCRIPTS)/antenna.tcl,5_1_grt.odb))
 
@@ -124,6 +124,22 @@ $(FLOW_BUILD)/%.def: $(RESULTS)/%.odb
 	$(PNR_EXE) -exit $(FLOW_BUILD)/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
 
 placed-def: $(FLOW_BUILD)/3_place.def
+
+# Pictures of a saved stage, drawn by OpenROAD from its DEF: the cells, and
+# the heat map of estimated congestion
+IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_HEATMAP= QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit $(FLOW_SCRIPTS)/save_image.tcl > $(FLOW_BUILD)/image.log 2>&1
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(@:.png=_congestion.png) \
+	  IMAGE_HEATMAP="Estimated Congestion (RUDY)" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit $(FLOW_SCRIPTS)/save_image.tcl >> $(FLOW_BUILD)/image.log 2>&1
+
+# Channel crossings of the global route, by unit
+$(FLOW_BUILD)/crossings.txt: $(FLOW_BUILD)/5_1_grt.def
+	python3 $(FLOW_SCRIPTS)/channel_crossings.py $< $(RESULTS)/route.guide $@
 
 # Timing of a saved stage at both corners, as reports/.../timing_STAGE.rpt
 timing-%: $(RESULTS)/%.odb
