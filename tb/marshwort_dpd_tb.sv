@@ -39,12 +39,12 @@ module marshwort_dpd_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real period_ns = 13.333;
-  real obs_half_ns;
-  real obs_phase_ns;
+  real obs_half_ns = 0.0;
+  real obs_phase_ns = 0.0;
 
   // Ports
   logic        core_clk = 1'b0;
-  logic        core_rst_n;
+  logic        core_rst_n = 1'b0;
   logic        tx_in_valid = 1'b0;
   logic        tx_in_ready;
   logic [11:0] tx_in_i = '0;
@@ -54,12 +54,12 @@ module marshwort_dpd_tb;
   logic [13:0] tx_out_i;
   logic [13:0] tx_out_q;
   logic        obs_clk = 1'b0;
-  logic        obs_rst_n;
+  logic        obs_rst_n = 1'b0;
   logic        obs_valid = 1'b0;
   logic [11:0] obs_i = '0;
   logic [11:0] obs_q = '0;
   logic        reg_clk = 1'b0;
-  logic        reg_rst_n;
+  logic        reg_rst_n = 1'b0;
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
   logic [7:0]  reg_addr = '0;
@@ -87,9 +87,9 @@ module marshwort_dpd_tb;
 
   // Inputs that the class's tasks set. Verilator does not settle logic that an input
   // written from class code feeds, so module processes copy them a picosecond later.
-  logic core_rst_command;
-  logic obs_rst_command;
-  logic reg_rst_command;
+  logic core_rst_command = 1'b0;
+  logic obs_rst_command = 1'b0;
+  logic reg_rst_command = 1'b0;
   logic reg_req_command = 1'b0;
   logic reg_we_command = 1'b0;
   logic [7:0] reg_addr_command = '0;
@@ -161,8 +161,8 @@ module marshwort_dpd_tb;
 
   // Register model and cycle count
   int core_cycle = 0;
-  logic [31:0] register_model [REGISTER_COUNT];
-  logic [31:0] register_mask [REGISTER_COUNT];
+  logic [31:0] register_model [REGISTER_COUNT] = '{default: '0};
+  logic [31:0] register_mask [REGISTER_COUNT] = '{default: '0};
   int reg_transfer_cycles = 0;
   bit reg_in_reset = 1'b1;
   int reg_edges = 0;
@@ -316,15 +316,15 @@ module marshwort_dpd_tb;
   endfunction
 
   // Cross-check of the bench's model against the generated cases
-  logic [31:0] case_words [0:8191];
+  logic [31:0] case_words [0:8191] = '{default: '0};
 
   task automatic check_model_cases();
     int mismatches = 0;
-    logic [31:0] gain;
-    logic [31:0] count;
-    logic [23:0] z;
-    logic [23:0] e;
-    logic [23:0] q;
+    logic [31:0] gain = '0;
+    logic [31:0] count = '0;
+    logic [23:0] z = '0;
+    logic [23:0] e = '0;
+    logic [23:0] q = '0;
     $readmemh("tests/cases/update_rule.hex", case_words);
     for (int index = 0; index < 400; index++) begin
       gain = case_words[index * 7];
@@ -354,11 +354,11 @@ module marshwort_dpd_tb;
 
   // Table contents as the bench knows them
 
-  logic [31:0] live [3][256];
-  logic [31:0] live_next [3][256];
-  bit          live_pending [3][256];
-  logic [31:0] shadow [3][256];
-  logic [31:0] count_table [3][256];
+  logic [31:0] live [3][256] = '{default: '{default: '0}};
+  logic [31:0] live_next [3][256] = '{default: '{default: '0}};
+  bit          live_pending [3][256] = '{default: '{default: '0}};
+  logic [31:0] shadow [3][256] = '{default: '{default: '0}};
+  logic [31:0] count_table [3][256] = '{default: '{default: '0}};
 
   function automatic void tables_after_init();
     for (int k = 0; k < 3; k++) begin
@@ -391,13 +391,14 @@ module marshwort_dpd_tb;
   tx_entry_t tx_queue [$];
   sample_record_t accepted_history [2];
   logic [23:0] departed [$];
+  // Every reset is asserted from time 0, so the bench starts as if core_rst_n fell at cycle 0.
+  // A simulator need not raise that first negedge, so nothing here waits for it.
   int reset_assert_cycle = 0;
   int reset_release_cycle = 0;
   bit core_in_reset = 1'b1;
   bit init_running = 1'b1;
-  bit core_reset_seen = 1'b0;
   bit out_held = 1'b0;
-  logic [27:0] out_held_data;
+  logic [27:0] out_held_data = '0;
   int last_departure_cycle = -100;
   int accept_count = 0;
   int first_accept_cycle = -1;
@@ -438,9 +439,9 @@ module marshwort_dpd_tb;
   function automatic tx_entry_t entry_of(logic [23:0] x);
     tx_entry_t entry;
     sample_record_t records [3];
-    int x_i [3];
-    int x_q [3];
-    logic [31:0] gains [3];
+    int x_i [3] = '{default: '0};
+    int x_q [3] = '{default: '0};
+    logic [31:0] gains [3] = '{default: '0};
     records[0] = record_of(x);
     records[1] = accepted_history[0];
     records[2] = accepted_history[1];
@@ -452,7 +453,7 @@ module marshwort_dpd_tb;
     entry.options = 0;
     for (int choice = 0; choice < 8 && !(records[0].unknown || records[1].unknown || records[2].unknown); choice++) begin
       bit usable = 1'b1;
-      logic [27:0] y;
+      logic [27:0] y = '0;
       for (int k = 0; k < 3; k++) begin
         if (choice[k] && records[k].gain_options[k] < 2) begin
           usable = 1'b0;
@@ -538,8 +539,8 @@ module marshwort_dpd_tb;
   logic [23:0] model_prev_f = '0;
   bit model_valid = 1'b0;
   bit model_hold = 1'b0;
-  bit touched [3][256];
-  bit model_skip [3];
+  bit touched [3][256] = '{default: '{default: '0}};
+  bit model_skip [3] = '{default: '0};
   longint error_energy = 0;
 
   // Secant terms of first hits after a commit: tap, dG I, dG Q, dq I, dq Q, one word each
@@ -552,7 +553,7 @@ module marshwort_dpd_tb;
     int shift_base = int'(register_model[ADDR_UPDATE_CONTROL][3:0]);
     int d = pairs_modelled - integer_delay;
     logic [23:0] z = aligned(f, model_prev_f, fraction, register_model[ADDR_GAIN_PHASE]);
-    logic [23:0] e;
+    logic [23:0] e = '0;
     pairs_modelled++;
     model_prev_f = f;
     if (!model_valid || d < 2 || d >= departures_all.size()) begin
@@ -599,8 +600,8 @@ module marshwort_dpd_tb;
     longint num_i = 0;
     longint num_q = 0;
     longint den = 0;
-    longint slope_i;
-    longint slope_q;
+    longint slope_i = 0;
+    longint slope_q = 0;
     int term = 0;
     for (int index = 0; index < secant_log.size(); index += 5) begin
       longint dg_i = secant_log[index + 1];
@@ -677,7 +678,6 @@ module marshwort_dpd_tb;
     pairs_modelled = 0;
     model_valid = 1'b0;
     init_running = 1'b1;
-    core_reset_seen = 1'b1;
     reset_assert_cycle = core_cycle;
     tx_queue.delete();
     departed.delete();
@@ -697,7 +697,7 @@ module marshwort_dpd_tb;
     bit expected_valid;
     core_cycle++;
     if (core_in_reset) begin
-      if (core_reset_seen && core_cycle > reset_assert_cycle + 1) begin
+      if (core_cycle > reset_assert_cycle + 1) begin
         check_count++;
         if (tx_in_ready !== 1'b0) begin
           fail("tx_in_ready is not low while the core is in reset");
@@ -814,8 +814,8 @@ module marshwort_dpd_tb;
   localparam int TX_DIRECTED = 2;
 
   function automatic logic [23:0] next_sample();
-    int x_i;
-    int x_q;
+    int x_i = 0;
+    int x_q = 0;
     if (tx_mode == TX_DIRECTED) begin
       return tx_directed.pop_front();
     end
@@ -911,7 +911,7 @@ module marshwort_dpd_tb;
 
   // Uplink: ul_out shows ul_in two edges later
   bit ul_run = 1'b1;
-  logic [65:0] ul_seen [3];
+  logic [65:0] ul_seen [3] = '{default: '0};
   logic [65:0] ul_rose = '0;
   logic [65:0] ul_fell = '0;
   logic [65:0] ul_previous = '0;
@@ -1002,9 +1002,9 @@ module marshwort_dpd_tb;
   // Stream state and table snapshots of the stream checks
   localparam int EVENT_WRITE = 0;
   localparam int EVENT_COMMIT = 1;
-  logic [31:0] saved_live [3][256];
-  logic [31:0] saved_shadow [3][256];
-  logic [31:0] saved_count [3][256];
+  logic [31:0] saved_live [3][256] = '{default: '{default: '0}};
+  logic [31:0] saved_shadow [3][256] = '{default: '{default: '0}};
+  logic [31:0] saved_count [3][256] = '{default: '{default: '0}};
 
   // Tasks with timing live in a class, so that the simulators keep them as calls
   class bench_runs;
@@ -1013,7 +1013,7 @@ module marshwort_dpd_tb;
     static task reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
                                 output logic [31:0] rdata, output bit done);
       int edges = 0;
-      int start_cycle;
+      int start_cycle = 0;
       done = 1'b0;
       rdata = '0;
       @(posedge reg_clk);
@@ -1066,8 +1066,8 @@ module marshwort_dpd_tb;
     endtask
 
     static task reg_write(logic [7:0] address, logic [31:0] data);
-      logic [31:0] ignored;
-      bit done;
+      logic [31:0] ignored = '0;
+      bit done = 1'b0;
       model_catch_up();
       reg_transfer(1'b1, address, data, ignored, done);
       if (address < REGISTER_COUNT) begin
@@ -1076,12 +1076,12 @@ module marshwort_dpd_tb;
     endtask
 
     static task reg_read(logic [7:0] address, output logic [31:0] data);
-      bit done;
+      bit done = 1'b0;
       reg_transfer(1'b0, address, 32'd0, data, done);
     endtask
 
     static task expect_register(logic [7:0] address, logic [31:0] expected, string what);
-      logic [31:0] value;
+      logic [31:0] value = '0;
       reg_read(address, value);
       check_count++;
       if (value !== expected) begin
@@ -1091,7 +1091,7 @@ module marshwort_dpd_tb;
 
     // STATUS with nothing pending: INIT_DONE, and BLOCK_SEEN from the block that starts after a reset
     static task expect_status_idle(string what);
-      logic [31:0] value;
+      logic [31:0] value = '0;
       reg_read(ADDR_STATUS, value);
       check_count++;
       if ((value & ~32'h0000_0008) !== 32'd1) begin
@@ -1172,7 +1172,7 @@ module marshwort_dpd_tb;
 
     // Commit, with a window in which every swapped live word may be old or new
     static task commit_tables();
-      logic [31:0] status;
+      logic [31:0] status = '0;
       int polls = 0;
       model_catch_up();
       for (int k = 0; k < 3; k++) begin
@@ -1274,8 +1274,8 @@ module marshwort_dpd_tb;
     endtask
 
     static task wait_blocks(int blocks);
-      logic [31:0] status;
-      int start;
+      logic [31:0] status = '0;
+      int start = 0;
       int polls = 0;
       reg_read(ADDR_STATUS, status);
       start = int'(status[31:16]);
@@ -1293,8 +1293,8 @@ module marshwort_dpd_tb;
     // Runs
 
     static task run_registers();
-      logic [31:0] value;
-      logic [31:0] select;
+      logic [31:0] value = '0;
+      logic [31:0] select = '0;
       watchdog_ns = 1.5e6;
       check_model_cases();
       boot();
@@ -1505,8 +1505,8 @@ module marshwort_dpd_tb;
     endtask
 
     static task reg_reset_alone();
-      logic [31:0] value;
-      bit done;
+      logic [31:0] value = '0;
+      bit done = 1'b0;
       @(posedge reg_clk);
       #(real'(random_range(1, 39)));
       reg_rst_command = 1'b0;
@@ -1521,7 +1521,7 @@ module marshwort_dpd_tb;
     endtask
 
     static task run_workload();
-      logic [31:0] power;
+      logic [31:0] power = '0;
       watchdog_ns = 2.0e6;
       boot();
       write_random_tables(0, 255, 1'b0);
@@ -1556,8 +1556,8 @@ module marshwort_dpd_tb;
 
     static task run_stalls();
       logic [23:0] samples [$];
-      int writes;
-      int count;
+      int writes = 0;
+      int count = 0;
       watchdog_ns = 2.0e6;
       boot();
 
@@ -1607,10 +1607,10 @@ module marshwort_dpd_tb;
 
     // The bench's model gives the file's outputs for the directed tables and samples
     static task check_directed_against_model(int writes, int count);
-      logic [31:0] tables [3][256];
-      int x_i [3];
-      int x_q [3];
-      logic [31:0] gains [3];
+      logic [31:0] tables [3][256] = '{default: '{default: '0}};
+      int x_i [3] = '{default: '0};
+      int x_q [3] = '{default: '0};
+      logic [31:0] gains [3] = '{default: '0};
       int mismatches = 0;
       for (int k = 0; k < 3; k++) begin
         for (int b = 0; b < 256; b++) begin
@@ -1687,8 +1687,8 @@ module marshwort_dpd_tb;
     endtask
 
     static function logic [23:0] random_point(int radius);
-      int x_i;
-      int x_q;
+      int x_i = 0;
+      int x_q = 0;
       do begin
         x_i = random_range(-radius, radius);
         x_q = random_range(-radius, radius);
@@ -1721,7 +1721,7 @@ module marshwort_dpd_tb;
 
     // Reads every word that the model's updates touched and compares
     static task check_touched(string what);
-      logic [31:0] word;
+      logic [31:0] word = '0;
       int places [$];
       for (int k = 0; k < 3; k++) begin
         for (int b = 0; b < 256; b++) begin
@@ -1752,7 +1752,7 @@ module marshwort_dpd_tb;
     endtask
 
     static task check_no_overflow(string what);
-      logic [31:0] status;
+      logic [31:0] status = '0;
       reg_read(ADDR_STATUS, status);
       check_count++;
       if (status[2] !== 1'b0 || status[4] !== 1'b0) begin
@@ -1821,10 +1821,10 @@ module marshwort_dpd_tb;
       logic [23:0] batch [$];
       logic [23:0] sent [$];
       logic [31:0] word = (table_index == TABLE_COUNT) ? count_word(random_range(0, 200), 0, 0) : random_gain(6000, 0);
-      logic [31:0] read_live [3][3];
-      logic [31:0] read_shadow [3][3];
-      logic [31:0] read_count [3][3];
-      int stream_bins [3];
+      logic [31:0] read_live [3][3] = '{default: '{default: '0}};
+      logic [31:0] read_shadow [3][3] = '{default: '{default: '0}};
+      logic [31:0] read_count [3][3] = '{default: '{default: '0}};
+      int stream_bins [3] = '{default: '0};
       int first_pair = pairs_modelled;
       logic [23:0] first_prev = model_prev_f;
       int found = -1;
@@ -1857,13 +1857,13 @@ module marshwort_dpd_tb;
       obs_list = sent;
       wait_cycles(event_cycle);
       if (event_kind == EVENT_WRITE) begin
-        logic [31:0] ignored;
-        bit done;
+        logic [31:0] ignored = '0;
+        bit done = 1'b0;
         reg_transfer(1'b1, ADDR_TABLE_DATA, word, ignored, done);
       end else begin
-        logic [31:0] ignored;
-        logic [31:0] status;
-        bit done;
+        logic [31:0] ignored = '0;
+        logic [31:0] status = '0;
+        bit done = 1'b0;
         int polls = 0;
         reg_transfer(1'b1, ADDR_COMMAND, 32'd1, ignored, done);
         do begin
@@ -1875,8 +1875,8 @@ module marshwort_dpd_tb;
       obs_model_queue.delete();
       model_hold = 1'b0;
       begin
-        logic [31:0] ignored;
-        bit done;
+        logic [31:0] ignored = '0;
+        bit done = 1'b0;
         reg_transfer(1'b1, ADDR_CONTROL, 32'd0, ignored, done);
         register_model[ADDR_CONTROL] = 0;
       end
@@ -1954,12 +1954,12 @@ module marshwort_dpd_tb;
     // the slope. The block edge can fall anywhere in the burst, so every cut is tried.
     // With observations close to the samples and prev close to 0 the slopes saturate.
     static task secant_check(bit small_errors);
-      logic [31:0] slopes [3];
+      logic [31:0] slopes [3] = '{default: '0};
       logic [23:0] points [$];
       logic [23:0] sent [$];
-      bit used_bins [256];
-      logic [31:0] value;
-      int start;
+      bit used_bins [256] = '{default: '0};
+      logic [31:0] value = '0;
+      int start = 0;
       for (int attempt = 0; attempt < 400 && points.size() < 24; attempt++) begin
         logic [23:0] x = random_point(1000);
         int b = bin_of(field(x, 0, 12), field(x, 12, 12));
@@ -2048,11 +2048,11 @@ module marshwort_dpd_tb;
     endtask
 
     static task block_check();
-      logic [31:0] status;
-      logic [31:0] power;
+      logic [31:0] status = '0;
+      logic [31:0] power = '0;
       int length = random_range(64, 100);
-      int start;
-      longint expected;
+      int start = 0;
+      longint expected = 0;
       int polls = 0;
       reg_write(ADDR_BLOCK_LENGTH, length);
       reg_write(ADDR_COMMAND, 32'd4);
@@ -2108,7 +2108,7 @@ module marshwort_dpd_tb;
     endtask
 
     static task run_tables();
-      logic [31:0] value;
+      logic [31:0] value = '0;
       watchdog_ns = 3.0e6;
       boot();
       reg_write(ADDR_BLOCK_LENGTH, 64);
@@ -2224,10 +2224,10 @@ module marshwort_dpd_tb;
     endtask
 
     static task run_adapt();
-      logic [31:0] power;
-      logic [31:0] power_off;
-      logic [31:0] first_power;
-      logic [31:0] word;
+      logic [31:0] power = '0;
+      logic [31:0] power_off = '0;
+      logic [31:0] first_power = '0;
+      logic [31:0] word = '0;
       logic [31:0] powers [$];
       watchdog_ns = 4.0e6;
       boot();
@@ -2337,8 +2337,8 @@ module marshwort_dpd_tb;
     // keeps converging. ALIGN_EN alone then moves the delay and gain-phase, and the
     // host puts them back.
     static task estimator_phase(logic [31:0] settled_power);
-      logic [31:0] value;
-      logic [31:0] power;
+      logic [31:0] value = '0;
+      logic [31:0] power = '0;
       model_valid = 1'b0;
       live_unknown = 1'b1;
       pa_enable = 1'b1;
@@ -2397,7 +2397,7 @@ module marshwort_dpd_tb;
     endtask
 
     static task wait_commit_idle();
-      logic [31:0] value;
+      logic [31:0] value = '0;
       int polls = 0;
       do begin
         reg_read(ADDR_STATUS, value);
@@ -2430,8 +2430,8 @@ module marshwort_dpd_tb;
     // Resets
 
     static task core_reset_alone(real length_ns);
-      logic [31:0] value;
-      bit done;
+      logic [31:0] value = '0;
+      bit done = 1'b0;
       #(real'(random_range(0, 13000)) / 1000.0);
       core_rst_command = 1'b0;
       #(length_ns);
@@ -2456,8 +2456,8 @@ module marshwort_dpd_tb;
 
     // A core reset at a chosen core_clk cycle of a TABLE_DATA transfer
     static task core_reset_in_transfer(int offset, bit write);
-      logic [31:0] value;
-      bit done;
+      logic [31:0] value = '0;
+      bit done = 1'b0;
       logic [31:0] word = 32'h0ABC_0DEF;
       fork
         reg_transfer(write, ADDR_TABLE_DATA, word, value, done);
@@ -2485,9 +2485,9 @@ module marshwort_dpd_tb;
     endtask
 
     static task run_resets();
-      logic [31:0] value;
+      logic [31:0] value = '0;
       logic [31:0] words [$];
-      int transfer_cycles;
+      int transfer_cycles = 0;
       watchdog_ns = 3.0e6;
       boot();
       reg_write(ADDR_BLOCK_LENGTH, 64);
@@ -2534,7 +2534,7 @@ module marshwort_dpd_tb;
         select_table(1, TABLE_SHADOW, 100);
         fork
           begin
-            bit done;
+            bit done = 1'b0;
             reg_transfer(1'b1, ADDR_TABLE_DATA, 32'h0000_0777, value, done);
           end
           begin
@@ -2585,7 +2585,7 @@ module marshwort_dpd_tb;
       wait_cycles(random_range(100, 400));
       fork
         begin
-          bit done;
+          bit done = 1'b0;
           reg_transfer(1'b0, ADDR_STATUS, 32'd0, value, done);
         end
         begin
@@ -2619,14 +2619,14 @@ module marshwort_dpd_tb;
       logic [23:0] first_value = random_point(1500);
       logic [23:0] second_value = random_point(1500);
       logic [23:0] stream [$];
-      logic [31:0] gain_start [3];
-      logic [31:0] gain_end [3];
-      logic [31:0] count_end [3];
-      logic [31:0] slope [3];
+      logic [31:0] gain_start [3] = '{default: '0};
+      logic [31:0] gain_end [3] = '{default: '0};
+      logic [31:0] count_end [3] = '{default: '0};
+      logic [31:0] slope [3] = '{default: '0};
       int b = bin_of(field(x, 0, 12), field(x, 12, 12));
       int shift_base = random_range(4, 10);
-      int sent_before;
-      int sent_after;
+      int sent_before = 0;
+      int sent_after = 0;
       quiet();
       reg_write(ADDR_DELAY, 0);
       reg_write(ADDR_GAIN_PHASE, UNITY);
