@@ -41,7 +41,7 @@ export MACRO_PLACE_HALO = 10 10
 # Shares of the spare height for the south band, middle channel, loop channel
 # and north band, and of the spare width for each channel between columns
 export STACK_SHARES = 0.30 0.15 0.35 0.20
-export CHANNEL_WIDTH_SHARE = 0.37
+export CHANNEL_WIDTH_SHARE = 0.40
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT = 1.5
 export SKIP_REPAIR_TIE_FANOUT = 0

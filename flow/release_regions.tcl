@@ -1,6 +1,7 @@
-# Placement regions and partial blockages serve global placement only. The
-# legalizer would push every cell without a group out of a region, repair
-# and clock buffers too, and it takes a partial blockage for a hard one.
+# Placement regions and blockages serve global placement only. The legalizer
+# would push every cell without a group out of a region, repair and clock
+# buffers too, and takes a partial blockage for a hard one. The blockages
+# would also be streamed into the GDS on a layer that the kit does not have.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -9,7 +10,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
+  odb::dbBlockage_destroy $blockage
 }
