@@ -115,8 +115,11 @@ grt: cts
 route: grt
 	$(ORFS) route
 
+# The final GDS takes the kit's fill layers and has its pins on datatype 20 too
 finish: route
 	$(ORFS) finish
+	python3 $(FLOW_SCRIPTS)/gds_layers.py $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds > $(FLOW_BUILD)/gds_layers.log
 
 # DEF of a saved stage, for pictures and the early sign-off check
 $(FLOW_BUILD)/%.def: $(RESULTS)/%.odb
