@@ -49,6 +49,25 @@ period, 13.333 by default). The register clock is fixed at 40 ns, and the
 observation clock starts at a random phase. All ten runs take about 4 s in
 Verilator.
 
+Start state
+-----------
+
+Every run must pass from any start state of the block and of the bench,
+because the netlist runs fill every flop, memory and uninitialised variable
+with ones or random values. Every input that the bench drives therefore has
+a value from time 0, and all three resets are asserted from time 0. They are
+released 200 to 300 ns later, each at its own random point within a further
+300 ns. Every bench variable that a check reads has an initializer, and the
+bench starts as if core_rst_n had fallen at cycle 0. The reset checks
+therefore already apply to this first reset (tx_in_ready and tx_out_valid
+low from the second core_clk edge, reg_ack low from the second reg_clk edge),
+and no other output is judged before a reset has acted.
+
+The same start states can be had on the RTL in Verilator. The bench is built
+with ``--x-initial unique`` and each run is given ``+verilator+rand+reset+1``
+(all ones) or ``+verilator+rand+reset+2`` (random, with
+``+verilator+seed+N``).
+
 Checks in every run
 -------------------
 
@@ -231,46 +250,56 @@ The bench takes the reading given here where the documents leave room.
 Results
 -------
 
-At commit a58f79d every run passes in Verilator and in the four-state
-simulator, and sign-off passes its design, bench, coverage and mutant
-groups:
+Every run passes in Verilator, in Verilator from all ones and from random
+start states (``--x-initial unique``, seeds 1, 2, 3, 7 and 11) and in the
+four-state simulator, and sign-off passes its design, bench, coverage and
+mutant groups:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Verilator
+     - Ones, random
      - Four-state
      - Figures (Verilator, four-state)
    * - workload
+     - pass
      - pass
      - pass
      - tx_samples_per_kcycle 1000, latency_cycles 7
    * - stalls, seeds 1 and 2
      - pass
      - pass
+     - pass
      - latency_cycles 7
    * - registers
+     - pass
      - pass
      - pass
      - latency_cycles 7
    * - tables, seeds 1 and 3
      - pass
      - pass
+     - pass
      - latency_cycles 7
    * - adapt
+     - pass
      - pass
      - pass
      - error_power_first 2567 and 2545, error_power_last 89 and 86
    * - resets, seeds 1 and 4
      - pass
      - pass
+     - pass
      - latency_cycles 7
    * - uplink
      - pass
      - pass
-     -
+     - pass
+     - latency_cycles 7
    * - reset X check
+     -
      -
      - pass
      -
@@ -278,6 +307,21 @@ groups:
 ERROR_POWER after each commit of the adapt run was 2567, 837, 434, 265, 118
 and 89 in Verilator. The ten runs took 9 s together in Verilator, on a
 loaded machine.
+
+Before every input and reset had a value from time 0, every run failed from
+all ones on the synthesized netlist and on the RTL. The resets then started
+released, so the block was never reset and the bench judged its outputs at
+once::
+
+  ERROR at 20.0 ns (core cycle 2): tx_out_valid is high during init
+  ERROR at 20.0 ns (core cycle 2): tx_in_ready rose 2 cycles after the core reset ended, before init can have written the tables
+
+From random start states some seeds failed the same way (seed 7 gave
+``reg_ack is high with no request waiting for it`` at 60 ns in all ten runs).
+With the start state defined, each run makes 21 to 31 more checks than
+before, which are the reset checks of the first reset. The ten runs also
+pass on the synthesized netlist from all ones and from three random starts
+(40 runs). The final netlist has not been run with this bench yet.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +337,10 @@ loaded machine.
      - 90%
    * - mutants, all
      - 27 of 30 caught (90%)
-     - 85%
+     - 26 of 30
    * - mutants, control
      - 19 of 20 caught (95%)
-     - 70%
+     - 14 of 20
 
 The points left uncovered are ALIGN_EN's step of FRACTION downwards and its
 carries into INTEGER, the reset synchronizers' scan bypass, the saturation
