@@ -105,8 +105,9 @@ port_budget $core_ref input [get_ports {ul_in_valid ul_in_frame ul_in_i0[*] ul_i
 port_budget $core_ref output [get_ports {ul_out_valid ul_out_frame ul_out_i0[*] ul_out_q0[*] ul_out_i1[*] ul_out_q1[*]}] $uplink
 
 # Resets
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
   # In shift mode the raw resets reach every flop, so they are timed as inputs.
+  # The layout times them the same way, so that hold repair also clears their removal checks.
   port_budget $core_ref input [get_ports core_rst_n] [expr {0.4 * $core_period}]
   port_budget $obs_ref input [get_ports obs_rst_n] [expr {0.4 * $obs_period}]
   port_budget $reg_ref input [get_ports reg_rst_n] [expr {0.4 * $reg_period}]
