@@ -1,0 +1,20 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
+001,global route,-0.116,-0.116,0.158,6043,,2553343,c000d74,hand-over flow
+002,global route,0.164,0.000,0.152,3659,,2567136,8e1b8b0,hand-over flow on a newer netlist
+003,global route failed,,,,,,2609341,uncommitted,regions per unit kept through legalization
+004,global route failed,,,,48476,,2569218,uncommitted,regions per unit for global placement only
+005,global route failed,,,,60433,,2607770,uncommitted,one region per tap over its column
+006,global route failed,,,,41562,,2602375,uncommitted,005 with read logic grouped with its tap
+007,global route failed,,,,31831,,2589047,uncommitted,006 with a 310 um loop channel
+008,global route failed,,,,28313,,2546786,uncommitted,region for the west strip only
+009,global route failed,,,,19126,,2595682,ed6010f,each tap in the channel west of its column (PLACEMENT_REGIONS=west tap2 tap1 tap0)
+010,global route,,,,2356,,2571258,ed6010f,30% density limit over middle and loop channels (CHANNEL_WIDTH_SHARE=0.30)
+011,global route,,,,3659,,2567136,8e1b8b0,routability-driven global placement
+012,global route,,,,4047,,2547696,ed6010f,010 with the west strip region
+013,global route,,,,658,,2570063,ed6010f,010 with CHANNEL_WIDTH_SHARE=0.37
+014,global route,,,,1119,,2586347,ed6010f,010 with placement seed 2
+015,finish,0.790,0.000,0.143,408,0,2570252,f0680aa,010 with CHANNEL_WIDTH_SHARE=0.40
+016,global route,,,,1915,,2558373,f0680aa,015 with placement seed 2
+017,global route,,,,4652,,2572717,uncommitted,015 with the limit over all four bands
+018,global route,,,,4877,,2563360,uncommitted,017 with placement seed 2
+019,sign-off groups,0.601,0.000,0.069,425,0,2565372,502946e,015 on the netlist of commit 4f4d4c7 with the final GDS layers
