@@ -23,21 +23,21 @@ met5 straps, where the supply pins are.
    :header-rows: 1
 
    * - Item
-     - First integrated netlist
+     - Netlist of run 019
    * - cells after synthesis
-     - 57,730 (9,122 flops)
+     - 58,152 (9,126 flops)
    * - standard cells with scan flops
-     - 650,824 um2
+     - 655,173 um2
    * - nine SRAMs (479.78 x 397.5 um each)
      - 1,716,413 um2
    * - core at 46%
-     - 5,147,338 um2
+     - 5,159,163 um2
    * - core width x height
-     - 2,778.86 x 1,852.32 um
+     - 2,781.16 x 1,855.04 um
    * - die width x height
-     - 2,799.10 x 1,874.08 um
+     - 2,801.40 x 1,876.80 um
    * - utilization at floorplan (``flow/report_utilization.tcl``)
-     - 45.99%
+     - 45.97%
 
 Sign-off's utilisation figure also counts taps and buffers, so it will read a
 few points higher on the final layout than the 46% defined here.
@@ -57,15 +57,18 @@ channel, and the count table's port 1 faces the north band.
 
 The plan in ``flow/floorplan_util.tcl`` derives every position from the core
 box alone, and ``flow/macro_place.tcl`` finds the SRAMs by their instance
-names and places them. Horizontally, the west strip is 550 um wide, and 30%
+names and places them. Horizontally, the west strip is 550 um wide, and 40%
 of the width left over by the strip and the three columns goes to each of the
-two channels between columns, and the rest to the east strip. Vertically,
-30% of the height left over by the three SRAMs goes to the south band, 15% to
-the middle channel, 35% to the loop channel and the rest to the north band,
-with at least 60 um for each channel. Positions are then snapped to the site
-grid and to row boundaries.
+two channels between columns (``CHANNEL_WIDTH_SHARE``), and the rest to the
+east strip. Vertically, 30% of the height left over by the three SRAMs goes
+to the south band, 15% to the middle channel, 35% to the loop channel and
+the rest to the north band (``STACK_SHARES``), with at least 60 um for each
+channel. Positions are then snapped to the site grid and to row boundaries.
+The east strip holds only the output buffer, so it gives width to the
+channels between columns, which carry the update engines and loops (see
+Placement below).
 
-.. list-table:: SRAM lower-left corners on the first integrated netlist (um)
+.. list-table:: SRAM lower-left corners in run 019 (um)
    :header-rows: 1
 
    * - Table
@@ -75,21 +78,24 @@ grid and to row boundaries.
      - tap 0
    * - count
      - R0
-     - (560.28, 1332.80)
-     - (1276.96, 1332.80)
-     - (1993.18, 1332.80)
+     - (560.28, 1335.52)
+     - (1356.54, 1335.52)
+     - (2153.26, 1335.52)
    * - shadow
      - MX
-     - (560.28, 704.48)
-     - (1276.96, 704.48)
-     - (1993.18, 704.48)
+     - (560.28, 707.20)
+     - (1356.54, 707.20)
+     - (2153.26, 707.20)
    * - live
      - MX
      - (560.28, 209.44)
-     - (1276.96, 209.44)
-     - (1993.18, 209.44)
+     - (1356.54, 209.44)
+     - (2153.26, 209.44)
 
-.. list-table:: Strips and channels on the first integrated netlist
+The contents below are where the placer put most of each unit's cells in
+run 019.
+
+.. list-table:: Strips and channels in run 019
    :header-rows: 1
 
    * - Region
@@ -97,34 +103,58 @@ grid and to row boundaries.
      - Contents
    * - west strip
      - 550.2 wide
-     - input stage, index unit, register file, FIFO, aligner, estimator, west pins
+     - input stage, observation FIFO and part of the aligner, tap 2's loop and half of its update engine, west pins
    * - tap 2 to tap 1 channel
-     - 236.9 wide
-     - update logic of both taps
+     - 316.5 wide
+     - index unit, estimator, register file, half of the aligner, parts of the update engines
    * - tap 1 to tap 0 channel
-     - 236.4 wide
-     - uplink, update logic of both taps
+     - 316.9 wide
+     - uplink, the three tap engines, the loops of taps 1 and 0, most of their update engines
    * - east strip
-     - 316.0 wide
-     - last partial-sum add, rounding, output buffer, east pins
+     - 158.2 wide
+     - east pins
    * - south band
      - 198.6 high
-     - tap engines, first uplink stage
+     - part of the aligner under tap 2, reference queue under tap 1, output buffer under tap 0
    * - middle channel
-     - 97.5 high
-     - secant reads of live port 0 and update reads of shadow port 1
+     - 100.3 high
+     - wires across the columns, reads of live port 0 and shadow port 1
    * - loop channel
      - 230.8 high
-     - update loops between the shadow and count din0 rows
+     - wires across the columns, the port-0 owners, din0 drivers
    * - north band
      - 132.9 high
-     - count table reads, second uplink stage
+     - parts of the update engines, count table reads, second uplink stage
 
 Rows stop 10.12 um from a macro's sides and 5.44 um (two rows) above and
 below it, and no row narrower than 14 um is kept, so every remaining row
-gets its taps every 14 um (``flow/tapcell.tcl``). Placement keeps soft
-blockages 20 um wide over the mouths of the middle and loop channels
-(``flow/channel_blockages.tcl``), so the wires that enter a channel find room.
+gets its taps every 14 um (``flow/tapcell.tcl``).
+
+Placement
+---------
+
+Every column has to let through the nets between the west strip and the taps
+east of it. The netlist gives each tap about 200 nets from the west strip
+(error, reference, bin, slopes, shift and the host bus) and about 230 back,
+of which 160 are its secant sums, so about 850 nets cross the tap 2 column
+and about 500 the tap 1 column. ``flow/placement_regions.tcl`` prints these
+counts at every run. Across a column they can use the south band, the middle
+and loop channels and the north band, about 690 um together. With the route
+adjustments below, a 6.9 um gcell carries about 8.4 met1 and 9.1 met3
+tracks, which is 17.5 a gcell and about 1,750 across a column. The through
+traffic takes half of that at tap 2, so the channels over a column cannot
+also hold a large block of logic, whose own nets then cross the column too.
+
+Placement therefore limits the cell density over each column's middle and
+loop channels to 30% (``CHANNEL_MAX_DENSITY``, partial blockages in
+``flow/channel_blockages.tcl``), and keeps soft blockages 20 um wide over
+their mouths. The placer then puts the update engines and loops into the
+channels between the columns, which is why those channels are wide. Both
+kinds of blockage serve global placement only and are removed after it
+(``flow/release_regions.tcl``), because the legalizer treats a partial
+blockage as a hard one. Placement regions for the units were tried and gave
+more wire and more overflow in every arrangement (``runs/003_placement_regions.rst``),
+so ``PLACEMENT_REGIONS`` selects none.
 
 Pins
 ----
@@ -149,10 +179,10 @@ stages to its north pin.
      - tx_out_*, tx_out_ready
    * - south
      - met2
-     - ul_in_* (66), between x = 1,766.7 and 1,983.2 um
+     - ul_in_* (66), between x = 1,846.7 and 2,142.9 um
    * - north
      - met2
-     - ul_out_* (66), between x = 1,766.7 and 1,983.2 um
+     - ul_out_* (66), between x = 1,846.7 and 2,142.9 um
 
 Power grid
 ----------
@@ -206,7 +236,7 @@ equal chains, and the obs_clk and reg_clk flops form one chain each. A chain
 never ends on the first stage of a synchronizer. The scan_out ports, which
 the RTL ties low, are moved to the last flop of each chain.
 
-.. list-table:: Chains on the first integrated netlist
+.. list-table:: Chains in run 019
    :header-rows: 1
 
    * - Chain
@@ -217,10 +247,10 @@ the RTL ties low, are moved to the last flop of each chain.
      - 1,435 each
    * - 5
      - core_clk
-     - 1,430
+     - 1,431
    * - 6
      - obs_clk
-     - 433
+     - 436
    * - 7
      - reg_clk
      - 84
@@ -258,6 +288,22 @@ The adjustments are set just before global routing and not at the
 floorplan, because the routability-driven placer reads them as well and
 then inflates every cell. Placement aims at a density of 0.5 and is driven
 by timing only.
+
+In run 019 global routing leaves 425 tracks over the adjusted capacity on
+364 gcell edges, all of them with free tracks, and no gcell above what
+detailed routing can fill. Detailed routing then ends with no violation, and
+the final antenna check finds none. The placer's seed moves the overflow
+between about 400 and 1,900 tracks (``runs/010_channel_density_limit.rst``).
+
+Finishing
+---------
+
+The rows are filled with fill cells and the metal layers with fill shapes.
+The final GDS is written from the merged one by ``flow/gds_layers.py``. The
+merge numbers the metal fill by the layer's place in the technology LEF, so
+the script moves it to the kit's fill layers (cmm1 to cmm5, datatype 28) and
+into the top cell. It also copies the top cell's pin shapes from datatype 16
+to datatype 20, where the kit's decks and a parent layout look for metal.
 
 Checks
 ------
