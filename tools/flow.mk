@@ -31,7 +31,7 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print
 SDC := $(PROJECT_ROOT)/constraints/$(DESIGN).sdc
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 
-.PHONY: runtime synth floorplan place cts grt route finish placed-def FORCE
+.PHONY: runtime synth floorplan place cts grt route eco finish placed-def FORCE
 FORCE:
 
 # Databases reached through the pattern rules below are results, never intermediate files
@@ -115,8 +115,25 @@ grt: cts
 route: grt
 	$(ORFS) route
 
+# Repair on the routed database with the kit's extraction. The repaired
+# database takes the place of the routed one, so that finishing starts from it.
+$(RESULTS)/5_3_fillcell_slow.spef: $(RESULTS)/5_3_fillcell.odb $(FLOW_SCRIPTS)/extract_spef.tcl
+	EXTRACT_STAGE=5_3_fillcell $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/extract_spef.tcl > $(FLOW_BUILD)/extract_5_3_fillcell.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/extract_5_3_fillcell.log; exit 1)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell_slow.spef $(FLOW_SCRIPTS)/eco_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl > $(FLOW_BUILD)/eco_repair.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/eco_repair.log; exit 1)
+	cp $@ $(RESULTS)/5_route.odb
+	EXTRACT_STAGE=5_4_eco $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/extract_spef.tcl > $(FLOW_BUILD)/extract_5_4_eco.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/extract_5_4_eco.log; exit 1)
+	grep -E "setup wns|violat" $(FLOW_BUILD)/extract_5_3_fillcell.log $(FLOW_BUILD)/extract_5_4_eco.log || true
+
+eco: route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RESULTS)/5_4_eco.odb
+
 # The final GDS takes the kit's fill layers and has its pins on datatype 20 too
-finish: route
+finish: eco
 	$(ORFS) finish
 	python3 $(FLOW_SCRIPTS)/gds_layers.py $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds > $(FLOW_BUILD)/gds_layers.log
