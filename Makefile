@@ -6,11 +6,14 @@ SIM := $(MAKE) --no-print-directory -f tools/sim.mk
 PROOF := $(MAKE) --no-print-directory -f tools/proof.mk
 EQUIV := $(MAKE) --no-print-directory -f tools/equiv.mk
 SCAN := $(MAKE) --no-print-directory -f tools/scan.mk
+ECO := $(MAKE) --no-print-directory -f tools/eco.mk
+VIEWS := $(MAKE) --no-print-directory -f tools/views.mk
+ECO_CONFIG := signoff/marshwort_dpd_eco.toml
 CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
-.PHONY: bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv check-floorplan function-checks early test signoff
+.PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
+	placed-def placed-equiv check-floorplan function-checks early test signoff signoff-base signoff-eco
 
 # Simulation and proofs
 bench:
@@ -42,7 +45,7 @@ check-floorplan: placed-def
 
 # Sign-off groups that need only the sources
 function-checks:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: placed-def
 	signoff run $(CONFIG) --early build/flow/3_place.def
@@ -54,6 +57,39 @@ early: placed-def
 test:
 	@passed=0; failed=0; \
 	for step in function-checks place placed-equiv early check-floorplan; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step passed"; \
+		else failed=$$((failed + 1)); echo "step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The late change: patched sources and their checks, then the ECO on the routed database
+eco-rtl:
+	$(ECO) eco-rtl
+
+eco: finish
+	$(ECO) eco
+
+# Hand-off views of both revisions
+views: finish eco
+	$(VIEWS) views
+	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
+
+# Every level from a clean checkout to GDS, the ECO included, then the
+# sign-off command on both revisions and the project's own checks. Every step
+# runs, and the last line counts them.
+SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck check-floorplan views
+
+signoff-base: finish
+	signoff run $(CONFIG)
+
+signoff-eco: eco
+	signoff run $(ECO_CONFIG)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step passed"; \
 		else failed=$$((failed + 1)); echo "step $$step FAILED"; fi; \
