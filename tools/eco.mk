@@ -1,0 +1,120 @@
+# The late change as an ECO on the routed database
+#
+#   make -f tools/eco.mk eco-rtl      patched copy of the sources, its bench in Verilator and Poppy, and the loop proof
+#   make -f tools/eco.mk eco          synthesis of the copy, patch of the base database, layout, GDS and equivalence
+#
+# The patches in eco/ are applied to a copy of rtl/, tb/, tests/ and doc/ under
+# $(ECO_SRC). ECO_START names the base database (the routed 5_route.odb by
+# default) and ECO_ROUTE is detailed for a routed start, global for one that is
+# only globally routed, which then stops after the incremental global route.
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD ?= $(ECO_ROOT)/build/eco
+ECO_SRC := $(ECO_BUILD)/src
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= $(shell command -v laypnr)
+ECO_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
+
+ECO_BASE_RESULTS ?= $(ECO_ROOT)/build/flow/results/sky130hd/marshwort_dpd/base
+ECO_START ?= $(ECO_BASE_RESULTS)/5_route.odb
+ECO_ROUTE ?= detailed
+ECO_STAGE := $(if $(filter detailed,$(ECO_ROUTE)),6_final,5_1_grt)
+
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_NETLIST := $(ECO_FLOW)/synth/marshwort_dpd.v
+BASE_FLOW := $(ECO_BUILD)/flow_base
+BASE_NETLIST := $(BASE_FLOW)/synth/marshwort_dpd.v
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/sky130hd/marshwort_dpd/eco
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(ECO_FLOW)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join("$(ECO_ROOT)/" + name for name in json.load(open("$(ECO_ROOT)/eco/design.json"))["files"]))')
+PATCH_ARGS = --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --constant scan_en=0 --constant test_mode=0
+
+FLOW = $(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/flow.mk THREADS=$(THREADS)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk PROJECT_ROOT=$(ECO_ROOT) RUNTIME_DIR=$(ECO_FLOW)/runtime \
+	WORK_HOME=$(ECO_LAYOUT) FLOW_VARIANT=eco FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OPENROAD_NUM_THREADS=$(THREADS)
+
+.PHONY: eco-rtl eco-sources eco-bench eco-bench-fourstate eco-loop-proof eco-synth eco-base-synth \
+	eco-start eco-check-start eco-patch eco-layout eco-finish eco-equiv eco
+
+# The copy's design.json is eco/design.json with paths from the copy's root
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_ROOT)/tests $(ECO_ROOT)/doc $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$(basename $$patch)"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed 's|build/eco/src/||g' $(ECO_ROOT)/eco/design.json > $(ECO_SRC)/design.json
+
+eco-bench: eco-sources
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/sim.mk SIM_ROOT=$(ECO_SRC) SIM_BUILD=$(ECO_BUILD)/bench \
+		THREADS=$(THREADS) bench-verilator
+
+eco-bench-fourstate: eco-sources
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/sim.mk SIM_ROOT=$(ECO_SRC) SIM_BUILD=$(ECO_BUILD)/bench \
+		THREADS=$(THREADS) bench-fourstate
+
+eco-loop-proof: eco-sources
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/proof.mk PROOF_ROOT=$(ECO_ROOT) \
+		LOOP_REFERENCE=$(ECO_SRC)/rtl/dpd_update_loop_ref.sv LOOP_CANDIDATE=$(ECO_SRC)/rtl/dpd_update_loop.sv \
+		LOOP_PROOF_DIR=$(ECO_BUILD)/proof loop-proof
+
+eco-rtl: eco-sources
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/sim.mk SIM_ROOT=$(ECO_SRC) SIM_BUILD=$(ECO_BUILD)/bench \
+		THREADS=$(THREADS) bench-verilator bench-fourstate
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/proof.mk PROOF_ROOT=$(ECO_ROOT) \
+		LOOP_REFERENCE=$(ECO_SRC)/rtl/dpd_update_loop_ref.sv LOOP_CANDIDATE=$(ECO_SRC)/rtl/dpd_update_loop.sv \
+		LOOP_PROOF_DIR=$(ECO_BUILD)/proof loop-proof
+
+# Synthesis of the patched copy with the project's script: the sign-off's files.synth
+eco-synth: eco-sources
+	$(FLOW) FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" synth
+
+# Synthesis of the unpatched sources, which the start database must match
+eco-base-synth:
+	$(FLOW) FLOW_BUILD=$(BASE_FLOW) synth
+
+# A copy of the start database, with its netlist and DEF
+eco-start:
+	rm -rf $(ECO_RESULTS) $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_PATCH_DIR)
+	cp $(ECO_START) $(ECO_RESULTS)/eco_start.odb
+	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/eco_start.sdc
+	echo 'read_db $(ECO_RESULTS)/eco_start.odb; write_verilog $(ECO_PATCH_DIR)/start.v; write_def $(ECO_PATCH_DIR)/start.def' \
+		> $(ECO_PATCH_DIR)/write_start.tcl
+	$(PNR_EXE) -exit $(ECO_PATCH_DIR)/write_start.tcl > $(ECO_PATCH_DIR)/write_start.log 2>&1
+
+eco-check-start: eco-start eco-base-synth
+	python3 $(ECO_ROOT)/eco/eco_patch.py --base $(ECO_PATCH_DIR)/start.v --new $(BASE_NETLIST) $(PATCH_ARGS) \
+		--expect-unchanged --tcl $(ECO_PATCH_DIR)/check.tcl --report $(ECO_PATCH_DIR)/check.json
+
+eco-patch: eco-check-start eco-synth
+	python3 $(ECO_ROOT)/eco/eco_patch.py --base $(ECO_PATCH_DIR)/start.v --def $(ECO_PATCH_DIR)/start.def \
+		--new $(ECO_NETLIST) $(PATCH_ARGS) --prefix eco_threshold_ \
+		--tcl $(ECO_PATCH_DIR)/patch.tcl --report $(ECO_PATCH_DIR)/patch.json
+
+eco-layout:
+	ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_ROUTE=$(ECO_ROUTE) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_place_route.tcl > $(ECO_LAYOUT)/eco_layout.log 2>&1 \
+		|| (tail -30 $(ECO_LAYOUT)/eco_layout.log; exit 1)
+	cat $(ECO_LAYOUT)/reports/sky130hd/marshwort_dpd/eco/eco_summary.txt
+
+# Metal fill, final report, DEF and GDS by the flow's own finishing steps
+eco-finish:
+	$(if $(filter detailed,$(ECO_ROUTE)),$(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/eco_finish.log 2>&1 \
+		|| (tail -30 $(ECO_LAYOUT)/eco_finish.log; exit 1),@echo "eco-finish: the start was not routed, so there is nothing to finish")
+
+eco-equiv:
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv \
+		EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=$(ECO_STAGE) EQUIV_RTL="$(ECO_RTL)" SRAM_LIB=$(SRAM_LIB) placed-equiv
+
+eco: eco-patch
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/eco.mk eco-layout eco-finish eco-equiv
