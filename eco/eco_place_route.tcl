@@ -1,0 +1,247 @@
+# ECO on a copy of the base database: apply the patch, legalize the new cells,
+# route the touched nets and write the database for the finishing steps
+
+source $::env(SCRIPTS_DIR)/load.tcl
+# The start's own constraints, written after its clock tree, so the port budgets
+# count from the built tree as in the base flow's reports
+load_design eco_start.odb eco_start.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set detailed [expr {$::env(ECO_ROUTE) eq "detailed"}]
+set report_dir $::env(REPORTS_DIR)
+set summary [open $report_dir/eco_summary.txt w]
+
+proc parasitics {} {
+  if {$::detailed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+
+proc timing_lines {label} {
+  foreach corner {slow fast} {
+    puts $::summary [format "%-7s %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  flush $::summary
+}
+
+# Timing before
+parasitics
+timing_lines before
+
+# Patch commands
+set touched [dict create]
+set added {}
+set removed 0
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * [$::block getDbUnitsPerMicron])}] [expr {round($y * [$::block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+}
+
+proc eco_connect {inst_name pin net_name} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set net [find_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+# A new flop joins the chain just ahead of its neighbour
+proc eco_scan {name neighbour} {
+  set flop [find_inst $name]
+  set next [find_inst $neighbour]
+  set next_scan [$next findITerm SCD]
+  set chain [$next_scan getNet]
+  $next_scan disconnect
+  [$flop findITerm SCD] connect $chain
+  $next_scan connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  touch $chain
+  touch [[$flop findITerm Q] getNet]
+  touch [[$next findITerm SCE] getNet]
+}
+
+proc eco_remove {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+global_route -start_incremental
+source $::env(ECO_PATCH)
+
+# Nets that lost every pin
+set nets_removed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr nets_removed
+  }
+}
+global_connect
+
+# Fill leaves for the ECO and comes back at the end. A new filler with the
+# master and place of an old one takes its name, so only the fill around the
+# new cells and diodes changes.
+set fill_masters $::env(FILL_CELLS)
+set fill_names [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    dict set fill_names "[[$inst getMaster] getName] [$inst getLocation]" [$inst getName]
+  }
+}
+remove_fillers
+
+# Unchanged cells stay LOCKED until the end, so legalization and antenna repair
+# move only the new cells and diodes.
+set new_cells [dict create]
+foreach inst $added {
+  dict set new_cells [$inst getName] 1
+}
+set locked {}
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] 1
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Legalize the new cells
+source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
+detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
+
+# The base has antenna buffers beside tie cells that the padding check flags,
+# so legality is checked without padding once the new cells are placed.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
+
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# Reroute what was touched
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+if {$detailed} {
+  set route_args [list -output_drc $report_dir/eco_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $report_dir/eco_antennas.log
+}
+
+# Fill closes the gaps, under the old names where master and place agree
+filler_placement -prefix ECO_FILLER_ $fill_masters
+set fill_added 0
+foreach inst [$block getInsts] {
+  if {![string match ECO_FILLER_* [$inst getName]]} {
+    continue
+  }
+  set key "[[$inst getMaster] getName] [$inst getLocation]"
+  if {[dict exists $fill_names $key]} {
+    $inst rename [dict get $fill_names $key]
+    dict unset fill_names $key
+  } else {
+    incr fill_added
+  }
+}
+set fill_removed [dict size $fill_names]
+global_connect
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement
+
+# Timing after, and the worst paths through the new cells
+parasitics
+timing_lines after
+set new_names [lmap inst $added {$inst getName}]
+report_checks -path_delay max -through [get_cells $new_names] -group_path_count 5 -format end > $report_dir/eco_new_paths.rpt
+report_checks -path_delay min -through [get_cells $new_names] -group_path_count 5 -format end >> $report_dir/eco_new_paths.rpt
+report_checks -path_delay max -through [get_cells $new_names] -digits 3 >> $report_dir/eco_new_paths.rpt
+foreach {delay check} {max setup min hold} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -through [get_cells $new_names] -path_delay $delay -corner $corner] 0]
+    puts $summary [format "through new cells %-5s %-5s slack %8.3f" $corner $check [get_property $path slack]]
+  }
+}
+
+puts $summary "cells added [llength $added]"
+puts $summary "cells removed $removed"
+puts $summary "nets removed $nets_removed"
+puts $summary "fill cells removed $fill_removed"
+puts $summary "fill cells added $fill_added"
+puts $summary "nets rerouted $rerouted"
+close $summary
+
+set stage [expr {$detailed ? "5_route" : "5_1_grt"}]
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$stage.sdc
+write_def $::env(RESULTS_DIR)/$stage.def
+write_verilog $::env(RESULTS_DIR)/$stage.v
