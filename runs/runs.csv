@@ -18,3 +18,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 017,global route,,,,4652,,2572717,uncommitted,015 with the limit over all four bands
 018,global route,,,,4877,,2563360,uncommitted,017 with placement seed 2
 019,sign-off groups,0.601,0.000,0.069,425,0,2565372,502946e,015 on the netlist of commit 4f4d4c7 with the final GDS layers
+020,sign-off groups (electrical failed),0.410,0.000,0.113,4617,0,2569220,502946e,019 after constraint commit 811f8f0
+021,global route,,,,2927,,2562718,uncommitted,020 with a region for each tap engine under its column
+022,sign-off groups,0.410,0.000,0.113,4617,0,2582636,b847755,020 with the repair stage on the routed database
