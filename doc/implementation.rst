@@ -289,11 +289,28 @@ floorplan, because the routability-driven placer reads them as well and
 then inflates every cell. Placement aims at a density of 0.5 and is driven
 by timing only.
 
-In run 019 global routing leaves 425 tracks over the adjusted capacity on
-364 gcell edges, all of them with free tracks, and no gcell above what
-detailed routing can fill. Detailed routing then ends with no violation, and
-the final antenna check finds none. The placer's seed moves the overflow
-between about 400 and 1,900 tracks (``runs/010_channel_density_limit.rst``).
+Global routing still leaves tracks over the adjusted capacity, all of them
+on gcell edges with free tracks: 425 in run 019 and 4,617 in run 022, whose
+constraints time the resets in the layout mode. The placer's seed alone moves
+the figure between about 400 and 1,900 tracks
+(``runs/010_channel_density_limit.rst``). Detailed routing has ended with no
+violation and no antenna fault in every run since run 015.
+
+Repair after routing
+--------------------
+
+The routed database is extracted with the kit's rules (the max rules for the
+slow corner and the min rules for the fast one) in a session of its own
+(``flow/extract_spef.tcl``), because the platform's own rules read less
+capacitance on long nets, and extraction drops the router's patches from the
+database it runs in. ``flow/eco_repair.tcl`` then works on those parasitics.
+A net whose load misses the slew limit has been routed round a crowded
+channel, so it gets a repeater at the far corner of its old wires. The
+resizer then repairs slews and loads with a 5% margin, because this
+extraction takes its via resistances from the technology LEF, and repairs
+setup and hold only where they fail. Only new and resized cells are
+legalized, and the nets of every changed cell are routed again. The repaired
+database takes the place of the routed one before finishing.
 
 Finishing
 ---------
