@@ -6,6 +6,7 @@ module marshwort_dpd_tb;
   localparam int LATENCY = 7;
   localparam int INIT_CYCLES = 256;
   localparam int BUFFER_DEPTH = 10;
+  localparam int CREDITS = 11;
   localparam real RESET_NS = 200.0;
   localparam real REG_HALF_NS = 20.0;
 
@@ -408,6 +409,14 @@ module marshwort_dpd_tb;
   int min_latency = 1000;
   logic [27:0] expected_directed [$];
 
+  // Accept cycles whose every sample must show at exactly LATENCY, and what they showed
+  int settled_first = 0;
+  int settled_last = -1;
+  int settled_seen = 0;
+  int settled_late = 0;
+  int settled_min = 0;
+  int settled_max = 0;
+
   // While the estimator commits on its own, the live words are not known and only order is checked
   bit live_unknown = 1'b0;
 
@@ -744,12 +753,18 @@ module marshwort_dpd_tb;
       out_held = 1'b0;
       if (tx_out_valid === 1'b1 && tx_queue.size() > 0) begin
         if (tx_queue[0].first_seen < 0) begin
+          int latency;
+          latency = core_cycle - 1 - tx_queue[0].accept_cycle;
           tx_queue[0].first_seen = core_cycle;
           if (last_departure_cycle <= tx_queue[0].accept_cycle + LATENCY) begin
-            int latency;
-            latency = core_cycle - 1 - tx_queue[0].accept_cycle;
             max_latency = latency > max_latency ? latency : max_latency;
             min_latency = latency < min_latency ? latency : min_latency;
+          end
+          if (tx_queue[0].accept_cycle >= settled_first && tx_queue[0].accept_cycle <= settled_last) begin
+            settled_min = (settled_seen == 0 || latency < settled_min) ? latency : settled_min;
+            settled_max = (settled_seen == 0 || latency > settled_max) ? latency : settled_max;
+            settled_seen++;
+            settled_late += (latency != LATENCY) ? 1 : 0;
           end
         end
         if (tx_out_ready === 1'b1) begin
@@ -1594,15 +1609,50 @@ module marshwort_dpd_tb;
       // A long stall fills the output buffer and stops tx_in_ready
       tx_valid_percent = 100;
       ready_stall_percent = 0;
+      ready_stall_left = 0;
       ready_hold_low = 1'b1;
       wait_cycles(200);
       check_count++;
       if (tx_queue.size() < BUFFER_DEPTH) begin
         fail($sformatf("only %0d samples are held after a long stall", tx_queue.size()));
       end
-      ready_hold_low = 1'b0;
-      wait_cycles(500);
+      settle_after_stall(200);
       drain_transmit();
+
+      // Short stalls, each in a full stream that starts from an empty pipeline
+      for (int length = 3; length <= 6; length++) begin
+        tx_run = 1'b1;
+        wait_cycles(60);
+        ready_stall_left = length;
+        wait_cycles(length);
+        settle_after_stall(length);
+        drain_transmit();
+      end
+    endtask
+
+    // Ends a stall with tx_in_valid held high. Every sample that met the stall holds one
+    // of the CREDITS credits and leaves at one per cycle once tx_out_ready is back, so
+    // each sample accepted from CREDITS cycles after the stall on must show at LATENCY.
+    static task settle_after_stall(int length);
+      int window = 40;
+      ready_hold_low = 1'b0;
+      settled_first = core_cycle + 1 + CREDITS;
+      settled_last = settled_first + window - 1;
+      settled_seen = 0;
+      settled_late = 0;
+      wait_cycles(CREDITS + window + 3 * CREDITS);
+      $display("after a %0d-cycle stall: %0d samples accepted from %0d cycles after its end show at %0d to %0d cycles",
+               length, settled_seen, CREDITS, settled_min, settled_max);
+      check_count++;
+      if (settled_seen < window / 2) begin
+        fail($sformatf("only %0d samples accepted in the %0d cycles from %0d cycles after a %0d-cycle stall",
+                       settled_seen, window, CREDITS, length));
+      end else if (settled_late != 0) begin
+        fail($sformatf("%0d of %0d samples accepted from %0d cycles after a %0d-cycle stall show at %0d to %0d cycles, not %0d",
+                       settled_late, settled_seen, CREDITS, length, settled_min, settled_max, LATENCY));
+      end
+      settled_first = 0;
+      settled_last = -1;
     endtask
 
     // The bench's model gives the file's outputs for the directed tables and samples
