@@ -2534,6 +2534,63 @@ module marshwort_dpd_tb;
       expect_register(ADDR_TABLE_DATA, UNITY, $sformatf("live tap 0 bin 0 after a core reset at cycle %0d of a transfer", offset));
     endtask
 
+    // A TABLE_DATA write raised inside a core reset, more than three reg_clk cycles after it
+    // falls, or during the init after it. It must wait for init and then be performed once,
+    // at live tap 0 bin 0 where the reset leaves TABLE_SELECT.
+    static task request_in_core_reset(bit in_init);
+      logic [31:0] word = gain_word(random_range(-8000, 8000), random_range(-8000, 8000));
+      logic [31:0] value = '0;
+      bit done = 1'b0;
+      int length = random_range(8, 14);
+      int raise = in_init ? random_range(0, 80) : random_range(4, length - 1);
+      string what = $sformatf("a TABLE_DATA write raised at reg_clk edge %0d after core_rst_n %s", raise + 1,
+                              in_init ? "rose" : "fell");
+      if (word == UNITY) begin
+        word = gain_word(1, 1);
+      end
+      fork
+        begin
+          @(posedge reg_clk);
+          #(real'(random_range(1, 39)));
+          core_rst_command = 1'b0;
+          #(real'(length) * 2.0 * REG_HALF_NS);
+          core_rst_command = 1'b1;
+        end
+        begin
+          wait (core_rst_n === 1'b0);
+          if (in_init) begin
+            wait (core_rst_n === 1'b1);
+          end
+          repeat (raise) @(posedge reg_clk);
+          reg_transfer(1'b1, ADDR_TABLE_DATA, word, value, done);
+        end
+      join
+      check_count++;
+      if (!done) begin
+        fail($sformatf("%s got no acknowledge", what));
+      end else if (core_in_reset || init_running) begin
+        fail($sformatf("%s was acknowledged before init ended", what));
+      end else begin
+        $display("%s: ended %0d core_clk cycles after the reset", what, core_cycle - reset_release_cycle);
+      end
+      wait_init();
+      live[0][0] = word;
+
+      // Performed once: the bin moved by one, the word is in bin 0 and bin 1 is untouched
+      expect_register(ADDR_TABLE_SELECT, 32'h0000_0100, what);
+      select_table(0, TABLE_LIVE, 0);
+      expect_register(ADDR_TABLE_DATA, word, $sformatf("live tap 0 bin 0 after %s", what));
+      expect_register(ADDR_TABLE_DATA, UNITY, $sformatf("live tap 0 bin 1 after %s", what));
+
+      // The transmit path runs on the new word
+      tx_mode = TX_UNIFORM;
+      tx_valid_percent = 100;
+      ready_stall_percent = 0;
+      tx_run = 1'b1;
+      wait_cycles(60);
+      drain_transmit();
+    endtask
+
     static task run_resets();
       logic [31:0] value = '0;
       logic [31:0] words [$];
@@ -2624,6 +2681,11 @@ module marshwort_dpd_tb;
       drain_transmit();
       for (int offset = 0; offset < transfer_cycles; offset++) begin
         core_reset_in_transfer(offset, offset % 2 == 0);
+      end
+
+      // A request raised inside a core reset, then during init
+      for (int round = 0; round < 4; round++) begin
+        request_in_core_reset(round % 2 == 1);
       end
 
       // All three resets together from traffic, adaptation and a transfer
