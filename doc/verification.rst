@@ -46,8 +46,8 @@ check described below. Each run prints ``BENCH PASS`` or ``BENCH FAIL`` as
 its last line, with one ``ERROR`` line per failed check before it, and takes
 ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (core and observation clock
 period, 13.333 by default). The register clock is fixed at 40 ns, and the
-observation clock starts at a random phase. All ten runs take about 4 s in
-Verilator.
+observation clock starts at a random phase. All ten runs take about 3 s in
+Verilator, after a build of about 16 s.
 
 Start state
 -----------
@@ -106,6 +106,88 @@ While the host writes a live word or a commit runs, a sample may meet the old
 or the new word. The bench then accepts either word for each tap on its own,
 which still fails a sample that used an undefined read.
 
+Directed checks
+---------------
+
+Two checks apply only at points that a run sets up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Rule
+   * - latency after a stall
+     - stalls
+     - with tx_in_valid and tx_out_ready high, every sample accepted in the
+       40 cycles from 11 cycles after a stall ends shows at exactly 7
+       cycles, and at least 20 such samples are seen
+   * - request during a core reset
+     - resets
+     - a TABLE_DATA write raised while core_rst_n is low, or during init,
+       is acknowledged after init and performed exactly once
+
+Latency after a stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The transmit timing check above follows the oldest sample in flight, so it
+holds however many samples wait in the output buffer, and the latency figure
+leaves out every sample that waited behind another. Neither would notice a
+buffer that keeps extra samples after a stall, which a credit count larger
+than the round trip gives. Every later sample of an unbroken stream would
+then show later than 7 cycles.
+
+The window starts 11 cycles after the stall because of the credit depth of
+the transmit path (11 credits). Every sample that meets a stall holds one of
+these credits, and once tx_out_ready is high again the buffer sends them at
+one per cycle. After 11 cycles none of them is left ahead of a new sample,
+so a sample accepted from then on must show at the fixed latency. The
+stalls run checks this after its 200-cycle stall and after stalls of 3, 4, 5
+and 6 cycles, each in a full stream started from an empty pipeline.
+
+On a scratch copy of the RTL with 16 credits (5-bit counts), a 15-entry
+output FIFO and a 16-entry reference queue, the bench before this check
+passed all ten runs with ``FIGURE latency_cycles 7``. With the check, both
+stalls runs failed in Verilator, and the first also in the four-state
+simulator, with these lines among others (seed 1, Verilator)::
+
+  ERROR at 700055.0 ns (core cycle 52501): 40 of 40 samples accepted from 11 cycles after a 200-cycle stall show at 12 to 12 cycles, not 7
+  ERROR at 702201.8 ns (core cycle 52662): 40 of 40 samples accepted from 11 cycles after a 3-cycle stall show at 10 to 10 cycles, not 7
+  ERROR at 708682.1 ns (core cycle 53148): 40 of 40 samples accepted from 11 cycles after a 6-cycle stall show at 12 to 12 cycles, not 7
+
+The other eight runs still passed on that copy.
+
+Requests during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document requires that a request raised during a core reset
+(more than three reg_clk cycles after core_rst_n falls) or during init waits
+and is performed normally after init. The resets run raises a TABLE_DATA
+write of a random gain in four rounds with reg_rst_n high. In two rounds the
+request rises at a random reg_clk edge from the fifth after core_rst_n falls
+to the last before it rises, in a reset of 8 to 14 reg_clk cycles. In the
+other two it rises at one of the first 81 reg_clk edges after the release,
+which all fall within init. The host holds the request until reg_ack, and
+the bench gives up on the transfer after 2,000 reg_clk edges, well inside
+the watchdog. TABLE_SELECT is at its reset value, so the write goes to live
+tap 0 bin 0. The bench then requires that the transfer ended after init,
+that TABLE_SELECT reads 0x00000100 (the bin moved by exactly one), that bin
+0 reads the word and bin 1 still reads 1.0, and that samples pass through
+the transmit path with the new word.
+
+On a scratch copy in which the front end forwards a request while the core
+is not alive (in reset or init) as well as when it is idle, the resets and
+uplink runs failed. The new case printed, among others (resets, seed 1)::
+
+  ERROR at 351500.0 ns (core cycle 26361): a TABLE_DATA write raised at reg_clk edge 6 after core_rst_n fell was acknowledged before init ended
+  ERROR at 355300.0 ns (core cycle 26646): a TABLE_DATA write raised at reg_clk edge 6 after core_rst_n fell: register 0b reads 00000000, expected 00000100
+  ERROR at 356220.0 ns (core cycle 26715): live tap 0 bin 0 after a TABLE_DATA write raised at reg_clk edge 6 after core_rst_n fell: register 0c reads 00001000, expected 171810b2
+
+That copy forwards during init as well, so it also fails the older STATUS
+read in the first reg_clk cycle after a core reset. A second scratch copy,
+whose core takes the request level after init without having seen it low,
+passed all ten runs (see Not checked).
+
 Runs
 ----
 
@@ -126,8 +208,9 @@ Runs
      - the directed transmit case with gaps and stalls, then eight phases of
        random tables and traffic with tx_in_valid between 20 and 100% and
        stalls of 1 to 12 cycles, then 200 stalled cycles, after which at
-       least 10 samples must be held
-     - DR1, DR4, DR6, output buffer depth
+       least 10 samples must be held. After that stall, and after stalls of
+       3 to 6 cycles in a full stream, the latency must return to 7
+     - DR1, DR4, DR6, output buffer depth, latency after a stall
    * - registers
      - the model cross-checks, every register's reset value, write and read
        back of every field with all ones, zeros and random data, unlisted
@@ -171,9 +254,11 @@ Runs
        of updates, six reg_clk resets at random cycles of a TABLE_DATA
        write, a core reset at each of the 34 core_clk
        cycles from reg_req rising to reg_ack falling, reads and writes in
-       turn, and all three resets together from
+       turn, four TABLE_DATA writes raised inside a core reset or during
+       init, and all three resets together from
        traffic, adaptation and a transfer
-     - DR3, DR8, reset table of the specification
+     - DR3, DR8, reset table of the specification, request during a core
+       reset
    * - uplink
      - a walking one and a walking zero through all 66 bits, random words,
        and a core reset
@@ -305,8 +390,14 @@ mutant groups:
      -
 
 ERROR_POWER after each commit of the adapt run was 2567, 837, 434, 265, 118
-and 89 in Verilator. The ten runs took 9 s together in Verilator, on a
-loaded machine.
+and 89 in Verilator. With the two directed checks, ``make bench THREADS=4``
+took 18.4 s from a clean build and 2.4 s for the ten runs alone, on a
+machine with a load average of about 11. The four-state simulator ran the
+ten in 4.9 s. With these checks the ten runs were repeated in Verilator from
+all ones and from random starts (seeds 1, 2, 3, 7 and 11, 60 runs) and in the
+four-state simulator, and all pass. ``make function-checks`` then passed its
+design, bench, coverage and mutant groups with the figures in the table
+below, which did not change. The netlist runs were not repeated.
 
 Before every input and reset had a value from time 0, every run failed from
 all ones on the synthesized netlist and on the RTL. The resets then started
@@ -377,5 +468,10 @@ Not checked
 * While AUTO_COMMIT runs under traffic, tx_out is checked for order and
   timing only, until the host has read the live words back.
 * Scan shift is not simulated here.
-* A request raised during a core reset is covered only at the reset's end,
-  not for every cycle of the reset.
+* A request raised during a core reset is raised at two random reg_clk
+  edges of the reset and two of init in each resets run, not at every edge.
+* After a core reset the core takes a request only once it has seen the
+  request level low. The front end already holds the level low through
+  reset and init while reg_clk runs, so this condition cannot show in the
+  bench. A scratch copy without it passed all ten runs. Showing it needs
+  reg_clk stopped during the core reset, which the bench never does.
