@@ -223,3 +223,30 @@ Revision
      - low
      - T saturates to 16 bits, SHIFT_BASE 0 acts as 1, the secant sums saturate at 48 bits, and every reader uses bits 13:0 and 29:16.
      - loop proof; bench run registers
+
+Second review
+-------------
+
+These cases were worked through the testbench of the design as built. The
+design passes both, and each row names the bench check that now shows a
+design that would fail them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3
+     - With more credits than the unstalled round trip (16 credits and a 15-entry FIFO), a stall under continuous input leaves extra samples in the output buffer, and every later sample shows at 12 cycles instead of 7. The bench passed such a copy, because its latency figure leaves out every sample that waited behind another.
+     - medium
+     - None in the design, which has 11 credits. The bench now requires, after a 200-cycle stall and after stalls of 3 to 6 cycles, that every sample accepted from 11 cycles after the stall ends shows at exactly 7 cycles.
+     - bench run stalls, seeds 1 and 2
+   * - C6
+     - A request raised while core_rst_n is low and reg_rst_n is high must wait and be performed once after init. The bench raised requests only before a core reset or from the first reg_clk cycle after its release, and that one was a read, so neither a request raised inside the reset nor the single write it must give was checked.
+     - medium
+     - None in the design. The bench now raises a TABLE_DATA write at a random edge inside a core reset and, in another round, during init, and checks the acknowledge after init, a bin moved by exactly one and the word read back.
+     - bench run resets, seeds 1 and 4
