@@ -6,6 +6,7 @@ module marshwort_dpd_tb;
   localparam int LATENCY = 7;
   localparam int INIT_CYCLES = 256;
   localparam int BUFFER_DEPTH = 10;
+  localparam int CREDITS = 11;
   localparam real RESET_NS = 200.0;
   localparam real REG_HALF_NS = 20.0;
 
@@ -408,6 +409,14 @@ module marshwort_dpd_tb;
   int min_latency = 1000;
   logic [27:0] expected_directed [$];
 
+  // Accept cycles whose every sample must show at exactly LATENCY, and what they showed
+  int settled_first = 0;
+  int settled_last = -1;
+  int settled_seen = 0;
+  int settled_late = 0;
+  int settled_min = 0;
+  int settled_max = 0;
+
   // While the estimator commits on its own, the live words are not known and only order is checked
   bit live_unknown = 1'b0;
 
@@ -744,12 +753,18 @@ module marshwort_dpd_tb;
       out_held = 1'b0;
       if (tx_out_valid === 1'b1 && tx_queue.size() > 0) begin
         if (tx_queue[0].first_seen < 0) begin
+          int latency;
+          latency = core_cycle - 1 - tx_queue[0].accept_cycle;
           tx_queue[0].first_seen = core_cycle;
           if (last_departure_cycle <= tx_queue[0].accept_cycle + LATENCY) begin
-            int latency;
-            latency = core_cycle - 1 - tx_queue[0].accept_cycle;
             max_latency = latency > max_latency ? latency : max_latency;
             min_latency = latency < min_latency ? latency : min_latency;
+          end
+          if (tx_queue[0].accept_cycle >= settled_first && tx_queue[0].accept_cycle <= settled_last) begin
+            settled_min = (settled_seen == 0 || latency < settled_min) ? latency : settled_min;
+            settled_max = (settled_seen == 0 || latency > settled_max) ? latency : settled_max;
+            settled_seen++;
+            settled_late += (latency != LATENCY) ? 1 : 0;
           end
         end
         if (tx_out_ready === 1'b1) begin
@@ -1594,15 +1609,50 @@ module marshwort_dpd_tb;
       // A long stall fills the output buffer and stops tx_in_ready
       tx_valid_percent = 100;
       ready_stall_percent = 0;
+      ready_stall_left = 0;
       ready_hold_low = 1'b1;
       wait_cycles(200);
       check_count++;
       if (tx_queue.size() < BUFFER_DEPTH) begin
         fail($sformatf("only %0d samples are held after a long stall", tx_queue.size()));
       end
-      ready_hold_low = 1'b0;
-      wait_cycles(500);
+      settle_after_stall(200);
       drain_transmit();
+
+      // Short stalls, each in a full stream that starts from an empty pipeline
+      for (int length = 3; length <= 6; length++) begin
+        tx_run = 1'b1;
+        wait_cycles(60);
+        ready_stall_left = length;
+        wait_cycles(length);
+        settle_after_stall(length);
+        drain_transmit();
+      end
+    endtask
+
+    // Ends a stall with tx_in_valid held high. Every sample that met the stall holds one
+    // of the CREDITS credits and leaves at one per cycle once tx_out_ready is back, so
+    // each sample accepted from CREDITS cycles after the stall on must show at LATENCY.
+    static task settle_after_stall(int length);
+      int window = 40;
+      ready_hold_low = 1'b0;
+      settled_first = core_cycle + 1 + CREDITS;
+      settled_last = settled_first + window - 1;
+      settled_seen = 0;
+      settled_late = 0;
+      wait_cycles(CREDITS + window + 3 * CREDITS);
+      $display("after a %0d-cycle stall: %0d samples accepted from %0d cycles after its end show at %0d to %0d cycles",
+               length, settled_seen, CREDITS, settled_min, settled_max);
+      check_count++;
+      if (settled_seen < window / 2) begin
+        fail($sformatf("only %0d samples accepted in the %0d cycles from %0d cycles after a %0d-cycle stall",
+                       settled_seen, window, CREDITS, length));
+      end else if (settled_late != 0) begin
+        fail($sformatf("%0d of %0d samples accepted from %0d cycles after a %0d-cycle stall show at %0d to %0d cycles, not %0d",
+                       settled_late, settled_seen, CREDITS, length, settled_min, settled_max, LATENCY));
+      end
+      settled_first = 0;
+      settled_last = -1;
     endtask
 
     // The bench's model gives the file's outputs for the directed tables and samples
@@ -2484,6 +2534,63 @@ module marshwort_dpd_tb;
       expect_register(ADDR_TABLE_DATA, UNITY, $sformatf("live tap 0 bin 0 after a core reset at cycle %0d of a transfer", offset));
     endtask
 
+    // A TABLE_DATA write raised inside a core reset, more than three reg_clk cycles after it
+    // falls, or during the init after it. It must wait for init and then be performed once,
+    // at live tap 0 bin 0 where the reset leaves TABLE_SELECT.
+    static task request_in_core_reset(bit in_init);
+      logic [31:0] word = gain_word(random_range(-8000, 8000), random_range(-8000, 8000));
+      logic [31:0] value = '0;
+      bit done = 1'b0;
+      int length = random_range(8, 14);
+      int raise = in_init ? random_range(0, 80) : random_range(4, length - 1);
+      string what = $sformatf("a TABLE_DATA write raised at reg_clk edge %0d after core_rst_n %s", raise + 1,
+                              in_init ? "rose" : "fell");
+      if (word == UNITY) begin
+        word = gain_word(1, 1);
+      end
+      fork
+        begin
+          @(posedge reg_clk);
+          #(real'(random_range(1, 39)));
+          core_rst_command = 1'b0;
+          #(real'(length) * 2.0 * REG_HALF_NS);
+          core_rst_command = 1'b1;
+        end
+        begin
+          wait (core_rst_n === 1'b0);
+          if (in_init) begin
+            wait (core_rst_n === 1'b1);
+          end
+          repeat (raise) @(posedge reg_clk);
+          reg_transfer(1'b1, ADDR_TABLE_DATA, word, value, done);
+        end
+      join
+      check_count++;
+      if (!done) begin
+        fail($sformatf("%s got no acknowledge", what));
+      end else if (core_in_reset || init_running) begin
+        fail($sformatf("%s was acknowledged before init ended", what));
+      end else begin
+        $display("%s: ended %0d core_clk cycles after the reset", what, core_cycle - reset_release_cycle);
+      end
+      wait_init();
+      live[0][0] = word;
+
+      // Performed once: the bin moved by one, the word is in bin 0 and bin 1 is untouched
+      expect_register(ADDR_TABLE_SELECT, 32'h0000_0100, what);
+      select_table(0, TABLE_LIVE, 0);
+      expect_register(ADDR_TABLE_DATA, word, $sformatf("live tap 0 bin 0 after %s", what));
+      expect_register(ADDR_TABLE_DATA, UNITY, $sformatf("live tap 0 bin 1 after %s", what));
+
+      // The transmit path runs on the new word
+      tx_mode = TX_UNIFORM;
+      tx_valid_percent = 100;
+      ready_stall_percent = 0;
+      tx_run = 1'b1;
+      wait_cycles(60);
+      drain_transmit();
+    endtask
+
     static task run_resets();
       logic [31:0] value = '0;
       logic [31:0] words [$];
@@ -2574,6 +2681,11 @@ module marshwort_dpd_tb;
       drain_transmit();
       for (int offset = 0; offset < transfer_cycles; offset++) begin
         core_reset_in_transfer(offset, offset % 2 == 0);
+      end
+
+      // A request raised inside a core reset, then during init
+      for (int round = 0; round < 4; round++) begin
+        request_in_core_reset(round % 2 == 1);
       end
 
       // All three resets together from traffic, adaptation and a transfer
