@@ -7,6 +7,8 @@ worked concrete cases through it and reported only faults they could show.
 The first review covered the architecture (findings A1 to A15). The second
 covered the refined specification with its formats and update rule (S1 to
 S12). The third covered the revision that the second review caused (R1 on).
+A later reading of the plan, after the design was built, gave the cases C1
+to C6, and the late change had its own review (E1 on).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
@@ -224,12 +226,13 @@ Revision
      - T saturates to 16 bits, SHIFT_BASE 0 acts as 1, the secant sums saturate at 48 bits, and every reader uses bits 13:0 and 29:16.
      - loop proof; bench run registers
 
-Second review
--------------
+Cases after the build
+---------------------
 
-These cases were worked through the testbench of the design as built. The
-design passes both, and each row names the bench check that now shows a
-design that would fail them.
+A reading of the plan after the design was built raised six cases (C1 to
+C6). Four were already handled by the plan as built, and the rows
+name the run that shows it. For the other two the design passes, and the
+bench gained the check that shows a design that would fail them.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +243,31 @@ design that would fail them.
      - Severity
      - Fix
      - Covered by
+   * - C1
+     - An error taken without the sample's phase cancels between samples of opposite phase in one bin, so the tables would not learn on a modulated carrier.
+     - high
+     - Already in the plan that was built: every tap projects the error onto its own sample, q_k = sat_12((e * conj(r_k)) >>> 11), and the previous error, the step and the secant differences all use q_k.
+     - bench run adapt (uniform phases, ERROR_POWER falls at each commit)
+   * - C2
+     - With errors measured on fixed live gains and steps only in the shadow, no secant term pairs a gain change with the error change it caused, and the slopes fall to zero.
+     - high
+     - Already in the plan that was built: a commit writes the old live word back into the shadow table, so the first hit after it pairs dG = G_live - G with dq = q - prev. Zero steps are skipped, slopes start at 4096 and are held below 16 terms or with a negative I part.
+     - bench run adapt (estimator's own slopes); unit testbench of the update engine
    * - C3
      - With more credits than the unstalled round trip (16 credits and a 15-entry FIFO), a stall under continuous input leaves extra samples in the output buffer, and every later sample shows at 12 cycles instead of 7. The bench passed such a copy, because its latency figure leaves out every sample that waited behind another.
      - medium
      - None in the design, which has 11 credits. The bench now requires, after a 200-cycle stall and after stalls of 3 to 6 cycles, that every sample accepted from 11 cycles after the stall ends shows at exactly 7 cycles.
      - bench run stalls, seeds 1 and 2
+   * - C4
+     - A reference history that stops during an output stall while feedback keeps arriving pairs feedback with the wrong reference.
+     - high
+     - Already in the plan that was built: pairing is by count of samples that left tx_out, not by time, so a stall or an empty FIFO cycle does not move it.
+     - bench run adapt (stalls, INTEGER 0 against 2)
+   * - C5
+     - A host table write during a pause can be overwritten by an update still in flight, and clearing the forwarding history too early loses a forwarded value.
+     - high
+     - Already in the plan that was built: port 0 passes to another writer only when adaptation is paused and the engine is idle, and only then is the history cleared.
+     - unit testbench of the update engine; bench run tables
    * - C6
      - A request raised while core_rst_n is low and reg_rst_n is high must wait and be performed once after init. The bench raised requests only before a core reset or from the first reg_clk cycle after its release, and that one was a read, so neither a request raised inside the reset nor the single write it must give was checked.
      - medium
