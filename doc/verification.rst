@@ -475,3 +475,22 @@ Not checked
   reset and init while reg_clk runs, so this condition cannot show in the
   bench. A scratch copy without it passed all ten runs. Showing it needs
   reg_clk stopped during the core reset, which the bench never does.
+
+Known weaknesses
+----------------
+
+These are properties of the design as specified, found by the runs or by
+reasoning, and not faults of the RTL against its specification.
+
+* ALIGN_EN steps FRACTION towards the stronger side lag. Against a power
+  amplifier with memory, the lag one sample back correlates more strongly
+  even at the correct delay, so FRACTION moves away from it by one step per
+  block. The adapt run shows it: after four blocks of ALIGN_EN alone DELAY
+  is no longer 0, and the bench accepts that and puts DELAY back by host
+  write. A host should run ALIGN_EN for the first alignment and then clear
+  it.
+* After a reset of the observation side alone, the samples in flight in the
+  radio's feedback loop are lost, and the pairing stays off by that number
+  until the host corrects INTEGER. ERROR_POWER shows the offset (the adapt
+  run measures it for INTEGER 2 against 0), but the block does not correct
+  it by itself.

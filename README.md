@@ -8,48 +8,99 @@ sum leaves as a 14-bit I/Q sample seven cycles later. A feedback path aligns
 the power amplifier's observed output with what was sent and adapts the
 tables through a shadow copy, a per-bin read-modify-write loop and a secant
 slope per tap. The block runs at 75 MHz on sky130hd, flat, with nine
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros.
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros in three columns, one column per
+tap.
 
-Layout picture: not yet committed (the layout is at global routing).
+![Routed layout](doc/layout.png)
+
+The picture is generated from the final DEF by `flow/save_image.tcl` (width
+720, supply wiring hidden): the SRAM columns of taps 2, 1 and 0 from west to
+east, the transmit path and the aligner in the west strip, and the uplink bus
+crossing north to south in the channel east of tap 1.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "open" means not
-measured yet.
+The base revision is signed off: `signoff run signoff/marshwort_dpd.toml`
+gave SIGNOFF PASS in run 024, on the layout of commit b63d2b5 rebuilt from an
+empty build folder. The figures below come from that run's report unless the
+last column says otherwise. Figures that touch the SRAMs rest on the kit's
+typical-only timing view and the specification's 5 mW per macro, so they are
+estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty | +0.111 ns at global route (estimate, no extraction) | flow at 57,730 cells |
-| Hold at ff | 50 ps uncertainty | +0.149 ns at global route (estimate) | same |
-| Latency, input port to output port | at most 8 cycles | 7 cycles | bench, `signoff --only bench` |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | bench workload run |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | open | |
-| Outline | near 3:2, 46% starting utilization | 2,778.86 x 1,852.32 um core, 45.99% | floorplan |
-| Routing | signals met1 to met4, grid met4 and met5 | open | |
-| Cells | about 40,000 planned, ceiling 80,000 | 57,730 after synthesis, 9,122 flops | synthesis |
-| Sign-off | SIGNOFF PASS at every level | not signed off | |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.410 ns | run 024 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 024 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.113 ns (ff) | run 024 |
+| Scan shift mode | 20 MHz, every corner | setup +8.49 ns, hold +0.113 ns | run 024 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.189 ns at most | run 024 |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 024 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 024 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.42% VDD, 0.39% VSS, fed at the met5 strap ends | run 024 |
+| Power, workload at tt | none given | 119.9 mW (71.0 mW SRAMs, estimate) | run 024 |
+| Outline | near 3:2, 46% starting utilization | 2,780.70 x 1,855.04 um core (1.499:1), 45.96% at the floorplan | flow report, run 024 build |
+| Standard-cell area at the floorplan | | 654,234 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 024 build |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 024 |
+| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 024 |
+| Cells | about 40,000 planned | 58,244 after synthesis (9,126 flops), 80,836 placed with taps and fill | run 024 |
+| Coverage | 90% lines and branches | 99.2% lines, 97.8% branches | run 024 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 024 |
+| Late change as a routed ECO | at most 300 instances, macros and tree fixed | open, see below | |
+
+Runs and their records are in [runs/](runs/), with the table in
+[runs/runs.csv](runs/runs.csv).
+
+## Status
+
+The RTL was frozen at commit beee584. Later changes to the frozen revision
+need a reason from a report, a review or a failing test. The late change
+(THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
+to a copy by make, so the frozen revision always rebuilds.
+
+Open items:
+
+- The ECO revision's layout and sign-off (see [eco/README.rst](eco/README.rst)).
+- Four mutants survived in run 024 (two in the estimator, one in the divider,
+  and the reset of one secant term flag). The bars were met, but each needs a
+  better test.
+- Sign-off's DRC did not check metal density, and treats the SRAMs as black
+  boxes in DRC and LVS.
+- Known weaknesses of the function, listed in
+  [doc/verification.rst](doc/verification.rst): the FRACTION step of ALIGN_EN
+  drifts against a power amplifier with memory, and after a reset of the
+  observation side alone the host must correct INTEGER.
 
 ## Use
 
-The landing test, run by CI:
+The landing test, run by CI (`.ci/run`):
 
     make test
 
-It runs the sign-off command's lock, design and bench groups, the layout flow
-through global placement, the equivalence of the placed netlist with the RTL,
-the early sign-off of the placed layout and the floorplan and scan check.
+It runs the sign-off command's lock, design, bench, coverage and mutants
+groups, the layout flow through global placement, the equivalence of the
+placed netlist with the RTL, the early sign-off of the placed layout and the
+floorplan and scan check, and prints the number of steps passed and failed.
+It took about four minutes on this machine.
+
+    make signoff
+
+rebuilds every level from a clean checkout to GDS, the ECO included, runs the
+sign-off command on both revisions and the project's own checks (loop proof,
+scan shift through every chain, the four-state reset simulation on RTL and
+netlist, the floorplan and scan targets) and builds the hand-off views.
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
-`make scan-shift`, `make netlist-xcheck`.
+`make scan-shift`, `make netlist-xcheck`, `make eco-rtl`, `make eco`,
+`make views`. Build outputs go to `build/`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD, Yosys, Verilator, KLayout, Magic and
-Netgen, Python 3 with NumPy, and the team's synthesis, layout, simulation and
-equivalence tools, whose versions and roles are listed in
-[tools/README.rst](tools/README.rst). The sky130A PDK with sky130_fd_sc_hd and
-sky130_sram_macros is read from `$PDK_ROOT`.
+The project needs the machine's `signoff` command, which is the project's
+sign-off, OpenROAD-flow-scripts with OpenROAD, Yosys, Verilator, KLayout,
+Magic and Netgen, Python 3 with NumPy, and the team's synthesis, layout,
+simulation and equivalence tools. Their versions, the step each one runs and
+their make includes are in [tools/README.rst](tools/README.rst). The sky130A
+PDK with sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 
 ## Documents
 
