@@ -290,8 +290,9 @@ then inflates every cell. Placement aims at a density of 0.5 and is driven
 by timing only.
 
 Global routing still leaves tracks over the adjusted capacity, all of them
-on gcell edges with free tracks: 425 in run 019 and 4,617 in run 022, whose
-constraints time the resets in the layout mode. The placer's seed alone moves
+on gcell edges with free tracks: 425 in run 019, 4,617 in run 022, whose
+constraints time the resets in the layout mode, and 5,080 in run 024, the
+signed-off layout. The placer's seed alone moves
 the figure between about 400 and 1,900 tracks
 (``runs/010_channel_density_limit.rst``). Detailed routing has ended with no
 violation and no antenna fault in every run since run 015.
