@@ -262,9 +262,17 @@ module marshwort_dpd_tb;
     return {14'(sat((sum_q + 2048) >>> 12, 14)), 14'(sat((sum_i + 2048) >>> 12, 14))};
   endfunction
 
-  function automatic logic [23:0] aligned(logic [23:0] f, logic [23:0] f_prev, int fraction, logic [31:0] c);
+  // Interpolated observation fi, 13-bit I and Q
+  function automatic logic [25:0] interpolated(logic [23:0] f, logic [23:0] f_prev, int fraction);
     longint fi_i = field(f, 0, 12) + ((longint'(field(f_prev, 0, 12) - field(f, 0, 12)) * fraction) >>> 8);
     longint fi_q = field(f, 12, 12) + ((longint'(field(f_prev, 12, 12) - field(f, 12, 12)) * fraction) >>> 8);
+    return {13'(fi_q), 13'(fi_i)};
+  endfunction
+
+  function automatic logic [23:0] aligned(logic [23:0] f, logic [23:0] f_prev, int fraction, logic [31:0] c);
+    logic [25:0] fi = interpolated(f, f_prev, fraction);
+    longint fi_i = field({6'd0, fi}, 0, 13);
+    longint fi_q = field({6'd0, fi}, 13, 13);
     longint c_i = field(c, 0, 16);
     longint c_q = field(c, 16, 16);
     int z_i = sat((fi_i * c_i - fi_q * c_q + 2048) >>> 12, 12);
@@ -556,12 +564,98 @@ module marshwort_dpd_tb;
   bit record_terms = 1'b0;
   longint secant_log [$];
 
+  // Estimator sums of one capture block. The newer neighbour of a pair is in the history
+  // only if it left before the pair was made, so the model must catch up before more leave.
+  bit estimate_record = 1'b0;
+  int estimate_pairs = 0;
+  longint estimate_corr_i = 0;
+  longint estimate_corr_q = 0;
+  longint estimate_fi_power = 0;
+  longint estimate_side = 0;
+  longint estimate_center = 0;
+
+  function automatic void estimate_clear();
+    estimate_pairs = 0;
+    estimate_corr_i = 0;
+    estimate_corr_q = 0;
+    estimate_fi_power = 0;
+    estimate_side = 0;
+    estimate_center = 0;
+  endfunction
+
+  function automatic void estimate_pair(logic [25:0] fi, logic [23:0] z, int d);
+    longint fi_i = field({6'd0, fi}, 0, 13);
+    longint fi_q = field({6'd0, fi}, 13, 13);
+    longint r_i = field(departures_all[d], 0, 12);
+    longint r_q = field(departures_all[d], 12, 12);
+    longint z8_i = field(z, 0, 12) >>> 4;
+    longint z8_q = field(z, 12, 12) >>> 4;
+    if (departures_all.size() - 1 - d > 61) begin
+      return;
+    end
+    estimate_pairs++;
+    estimate_corr_i += r_i * fi_i + r_q * fi_q;
+    estimate_corr_q += r_q * fi_i - r_i * fi_q;
+    estimate_fi_power += fi_i * fi_i + fi_q * fi_q;
+    estimate_center += z8_i * (r_i >>> 4) + z8_q * (r_q >>> 4);
+    if (d + 1 < departures_all.size()) begin
+      longint side_i = (longint'(field(departures_all[d + 1], 0, 12)) - field(departures_all[d - 1], 0, 12)) >>> 4;
+      longint side_q = (longint'(field(departures_all[d + 1], 12, 12)) - field(departures_all[d - 1], 12, 12)) >>> 4;
+      estimate_side += z8_i * side_i + z8_q * side_q;
+    end
+  endfunction
+
+  // GAIN_PHASE after a block with ALIGN_EN: c = sat_16((R * 4096) / P_fi), rounded toward zero
+  function automatic logic [31:0] estimate_gain_phase(logic [31:0] held);
+    if (estimate_fi_power == 0) begin
+      return held;
+    end
+    return gain_word(sat((estimate_corr_i * 4096) / estimate_fi_power, 16), sat((estimate_corr_q * 4096) / estimate_fi_power, 16));
+  endfunction
+
+  // One step of FRACTION by 16, carrying into INTEGER, which stops at 0 and 61
+  function automatic logic [31:0] fraction_step(logic [31:0] delay, bit up);
+    int integer_delay = int'(delay[5:0]);
+    int fraction = int'(delay[15:8]);
+    if (up) begin
+      fraction += 16;
+      if (fraction > 255 && integer_delay == 0) begin
+        return delay;
+      end
+      if (fraction > 255) begin
+        fraction -= 256;
+        integer_delay--;
+      end
+    end else begin
+      fraction -= 16;
+      if (fraction < 0 && integer_delay == 61) begin
+        return delay;
+      end
+      if (fraction < 0) begin
+        fraction += 256;
+        integer_delay++;
+      end
+    end
+    return {16'd0, 8'(fraction), 2'd0, 6'(integer_delay)};
+  endfunction
+
+  // DELAY after a block with ALIGN_EN: one step towards the stronger side lag when
+  // C > 0 and |S| > C >>> 4, up for S >= 0
+  function automatic logic [31:0] estimate_delay(logic [31:0] delay);
+    longint threshold = estimate_center >>> 4;
+    if (estimate_center <= 0 || (estimate_side <= threshold && -estimate_side <= threshold)) begin
+      return delay;
+    end
+    return fraction_step(delay, estimate_side >= 0);
+  endfunction
+
   function automatic void model_pair(logic [23:0] f);
     int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
     int fraction = int'(register_model[ADDR_DELAY][15:8]);
     int shift_base = int'(register_model[ADDR_UPDATE_CONTROL][3:0]);
     int d = pairs_modelled - integer_delay;
     logic [23:0] z = aligned(f, model_prev_f, fraction, register_model[ADDR_GAIN_PHASE]);
+    logic [25:0] fi = interpolated(f, model_prev_f, fraction);
     logic [23:0] e = '0;
     pairs_modelled++;
     model_prev_f = f;
@@ -570,6 +664,9 @@ module marshwort_dpd_tb;
     end
     e = error_of(departures_all[d], z);
     error_energy += longint'(field(e, 0, 12)) * field(e, 0, 12) + longint'(field(e, 12, 12)) * field(e, 12, 12);
+    if (estimate_record) begin
+      estimate_pair(fi, z, d);
+    end
     if (!register_model[ADDR_CONTROL][0]) begin
       return;
     end
@@ -2084,25 +2181,106 @@ module marshwort_dpd_tb;
 
     // A capture block is exactly BLOCK_LENGTH pairs, and ERROR_POWER is the energy of
     // its errors shifted right by 8. One pair at a time finds a block's end first.
-    static task send_pairs(int count);
+    // With lean 1 or -1 each observation lies halfway to the sample after or before
+    // its own, which steers FRACTION up or down.
+    static task send_pairs(int count, int lean = 0);
       logic [23:0] samples [$];
       logic [23:0] sent [$];
       for (int index = 0; index < count; index++) begin
         samples.push_back(random_point(1000));
-        sent.push_back(random_point(1800));
+      end
+      for (int index = 0; index < count; index++) begin
+        logic [23:0] other = random_point(1800);
+        if (lean != 0) begin
+          other = samples[index];
+          if (index + lean >= 0 && index + lean < count) begin
+            other = samples[index + lean];
+          end
+          other = {12'((field(samples[index], 12, 12) + field(other, 12, 12)) >>> 1),
+                   12'((field(samples[index], 0, 12) + field(other, 0, 12)) >>> 1)};
+        end
+        sent.push_back(other);
       end
       send_directed(samples);
       obs_from_list = 1'b1;
       obs_list = sent;
       wait_obs_idle();
+      model_catch_up();
+    endtask
+
+    // One capture block of known pairs with ALIGN_EN, from a DELAY and GAIN_PHASE that
+    // the host wrote, so that neither comes from the estimator's last loads
+    static task aligned_block(int length, int lean, int count_before);
+      logic [31:0] status = '0;
+      logic [31:0] power = '0;
+      logic [31:0] delay_after = '0;
+      logic [31:0] gain_after = '0;
+      logic [31:0] delay_before = {16'd0, 8'(lean > 0 ? random_range(48, 64) : random_range(48, 128)), 8'd0};
+      logic [31:0] gain_before = gain_word(random_range(2500, 6000), random_range(-2000, 2000));
+      longint expected = 0;
+      reg_write(ADDR_DELAY, delay_before);
+      reg_write(ADDR_GAIN_PHASE, gain_before);
+      set_control(ALIGN_EN);
+
+      // The block in chunks, so that outstanding stays small
+      model_catch_up();
+      error_energy = 0;
+      estimate_clear();
+      estimate_record = 1'b1;
+      for (int sent = 0; sent < length; sent += 32) begin
+        send_pairs(length - sent < 32 ? length - sent : 32, lean);
+      end
+      estimate_record = 1'b0;
+      expected = error_energy >>> 8;
+      if (expected > 64'hFFFF_FFFF) begin
+        expected = 64'hFFFF_FFFF;
+      end
+      wait_cycles(200);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERROR_POWER, power);
+      reg_read(ADDR_GAIN_PHASE, gain_after);
+      reg_read(ADDR_DELAY, delay_after);
+      set_control(4'd0);
+      $display("block of %0d pairs: BLOCK_COUNT %0d to %0d, ERROR_POWER %0d, model %0d", length, count_before,
+               status[31:16], power, expected);
+      $display("aligned block leaning %0d: GAIN_PHASE %h to %h, model %h; DELAY %h to %h, model %h (S %0d, C %0d)",
+               lean, gain_before, gain_after, estimate_gain_phase(gain_before), delay_before, delay_after,
+               estimate_delay(delay_before), estimate_side, estimate_center);
+      check_count++;
+      if (int'(status[31:16]) != count_before + 1 || status[3] !== 1'b1) begin
+        fail($sformatf("STATUS %h after exactly one block of %0d pairs, BLOCK_COUNT was %0d", status, length, count_before));
+      end
+      check_count++;
+      if (power !== expected[31:0]) begin
+        fail($sformatf("ERROR_POWER %0d after a block of %0d known errors, model %0d", power, length, expected));
+      end
+      check_count++;
+      if (estimate_pairs != length) begin
+        fail($sformatf("the model counted %0d of the %0d pairs of an aligned block", estimate_pairs, length));
+      end
+      check_count++;
+      if (gain_after !== estimate_gain_phase(gain_before)) begin
+        fail($sformatf("GAIN_PHASE %h after a block with ALIGN_EN, model %h from the same pairs", gain_after,
+                       estimate_gain_phase(gain_before)));
+      end
+      check_count++;
+      if (estimate_delay(delay_before) == delay_before) begin
+        fail($sformatf("the model gives no step of FRACTION for a block leaning %0d, so the DELAY check is void", lean));
+      end else if (delay_after !== fraction_step(delay_before, 1'b1) && delay_after !== fraction_step(delay_before, 1'b0)) begin
+        fail($sformatf("DELAY %h after a block with ALIGN_EN from the host's %h, which is not one step of FRACTION from it",
+                       delay_after, delay_before));
+      end
+      register_model[ADDR_DELAY] = delay_after;
+      register_model[ADDR_GAIN_PHASE] = gain_after;
+      reg_write(ADDR_DELAY, 32'd0);
+      reg_write(ADDR_GAIN_PHASE, UNITY);
     endtask
 
     static task block_check();
       logic [31:0] status = '0;
-      logic [31:0] power = '0;
       int length = random_range(64, 100);
+      int lean = chance(50) ? 1 : -1;
       int start = 0;
-      longint expected = 0;
       int polls = 0;
       reg_write(ADDR_BLOCK_LENGTH, length);
       reg_write(ADDR_COMMAND, 32'd4);
@@ -2114,29 +2292,9 @@ module marshwort_dpd_tb;
       reg_write(ADDR_COMMAND, 32'd4);
       start = int'(status[31:16]);
 
-      // One block of pairs in chunks, so that outstanding stays small
-      model_catch_up();
-      error_energy = 0;
-      for (int sent = 0; sent < length; sent += 32) begin
-        send_pairs(length - sent < 32 ? length - sent : 32);
-      end
-      model_catch_up();
-      expected = error_energy >>> 8;
-      if (expected > 64'hFFFF_FFFF) begin
-        expected = 64'hFFFF_FFFF;
-      end
-      reg_read(ADDR_STATUS, status);
-      reg_read(ADDR_ERROR_POWER, power);
-      $display("block of %0d pairs: BLOCK_COUNT %0d to %0d, ERROR_POWER %0d, model %0d", length, start,
-               status[31:16], power, expected);
-      check_count++;
-      if (int'(status[31:16]) != start + 1 || status[3] !== 1'b1) begin
-        fail($sformatf("STATUS %h after exactly one block of %0d pairs, BLOCK_COUNT was %0d", status, length, start));
-      end
-      check_count++;
-      if (power !== expected[31:0]) begin
-        fail($sformatf("ERROR_POWER %0d after a block of %0d known errors, model %0d", power, length, expected));
-      end
+      // Two blocks that lean either way, each exactly BLOCK_LENGTH pairs
+      aligned_block(length, lean, start);
+      aligned_block(length, -lean, start + 1);
 
       // One pair short of the next block, then the pair that ends it
       reg_write(ADDR_COMMAND, 32'd4);
@@ -2145,13 +2303,13 @@ module marshwort_dpd_tb;
       end
       reg_read(ADDR_STATUS, status);
       check_count++;
-      if (int'(status[31:16]) != start + 1 || status[3] !== 1'b0) begin
+      if (int'(status[31:16]) != start + 2 || status[3] !== 1'b0) begin
         fail($sformatf("STATUS %h one pair before the end of a block of %0d", status, length));
       end
       send_pairs(1);
       reg_read(ADDR_STATUS, status);
       check_count++;
-      if (int'(status[31:16]) != start + 2 || status[3] !== 1'b1) begin
+      if (int'(status[31:16]) != start + 3 || status[3] !== 1'b1) begin
         fail($sformatf("STATUS %h after the pair that ends a block of %0d", status, length));
       end
       reg_write(ADDR_BLOCK_LENGTH, 64);
