@@ -229,8 +229,8 @@ block, when ALIGN_EN is set, it sets c from the lag-0 correlation over the
 power of fi, and moves FRACTION by one step towards the stronger of the two
 side lags, carrying into INTEGER, which stops at 0 and 61. It then forms the slopes, records the
 error power, and starts a commit when AUTO_COMMIT is set. The estimator's
-exact arithmetic is kept with its RTL, because the bench checks convergence
-rather than every bit.
+exact sums and block-end rules are given with the feedback path
+(Estimator).
 
 After any reset of the core or observation side, errors are discarded until
 the next capture block starts, so no sample from before the reset reaches a

@@ -109,7 +109,7 @@ which still fails a sample that used an undefined read.
 Directed checks
 ---------------
 
-Two checks apply only at points that a run sets up:
+Three checks apply only at points that a run sets up:
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,12 @@ Two checks apply only at points that a run sets up:
      - resets
      - a TABLE_DATA write raised while core_rst_n is low, or during init,
        is acknowledged after init and performed exactly once
+   * - alignment from known pairs
+     - tables
+     - after a capture block with ALIGN_EN, started from a DELAY and a
+       GAIN_PHASE that the host wrote, GAIN_PHASE equals c from the model's
+       sums over the same pairs, and DELAY is one FRACTION step of 16 from
+       the host's value
 
 Latency after a stall
 ~~~~~~~~~~~~~~~~~~~~~
@@ -188,6 +194,42 @@ read in the first reg_clk cycle after a core reset. A second scratch copy,
 whose core takes the request level after init without having seen it low,
 passed all ten runs (see Not checked).
 
+Alignment from known pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench carries a model of the estimator's sums, as the feedback path
+notes define them (Estimator, Capture block and Block end). For every pair
+it adds the lag-0 correlation R and the power P_fi of fi, and the coarse
+correlations C and S from the top bits of z and of the history entries.
+The newer neighbour of a pair counts only if it had left tx_out when the
+pair was made, so the model must see each observation before the next
+samples leave. At the block end the model gives
+``c = sat_16((R * 4096) / P_fi)`` and the FRACTION step.
+
+The tables run finds a block end one pair at a time, as for ERROR_POWER,
+and then sends two blocks of exactly BLOCK_LENGTH pairs with ALIGN_EN set.
+Each observation lies halfway between its own sample and the next one in
+one block, and the previous one in the other, in a random order, so one
+side lag is clearly the stronger. Before each block the host writes a random
+GAIN_PHASE and DELAY with INTEGER 0 and FRACTION 48 to 64 (observations
+early) or 48 to 128 (late), because a large FRACTION mixes in the older
+sample and weakens the early case. The model
+must give a step (|S| was at least six times C/16 over 24 seeds), GAIN_PHASE
+must equal the model's c bit for bit, and DELAY must be the host's value
+moved by 16 up or down. The host values are chosen so that a step from the
+estimator's last load (0 after a reset) never lands on one of these.
+
+Two scratch copies of the RTL were run with the bench before and after this
+check. In the first the estimator also raised delay_load in every DIVIDE
+cycle with a step pending, which loads the DELAY value of its last load
+before the block end takes its step. In the second the block start set R_Q
+to 2^18 instead of 0. Before the check both passed all ten runs. With it,
+both tables runs failed on each copy and the other eight passed, with these
+lines among others (seed 1)::
+
+  ERROR at 588900.0 ns (core cycle 44165): DELAY 00001000 after a block with ALIGN_EN from the host's 00003f00, which is not one step of FRACTION from it
+  ERROR at 588900.0 ns (core cycle 44165): GAIN_PHASE fffa1359 after a block with ALIGN_EN, model ffc71359 from the same pairs
+
 Runs
 ----
 
@@ -228,14 +270,15 @@ Runs
        every touched shadow and count word compared bit for bit. A block of
        64 to 100 pairs, found one pair at a time, must move BLOCK_COUNT by
        exactly one at its last pair, and ERROR_POWER must equal the model's
-       error energy shifted right by 8. Two bursts
+       error energy shifted right by 8. Two such blocks with ALIGN_EN, whose
+       GAIN_PHASE and DELAY are checked against the estimator model. Two bursts
        of first hits after a commit, after which every SLOPE register must
        equal the slope that the model forms from the secant terms (the
        second burst drives the slopes into saturation). Three streams with a
        host write (shadow and count) and three with a commit at an unknown
        point. Host table access and commits under traffic and adaptation.
      - update rule, forwarding, block length, error power, secant slope,
-       DR5, DR7
+       c and the FRACTION step, DR5, DR7
    * - adapt
      - the amplifier model with traffic, 3% output stalls and one
        observation for every sample, ERROR_POWER with INTEGER 0 against 2,
@@ -396,8 +439,18 @@ machine with a load average of about 11. The four-state simulator ran the
 ten in 4.9 s. With these checks the ten runs were repeated in Verilator from
 all ones and from random starts (seeds 1, 2, 3, 7 and 11, 60 runs) and in the
 four-state simulator, and all pass. ``make function-checks`` then passed its
-design, bench, coverage and mutant groups with the figures in the table
-below, which did not change. The netlist runs were not repeated.
+design, bench, coverage and mutant groups, with the figures that stood
+before the alignment check. The netlist runs were not repeated.
+
+With the alignment check as well, ``make bench THREADS=4`` took 16.3 s from
+a clean build, of which the ten runs took 2.0 s (load average about 6), and
+the four-state simulator ran the ten in 3.8 s. The ten runs pass in
+Verilator, from all ones and from random starts (seeds 1, 2, 3, 7 and 11,
+60 runs), and in the four-state simulator. The tables run also passed with
+seeds 1 to 24. The figures in the table below come from
+``signoff run signoff/marshwort_dpd.toml --only design,bench,coverage,mutants
+--out build/signoff/mutants`` at commit 7e1501e, which passed all four
+groups.
 
 Before every input and reset had a value from time 0, every run failed from
 all ones on the synthesized netlist and on the RTL. The resets then started
@@ -427,7 +480,7 @@ pass on the synthesized netlist from all ones and from three random starts
      - 97.8% (402 of 411)
      - 90%
    * - mutants, all
-     - 27 of 30 caught (90%)
+     - 29 of 30 caught (97%)
      - 26 of 30
    * - mutants, control
      - 19 of 20 caught (95%)
@@ -436,12 +489,42 @@ pass on the synthesized netlist from all ones and from three random starts
 The points left uncovered are ALIGN_EN's step of FRACTION downwards and its
 carries into INTEGER, the reset synchronizers' scan bypass, the saturation
 of the 48-bit secant sums and of the term count, and a host request that
-arrives just as a tap's port returns to idle. The surviving
-mutants change the estimator's alignment loads (delay load sequencing, a
-constant in the lag-0 correlation's reset) and the divider's sign register
-on a path that no slope of these runs took, and one never resets a secant
-term flag, which only a random start would show. Alignment is not specified
-bit for bit, so no exact check catches the first two.
+arrives just as a tap's port returns to idle.
+
+The draw was the same as before the alignment check. Of its four survivors,
+the two in the estimator's alignment loads (delay_load taken in DIVIDE, and
+R_Q cleared to 2^18 at a block start) are now caught by the tables run, as
+described above. The other two change nothing at the block's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``dpd_divider.sv:66``, ``negative`` inverted
+     - The inversion sits on the flop's output, which also feeds its own hold
+       path, so the stored sign flips on every cycle between starts. The
+       quotient reads the sign only at the 16th edge after the last start,
+       after 15 flips, when it has its right value again, and the estimator
+       never starts a division before the last one is done. A scratch copy
+       in which only the readers see the inverted sign failed the tables and
+       adapt runs (``GAIN_PHASE reads ffd9eede after alignment``).
+   * - ``dpd_update_engine.sv:358``, tap 0's ``term_valid`` never reset
+     - The term's values are reset, so a flag left set would add zero to NUM
+       and DEN and one to TERMS. It never lasts that long. In functional mode
+       the synchronized reset is low across at least one core_clk edge, at
+       which the flag loads 0 from the reset delta_valid, and the flag
+       itself keeps the clock gate open. Without such an edge (test_mode) the
+       term lands at the first edge after the release, and the estimator
+       clears the sums with its first block start one edge later at the
+       earliest, before any block can be divided.
+
+Both were also run in scratch benches with the original and the mutated
+block side by side on the same inputs, comparing every output at every
+core_clk and reg_clk edge after the first 40 cycles. Neither differed in any
+of the ten runs, nor did tap 0's secant sums in any cycle. That includes two
+extra tables runs in which the scratch bench pulled core_rst_n low right
+after each of two edges that left a secant term in flight.
 
 While the block was brought up, the bench failed on these points of the
 RTL, each since changed:
@@ -463,8 +546,10 @@ RTL, each since changed:
 Not checked
 -----------
 
-* The estimator's alignment (c, FRACTION, INTEGER) is checked only for sane
-  values, because its arithmetic is not specified bit for bit.
+* The estimator's alignment is checked exactly only in the two blocks of
+  the tables run. Under adaptation (adapt run) c, FRACTION and INTEGER are
+  checked only for sane values, because the bench does not follow the
+  pairing there exactly.
 * While AUTO_COMMIT runs under traffic, tx_out is checked for order and
   timing only, until the host has read the live words back.
 * Scan shift is not simulated here.
