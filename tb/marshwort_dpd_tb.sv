@@ -2269,6 +2269,9 @@ module marshwort_dpd_tb;
       end else if (delay_after !== fraction_step(delay_before, 1'b1) && delay_after !== fraction_step(delay_before, 1'b0)) begin
         fail($sformatf("DELAY %h after a block with ALIGN_EN from the host's %h, which is not one step of FRACTION from it",
                        delay_after, delay_before));
+      end else if (delay_after !== estimate_delay(delay_before)) begin
+        fail($sformatf("DELAY %h after a block with ALIGN_EN from the host's %h, model %h from the same pairs (S %0d)",
+                       delay_after, delay_before, estimate_delay(delay_before), estimate_side));
       end
       register_model[ADDR_DELAY] = delay_after;
       register_model[ADDR_GAIN_PHASE] = gain_after;
