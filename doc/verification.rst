@@ -130,8 +130,8 @@ Three checks apply only at points that a run sets up:
      - tables
      - after a capture block with ALIGN_EN, started from a DELAY and a
        GAIN_PHASE that the host wrote, GAIN_PHASE equals c from the model's
-       sums over the same pairs, and DELAY is one FRACTION step of 16 from
-       the host's value
+       sums over the same pairs, and DELAY is the host's value moved by one
+       FRACTION step of 16 towards the side lag that the model finds stronger
 
 Latency after a stall
 ~~~~~~~~~~~~~~~~~~~~~
@@ -216,8 +216,11 @@ early) or 48 to 128 (late), because a large FRACTION mixes in the older
 sample and weakens the early case. The model
 must give a step (|S| was at least six times C/16 over 24 seeds), GAIN_PHASE
 must equal the model's c bit for bit, and DELAY must be the host's value
-moved by 16 up or down. The host values are chosen so that a step from the
-estimator's last load (0 after a reset) never lands on one of these.
+moved by 16, up for S at least 0 and down otherwise. The bench checks the
+size of the step first and its direction after that. The host values are
+chosen so that a step from the estimator's last load (0 after a reset)
+never lands on a step from the host's value. The direction check fails on
+the present RTL (see Open).
 
 Two scratch copies of the RTL were run with the bench before and after this
 check. In the first the estimator also raised delay_load in every DIVIDE
@@ -367,10 +370,12 @@ The bench takes the reading given here where the documents leave room.
 * A core reset during a read may return 0 or the value read. Both are
   accepted, as the interface document allows.
 * The size of ALIGN_EN's step of FRACTION is not given. The block moves it
-  by 16 (1/16 of a sample) per block. With the amplifier's memory term, the
-  side lag one sample back is the stronger, so FRACTION moves away from 0
-  although the pairing is exact, and ERROR_POWER grows. The bench therefore
-  checks ALIGN_EN only for sane values and writes DELAY and GAIN_PHASE back.
+  by 16 (1/16 of a sample) per block. In the adapt run FRACTION moves up
+  from 0 although the pairing is exact, and ERROR_POWER grows. This was put
+  down to the amplifier's memory term, but the term (0.06 of the sample
+  before) lies inside the C/16 dead band, and the movement comes from the
+  fault under Open. The adapt run checks ALIGN_EN only for sane values and
+  writes DELAY and GAIN_PHASE back.
 * The secant slope is scaled for SHIFT_BASE 12 (a slope of 4096 then asks
   for the step q). With a smaller SHIFT_BASE the loaded slopes overshoot,
   so the secant phase runs at SHIFT_BASE 12.
@@ -378,10 +383,13 @@ The bench takes the reading given here where the documents leave room.
 Results
 -------
 
-Every run passes in Verilator, in Verilator from all ones and from random
-start states (``--x-initial unique``, seeds 1, 2, 3, 7 and 11) and in the
-four-state simulator, and sign-off passes its design, bench, coverage and
-mutant groups:
+Since the check of the FRACTION step's direction, both tables runs fail in
+Verilator and in the four-state simulator (see Open), so sign-off's coverage
+and mutant groups cannot run. The results below were taken before that
+check. Every run then passed in Verilator, in Verilator from all ones and
+from random start states (``--x-initial unique``, seeds 1, 2, 3, 7 and 11)
+and in the four-state simulator, and sign-off passed its design, bench,
+coverage and mutant groups:
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +495,8 @@ pass on the synthesized netlist from all ones and from three random starts
      - 14 of 20
 
 The points left uncovered are ALIGN_EN's step of FRACTION downwards and its
-carries into INTEGER, the reset synchronizers' scan bypass, the saturation
+carries into INTEGER (the fault under Open keeps the downward step from
+being taken), the reset synchronizers' scan bypass, the saturation
 of the 48-bit secant sums and of the term count, and a host request that
 arrives just as a tap's port returns to idle.
 
@@ -542,6 +551,35 @@ RTL, each since changed:
      - the second batch of updates lost pairs at a capture-block boundary
        (tap 0 bin 10 counted 34 against the model's 42)
      - tables keep updating through a block end (8e1b8b0)
+
+Open
+----
+
+The tables runs fail the direction of the FRACTION step. In each run one of
+the two aligned blocks has its observations late, so S is negative and
+FRACTION must go down, and the block moves it up (seed 3, Verilator)::
+
+  ERROR at 625740.0 ns (core cycle 46928): DELAY 00006800 after a block with ALIGN_EN from the host's 00005800, model 00004800 from the same pairs (S -62871)
+
+The cause is the side term of the estimator (``dpd_estimator.sv``, line
+138), ``side_term <= est_side_valid ? ... : '0``. The unsized ``'0`` is
+unsigned, so the whole conditional is unsigned, and its products are formed
+from zero-extended operands. A negative z8 or d then counts as a large
+positive number, S is positive nearly always, and FRACTION only steps up.
+This agrees with the uncovered downward step. The RTL is not changed here.
+
+On a scratch copy with a signed zero (``18'sd0``) in that line, both tables
+runs pass and the adapt run fails one older check, which requires DELAY to
+have moved after four ALIGN_EN blocks::
+
+  ERROR at 407780.0 ns (core cycle 30582): DELAY reads 00000000 after alignment, with the amplifier's memory on the side lag one back
+
+That requirement was formed on the faulty step and follows from no
+document, so it has to go with the fix. With both changes all ten runs pass,
+and ``signoff run ... --only design,bench,coverage,mutants`` on that copy
+passed all four groups, with 29 of 30 and 19 of 20 mutants caught and
+coverage of 99.6% of lines (1036 of 1040) and 98.3% of branches (404 of
+411), the downward step now included.
 
 Not checked
 -----------
