@@ -214,7 +214,7 @@ side lag is clearly the stronger. Before each block the host writes a random
 GAIN_PHASE and DELAY with INTEGER 0 and FRACTION 48 to 64 (observations
 early) or 48 to 128 (late), because a large FRACTION mixes in the older
 sample and weakens the early case. The model
-must give a step (|S| was at least six times C/16 over 24 seeds), GAIN_PHASE
+must give a step (``|S|`` was at least six times C/16 over 24 seeds), GAIN_PHASE
 must equal the model's c bit for bit, and DELAY must be the host's value
 moved by 16, up for S at least 0 and down otherwise. The bench checks the
 size of the step first and its direction after that. The host values are
