@@ -135,7 +135,11 @@ module dpd_estimator (
     fi_square_q <= 23'($signed(est_fi_q) * $signed(est_fi_q));
     err_square_i <= 23'($signed(est_err_i) * $signed(est_err_i));
     err_square_q <= 23'($signed(est_err_q) * $signed(est_err_q));
-    side_term <= est_side_valid ? $signed(est_z_i) * side_diff_i + $signed(est_z_q) * side_diff_q : '0;
+    if (est_side_valid) begin
+      side_term <= $signed(est_z_i) * side_diff_i + $signed(est_z_q) * side_diff_q;
+    end else begin
+      side_term <= '0;
+    end
     center_term <= $signed(est_z_i) * $signed(est_ref_0_i[11:4]) + $signed(est_z_q) * $signed(est_ref_0_q[11:4]);
   end
 
