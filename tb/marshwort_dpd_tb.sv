@@ -2599,8 +2599,9 @@ module marshwort_dpd_tb;
       reg_read(ADDR_DELAY, value);
       $display("estimator: DELAY %h", value);
       check_count++;
-      if (value[5:0] > 6'd2 || value[15:0] == 16'd0) begin
-        fail($sformatf("DELAY reads %h after alignment, with the amplifier's memory on the side lag one back", value));
+      // Four blocks move FRACTION by at most four steps of 16 from the delay of 0
+      if (int'(value[5:0]) * 256 - int'(value[15:8]) > 64 || int'(value[5:0]) * 256 - int'(value[15:8]) < -64) begin
+        fail($sformatf("DELAY reads %h after four aligned blocks from 0, more than four FRACTION steps away", value));
       end
       reg_write(ADDR_DELAY, 32'd0);
       reg_write(ADDR_GAIN_PHASE, UNITY);
