@@ -219,8 +219,8 @@ must equal the model's c bit for bit, and DELAY must be the host's value
 moved by 16, up for S at least 0 and down otherwise. The bench checks the
 size of the step first and its direction after that. The host values are
 chosen so that a step from the estimator's last load (0 after a reset)
-never lands on a step from the host's value. The direction check fails on
-the present RTL (see Open).
+never lands on a step from the host's value. The direction check found a
+fault of the RTL, since fixed (see the table of faults under Results).
 
 Two scratch copies of the RTL were run with the bench before and after this
 check. In the first the estimator also raised delay_load in every DIVIDE
@@ -370,12 +370,12 @@ The bench takes the reading given here where the documents leave room.
 * A core reset during a read may return 0 or the value read. Both are
   accepted, as the interface document allows.
 * The size of ALIGN_EN's step of FRACTION is not given. The block moves it
-  by 16 (1/16 of a sample) per block. In the adapt run FRACTION moves up
-  from 0 although the pairing is exact, and ERROR_POWER grows. This was put
-  down to the amplifier's memory term, but the term (0.06 of the sample
-  before) lies inside the C/16 dead band, and the movement comes from the
-  fault under Open. The adapt run checks ALIGN_EN only for sane values and
-  writes DELAY and GAIN_PHASE back.
+  by 16 (1/16 of a sample) per block. The amplifier's memory term (0.06 of
+  the sample before) lies inside the C/16 dead band, so in the adapt run
+  DELAY stays at 0 over four blocks of ALIGN_EN. The run requires it to stay
+  within four steps of 0, and then writes DELAY and GAIN_PHASE back. A copy
+  with the faulty side term described below and a step of 32 failed that
+  check (``DELAY reads 00008000 after four aligned blocks from 0``).
 * The secant slope is scaled for SHIFT_BASE 12 (a slope of 4096 then asks
   for the step q). With a smaller SHIFT_BASE the loaded slopes overshoot,
   so the secant phase runs at SHIFT_BASE 12.
@@ -383,13 +383,13 @@ The bench takes the reading given here where the documents leave room.
 Results
 -------
 
-Since the check of the FRACTION step's direction, both tables runs fail in
-Verilator and in the four-state simulator (see Open), so sign-off's coverage
-and mutant groups cannot run. The results below were taken before that
-check. Every run then passed in Verilator, in Verilator from all ones and
-from random start states (``--x-initial unique``, seeds 1, 2, 3, 7 and 11)
-and in the four-state simulator, and sign-off passed its design, bench,
-coverage and mutant groups:
+The runs below were taken at commit 6052ef1, after the estimator's fix.
+Every run passed in Verilator (``make bench``) and in the four-state
+simulator (``make bench-fourstate``), and the full sign-off of run 025
+passed its bench, gate-level, coverage and mutant groups. The runs from all
+ones and from random start states (``--x-initial unique``, seeds 1, 2, 3, 7
+and 11) were last made at commit 7e1501e, before the fix, and all passed
+then.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +482,10 @@ pass on the synthesized netlist from all ones and from three random starts
      - Result
      - Bar
    * - coverage, lines
-     - 99.2% (1032 of 1040)
+     - 99.6% (1039 of 1043)
      - 90%
    * - coverage, branches
-     - 97.8% (402 of 411)
+     - 98.3% (404 of 411)
      - 90%
    * - mutants, all
      - 29 of 30 caught (97%)
@@ -494,11 +494,11 @@ pass on the synthesized netlist from all ones and from three random starts
      - 19 of 20 caught (95%)
      - 14 of 20
 
-The points left uncovered are ALIGN_EN's step of FRACTION downwards and its
-carries into INTEGER (the fault under Open keeps the downward step from
-being taken), the reset synchronizers' scan bypass, the saturation
-of the 48-bit secant sums and of the term count, and a host request that
-arrives just as a tap's port returns to idle.
+The points left uncovered are the carries of ALIGN_EN's FRACTION step into
+INTEGER, the reset synchronizers' scan bypass, the saturation of the 48-bit
+secant sums and of the term count, and a host request that arrives just as
+a tap's port returns to idle. The downward step of FRACTION, uncovered
+while the side term was faulty, is now reached.
 
 The draw was the same as before the alignment check. Of its four survivors,
 the two in the estimator's alignment loads (delay_load taken in DIVIDE, and
@@ -551,43 +551,28 @@ RTL, each since changed:
      - the second batch of updates lost pairs at a capture-block boundary
        (tap 0 bin 10 counted 34 against the model's 42)
      - tables keep updating through a block end (8e1b8b0)
+   * - tables
+     - FRACTION stepped up in the aligned block whose observations are late
+       (``DELAY 00006800 ... model 00004800 from the same pairs (S -62871)``)
+     - the estimator's side term formed as a signed product (eda11fc)
 
-Open
-----
-
-The tables runs fail the direction of the FRACTION step. In each run one of
-the two aligned blocks has its observations late, so S is negative and
-FRACTION must go down, and the block moves it up (seed 3, Verilator)::
-
-  ERROR at 625740.0 ns (core cycle 46928): DELAY 00006800 after a block with ALIGN_EN from the host's 00005800, model 00004800 from the same pairs (S -62871)
-
-The cause is the side term of the estimator (``dpd_estimator.sv``, line
-138), ``side_term <= est_side_valid ? ... : '0``. The unsized ``'0`` is
-unsigned, so the whole conditional is unsigned, and its products are formed
-from zero-extended operands. A negative z8 or d then counts as a large
-positive number, S is positive nearly always, and FRACTION only steps up.
-This agrees with the uncovered downward step. The RTL is not changed here.
-
-On a scratch copy with a signed zero (``18'sd0``) in that line, both tables
-runs pass and the adapt run fails one older check, which requires DELAY to
-have moved after four ALIGN_EN blocks::
-
-  ERROR at 407780.0 ns (core cycle 30582): DELAY reads 00000000 after alignment, with the amplifier's memory on the side lag one back
-
-That requirement was formed on the faulty step and follows from no
-document, so it has to go with the fix. With both changes all ten runs pass,
-and ``signoff run ... --only design,bench,coverage,mutants`` on that copy
-passed all four groups, with 29 of 30 and 19 of 20 mutants caught and
-coverage of 99.6% of lines (1036 of 1040) and 98.3% of branches (404 of
-411), the downward step now included.
+The last fault was in the side term of the estimator,
+``side_term <= est_side_valid ? ... : '0``. The unsized ``'0`` is unsigned,
+so the whole conditional was unsigned and its products were formed from
+zero-extended operands. A negative sample then counted as a large positive
+number, S was positive nearly always, and FRACTION only stepped up. The
+uncovered downward step pointed to it as well. The adapt run had required
+DELAY to have moved after four blocks of ALIGN_EN, a requirement formed on
+the faulty step that follows from no document, and it was replaced by the
+check of four steps at most described under Runs.
 
 Not checked
 -----------
 
 * The estimator's alignment is checked exactly only in the two blocks of
-  the tables run. Under adaptation (adapt run) c, FRACTION and INTEGER are
-  checked only for sane values, because the bench does not follow the
-  pairing there exactly.
+  the tables run. Under adaptation (adapt run) c is checked only for a sane
+  value and DELAY for at most four steps from 0, because the bench does not
+  follow the pairing there exactly.
 * While AUTO_COMMIT runs under traffic, tx_out is checked for order and
   timing only, until the host has read the live words back.
 * Scan shift is not simulated here.
@@ -605,13 +590,6 @@ Known weaknesses
 These are properties of the design as specified, found by the runs or by
 reasoning, and not faults of the RTL against its specification.
 
-* ALIGN_EN steps FRACTION towards the stronger side lag. Against a power
-  amplifier with memory, the lag one sample back correlates more strongly
-  even at the correct delay, so FRACTION moves away from it by one step per
-  block. The adapt run shows it: after four blocks of ALIGN_EN alone DELAY
-  is no longer 0, and the bench accepts that and puts DELAY back by host
-  write. A host should run ALIGN_EN for the first alignment and then clear
-  it.
 * After a reset of the observation side alone, the samples in flight in the
   radio's feedback loop are lost, and the pairing stays off by that number
   until the host corrects INTEGER. ERROR_POWER shows the offset (the adapt

@@ -3,16 +3,16 @@ marshwort_dpd,bench_error_power_first,2567
 marshwort_dpd,bench_error_power_last,89
 marshwort_dpd,bench_latency_cycles,7
 marshwort_dpd,bench_tx_samples_per_kcycle,1000
-marshwort_dpd,cell_area_um2,810635
-marshwort_dpd,core_area_um2,5.15831e+06
-marshwort_dpd,die_area_um2,5.2568e+06
+marshwort_dpd,cell_area_um2,802037
+marshwort_dpd,core_area_um2,5.16002e+06
+marshwort_dpd,die_area_um2,5.25853e+06
 marshwort_dpd,excepted_endpoints,474
 marshwort_dpd,exceptions,13
-marshwort_dpd,hold_slack_ns,0.112522
+marshwort_dpd,hold_slack_ns,0.133964
 marshwort_dpd,max_delays_ns,12
 marshwort_dpd,period_ns,13.333
-marshwort_dpd,power_mw,119.88
-marshwort_dpd,setup_slack_ns,0.409603
-marshwort_dpd,synth_cells,58244
+marshwort_dpd,power_mw,118.565
+marshwort_dpd,setup_slack_ns,0.421169
+marshwort_dpd,synth_cells,58348
 marshwort_dpd,timed_endpoints,58683
-marshwort_dpd,wire_length_um,5.31949e+06
+marshwort_dpd,wire_length_um,5.15118e+06

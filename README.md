@@ -21,7 +21,7 @@ crossing north to south in the channel east of tap 1.
 ## Targets and results
 
 The base revision is signed off: `signoff run signoff/marshwort_dpd.toml`
-gave SIGNOFF PASS in run 024, on the layout of commit b63d2b5 rebuilt from an
+gave SIGNOFF PASS in run 025, on the layout of commit 6052ef1 rebuilt from an
 empty build folder. The figures below come from that run's report unless the
 last column says otherwise. Figures that touch the SRAMs rest on the kit's
 typical-only timing view and the specification's 5 mW per macro, so they are
@@ -29,22 +29,22 @@ estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.410 ns | run 024 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 024 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.113 ns (ff) | run 024 |
-| Scan shift mode | 20 MHz, every corner | setup +8.49 ns, hold +0.113 ns | run 024 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.189 ns at most | run 024 |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 024 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 024 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.42% VDD, 0.39% VSS, fed at the met5 strap ends | run 024 |
-| Power, workload at tt | none given | 119.9 mW (71.0 mW SRAMs, estimate) | run 024 |
-| Outline | near 3:2, 46% starting utilization | 2,780.70 x 1,855.04 um core (1.499:1), 45.96% at the floorplan | flow report, run 024 build |
-| Standard-cell area at the floorplan | | 654,234 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 024 build |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 024 |
-| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 024 |
-| Cells | about 40,000 planned | 58,244 after synthesis (9,126 flops), 80,836 placed with taps and fill | run 024 |
-| Coverage | 90% lines and branches | 99.2% lines, 97.8% branches | run 024 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 024 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 025 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 025 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 025 |
+| Scan shift mode | 20 MHz, every corner | met at every corner | run 025 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 025 |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 025 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 025 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 025 |
+| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 025 |
+| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 025 build |
+| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 025 build |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 025 |
+| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 025 |
+| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 025 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 025 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 025 |
 | Late change as a routed ECO | at most 300 instances, macros and tree fixed | open, see below | |
 
 Runs and their records are in [runs/](runs/), with the table in
@@ -53,21 +53,22 @@ Runs and their records are in [runs/](runs/), with the table in
 ## Status
 
 The RTL was frozen at commit beee584. Later changes to the frozen revision
-need a reason from a report, a review or a failing test. The late change
+need a reason from a report, a review or a failing test. One has been made
+since: the estimator's side term (eda11fc), after a failing bench check
+(run 025). The late change
 (THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
 to a copy by make, so the frozen revision always rebuilds.
 
 Open items:
 
 - The ECO revision's layout and sign-off (see [eco/README.rst](eco/README.rst)).
-- Four mutants survived in run 024 (two in the estimator, one in the divider,
-  and the reset of one secant term flag). The bars were met, but each needs a
-  better test.
+- Two mutants survived in run 025 (the divider's sign register and the reset
+  of one secant term flag). Neither changes an output at the block's ports,
+  for the reasons given in [doc/verification.rst](doc/verification.rst).
 - Sign-off's DRC did not check metal density, and treats the SRAMs as black
   boxes in DRC and LVS.
-- Known weaknesses of the function, listed in
-  [doc/verification.rst](doc/verification.rst): the FRACTION step of ALIGN_EN
-  drifts against a power amplifier with memory, and after a reset of the
+- A known weakness of the function, listed in
+  [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
 
 ## Use
