@@ -12,13 +12,7 @@ set detailed [expr {$::env(ECO_ROUTE) eq "detailed"}]
 set report_dir $::env(REPORTS_DIR)
 set summary [open $report_dir/eco_summary.txt w]
 
-proc parasitics {} {
-  if {$::detailed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-  } else {
-    estimate_parasitics -global_routing
-  }
-}
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 proc timing_lines {label} {
   foreach corner {slow fast} {
@@ -29,14 +23,22 @@ proc timing_lines {label} {
   flush $::summary
 }
 
-# Timing before
-parasitics
+# Timing before, from the start's own parasitics. Extraction drops the router's
+# patches from the database, so this session extracts only after it has written
+# its result.
+if {$detailed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start_$corner.spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 timing_lines before
 
 # Patch commands
 set touched [dict create]
 set added {}
-set removed 0
+set removed {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -61,6 +63,9 @@ proc find_net {name} {
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
   return $inst
@@ -70,8 +75,10 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# New names are escaped as the database holds the base's, or the parasitics of
+# a new register's pins match no instance.
 proc eco_cell {name master x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   $inst setLocation [expr {round($x * [$::block getDbUnitsPerMicron])}] [expr {round($y * [$::block getDbUnitsPerMicron])}]
   $inst setPlacementStatus PLACED
   lappend ::added $inst
@@ -108,8 +115,8 @@ proc eco_remove {name} {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
+  lappend ::removed $name
   odb::dbInst_destroy $inst
-  incr ::removed
 }
 
 global_route -start_incremental
@@ -155,15 +162,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Legalize the new cells
+# Legalize the new cells. The tie cells' padding holds for locked and new cells
+# alike, and the check reads it too, so no new cell ends beside a tie cell.
 source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
 detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
-
-# The base has antenna buffers beside tie cells that the padding check flags,
-# so legality is checked without padding once the new cells are placed.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
-source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
+
+# Repair of the patch's own nets. A new cell that the legalizer put far from
+# its inputs loads a base driver with a long branch, so the repair sizes the
+# new cells and buffers the nets that the patch touched. Every base cell, every
+# other net and every clock net is dont_touch meanwhile.
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+set added_names [lmap inst $added {$inst getName}]
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.3
+set added {}
+foreach name $added_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend added $inst
+  }
+}
+set repair_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend added $inst
+    dict set new_cells [$inst getName] 1
+    incr repair_added
+  }
+}
+detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
+check_placement -verbose
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -215,12 +264,27 @@ global_connect
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement
+check_placement -verbose
 
-# Timing after, and the worst paths through the new cells
-parasitics
+set stage [expr {$detailed ? "5_route" : "5_1_grt"}]
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$stage.sdc
+write_def $::env(RESULTS_DIR)/$stage.def
+write_verilog $::env(RESULTS_DIR)/$stage.v
+
+# Timing after, with the kit's extraction rules, and the worst paths through the new cells
+if {$detailed} {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/eco_${corner}.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_${corner}.spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 timing_lines after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
 set new_names [lmap inst $added {$inst getName}]
 report_checks -path_delay max -through [get_cells $new_names] -group_path_count 5 -format end > $report_dir/eco_new_paths.rpt
 report_checks -path_delay min -through [get_cells $new_names] -group_path_count 5 -format end >> $report_dir/eco_new_paths.rpt
@@ -232,16 +296,10 @@ foreach {delay check} {max setup min hold} {
   }
 }
 
-puts $summary "cells added [llength $added]"
-puts $summary "cells removed $removed"
+puts $summary "cells added [llength $added], $repair_added of them by the repair"
+puts $summary "cells removed [llength $removed]"
 puts $summary "nets removed $nets_removed"
 puts $summary "fill cells removed $fill_removed"
 puts $summary "fill cells added $fill_added"
 puts $summary "nets rerouted $rerouted"
 close $summary
-
-set stage [expr {$detailed ? "5_route" : "5_1_grt"}]
-orfs_write_db $::env(RESULTS_DIR)/$stage.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$stage.sdc
-write_def $::env(RESULTS_DIR)/$stage.def
-write_verilog $::env(RESULTS_DIR)/$stage.v
