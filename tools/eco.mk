@@ -1,12 +1,15 @@
 # The late change as an ECO on the routed database
 #
 #   make -f tools/eco.mk eco-rtl      patched copy of the sources, its bench in Verilator and Poppy, and the loop proof
-#   make -f tools/eco.mk eco          synthesis of the copy, patch of the base database, layout, GDS and equivalence
+#   make -f tools/eco.mk eco          synthesis of the copy, patch of the base database, layout, GDS, equivalence,
+#                                     and the scan shift and four-state reset checks of the ECO netlist
 #
 # The patches in eco/ are applied to a copy of rtl/, tb/, tests/ and doc/ under
 # $(ECO_SRC). ECO_START names the base database (the routed 5_route.odb by
 # default) and ECO_ROUTE is detailed for a routed start, global for one that is
 # only globally routed, which then stops after the incremental global route.
+# ECO_START_SPEF names the routed start's own parasitics (NAME_slow.spef and
+# NAME_fast.spef), which give the timing before the patch.
 
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
@@ -19,6 +22,7 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
 
 ECO_BASE_RESULTS ?= $(ECO_ROOT)/build/flow/results/sky130hd/marshwort_dpd/base
 ECO_START ?= $(ECO_BASE_RESULTS)/5_route.odb
+ECO_START_SPEF ?= $(ECO_BASE_RESULTS)/5_4_eco
 ECO_ROUTE ?= detailed
 ECO_STAGE := $(if $(filter detailed,$(ECO_ROUTE)),6_final,5_1_grt)
 
@@ -30,7 +34,7 @@ ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_RESULTS := $(ECO_LAYOUT)/results/sky130hd/marshwort_dpd/eco
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-SRAM_LIB := $(ECO_FLOW)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+SRAM_LIB := $(BASE_FLOW)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join("$(ECO_ROOT)/" + name for name in json.load(open("$(ECO_ROOT)/eco/design.json"))["files"]))')
 PATCH_ARGS = --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --constant scan_en=0 --constant test_mode=0
 
@@ -41,7 +45,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OPENROAD_NUM_THREADS=$(THREADS)
 
 .PHONY: eco-rtl eco-sources eco-bench eco-bench-fourstate eco-loop-proof eco-synth eco-base-synth \
-	eco-start eco-check-start eco-patch eco-layout eco-finish eco-equiv eco
+	eco-start eco-check-start eco-patch eco-layout eco-repair eco-finish eco-equiv eco-scan-shift eco-netlist-xcheck eco
 
 # The copy's design.json is eco/design.json with paths from the copy's root
 eco-sources:
@@ -88,6 +92,8 @@ eco-start:
 	mkdir -p $(ECO_RESULTS) $(ECO_PATCH_DIR)
 	cp $(ECO_START) $(ECO_RESULTS)/eco_start.odb
 	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/eco_start.sdc
+	$(if $(filter detailed,$(ECO_ROUTE)),for corner in slow fast; do \
+		cp $(ECO_START_SPEF)_$$corner.spef $(ECO_RESULTS)/eco_start_$$corner.spef || exit 1; done)
 	echo 'read_db $(ECO_RESULTS)/eco_start.odb; write_verilog $(ECO_PATCH_DIR)/start.v; write_def $(ECO_PATCH_DIR)/start.def' \
 		> $(ECO_PATCH_DIR)/write_start.tcl
 	$(PNR_EXE) -exit $(ECO_PATCH_DIR)/write_start.tcl > $(ECO_PATCH_DIR)/write_start.log 2>&1
@@ -99,7 +105,7 @@ eco-check-start: eco-start eco-base-synth
 eco-patch: eco-check-start eco-synth
 	python3 $(ECO_ROOT)/eco/eco_patch.py --base $(ECO_PATCH_DIR)/start.v --def $(ECO_PATCH_DIR)/start.def \
 		--new $(ECO_NETLIST) $(PATCH_ARGS) --prefix eco_threshold_ \
-		--tcl $(ECO_PATCH_DIR)/patch.tcl --report $(ECO_PATCH_DIR)/patch.json
+		--tcl $(ECO_PATCH_DIR)/patch.tcl --report $(ECO_PATCH_DIR)/patch.json --frozen $(ECO_BUILD)/eco_frozen.toml
 
 eco-layout:
 	ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_ROUTE=$(ECO_ROUTE) \
@@ -107,14 +113,49 @@ eco-layout:
 		|| (tail -30 $(ECO_LAYOUT)/eco_layout.log; exit 1)
 	cat $(ECO_LAYOUT)/reports/sky130hd/marshwort_dpd/eco/eco_summary.txt
 
-# Metal fill, final report, DEF and GDS by the flow's own finishing steps
+# The base flow's repair on the routed database, with the ECO's own extraction:
+# a repeater on each net whose routed detour misses the slew limit, then slew,
+# load and timing repair of what is left, legalization of the changed cells
+# alone and routing of their nets. The file names are the ones that it reads.
+eco-repair:
+ifeq ($(ECO_ROUTE),detailed)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	for corner in slow fast; do cp $(ECO_RESULTS)/eco_$$corner.spef $(ECO_RESULTS)/5_3_fillcell_$$corner.spef || exit 1; done
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl > $(ECO_LAYOUT)/eco_repair.log 2>&1 \
+		|| (tail -30 $(ECO_LAYOUT)/eco_repair.log; exit 1)
+	grep -E "^eco:|RSZ-00(34|36|38|39)|violations = " $(ECO_LAYOUT)/eco_repair.log | tail -8
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+else
+	@echo "eco-repair: the start was not routed, so there is nothing to repair"
+endif
+
+# Metal fill, final report, DEF and GDS by the flow's own finishing steps, then
+# the kit's fill layers and the pins on datatype 20, as in the base revision
 eco-finish:
-	$(if $(filter detailed,$(ECO_ROUTE)),$(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/eco_finish.log 2>&1 \
-		|| (tail -30 $(ECO_LAYOUT)/eco_finish.log; exit 1),@echo "eco-finish: the start was not routed, so there is nothing to finish")
+ifeq ($(ECO_ROUTE),detailed)
+	$(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/eco_finish.log 2>&1 \
+		|| (tail -30 $(ECO_LAYOUT)/eco_finish.log; exit 1)
+	python3 $(ECO_ROOT)/flow/gds_layers.py $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds > $(ECO_LAYOUT)/gds_layers.log
+else
+	@echo "eco-finish: the start was not routed, so there is nothing to finish"
+endif
 
 eco-equiv:
 	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv \
 		EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=$(ECO_STAGE) EQUIV_RTL="$(ECO_RTL)" SRAM_LIB=$(SRAM_LIB) placed-equiv
 
+# Scan shift through every chain and the four-state reset check, on the ECO's final netlist
+ECO_SCAN = $(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/scan.mk THREADS=$(THREADS) \
+	SCAN_BUILD=$(ECO_BUILD)/scan FLOW_RESULTS=$(ECO_RESULTS) NETLIST=$(ECO_BUILD)/scan/6_final.v
+
+eco-scan-shift:
+	rm -f $(ECO_BUILD)/scan/6_final.odb $(ECO_BUILD)/scan/6_final.v
+	$(ECO_SCAN) scan-shift
+
+eco-netlist-xcheck:
+	$(ECO_SCAN) netlist-xcheck
+
 eco: eco-patch
-	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/eco.mk eco-layout eco-finish eco-equiv
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/eco.mk eco-layout eco-repair eco-finish eco-equiv eco-scan-shift eco-netlist-xcheck
