@@ -110,6 +110,14 @@ proc eco_scan {name neighbour} {
   touch [[$next findITerm SCE] getNet]
 }
 
+# A new flop starts on its first leaf and takes the nearest one once it is legal
+set clock_leaves {}
+
+proc eco_clock {name pin leaves} {
+  eco_connect $name $pin [lindex $leaves 0]
+  lappend ::clock_leaves [list $name $pin $leaves]
+}
+
 proc eco_remove {name} {
   set inst [find_inst $name]
   foreach iterm [$inst getITerms] {
@@ -167,6 +175,48 @@ foreach inst [$block getInsts] {
 source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
 detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
 check_placement -verbose
+
+# Clock leaves by the new flops' legal places: the nearest pin of a candidate
+# leaf, with at most two new flops on a leaf. Many leaves are driven by a buf_1
+# or buf_2 sized for a few flops close by, and one more branch broke the clock
+# slew limit there, so such a leaf is taken only where no stronger one is left.
+proc leaf_penalty {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> drive] && $drive >= 4} {
+      return 0
+    }
+  }
+  return 1e9
+}
+
+set leaf_use [dict create]
+foreach item $clock_leaves {
+  lassign $item name pin leaves
+  set flop [find_inst $name]
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 2} {
+      continue
+    }
+    set penalty [leaf_penalty [find_net $leaf]]
+    foreach iterm [[find_net $leaf] getITerms] {
+      if {[$iterm getInst] eq $flop} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y) + $penalty}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  eco_connect $name $pin $best
+  dict incr leaf_use $best
+  puts "eco: $name on $best, [format %.1f [expr {fmod($best_distance, 1e9) / 1000.0}]] um from its nearest pin"
+}
 
 # Repair of the patch's own nets. A new cell that the legalizer put far from
 # its inputs loads a base driver with a long branch, so the repair sizes the
