@@ -27,10 +27,15 @@ run it are in ``tools/eco.mk``.
        copy under ``build/eco/src``
    * - ``eco_patch.py``
      - compares the base database's netlist with the patched synthesis and
-       writes the patch commands
+       writes the patch commands and the sign-off's frozen exceptions (the
+       removed cells and the new registers)
    * - ``eco_place_route.tcl``
      - applies the patch to a copy of the base database, legalizes the new
-       cells, routes the touched nets and fills
+       cells, puts the new flops on clock leaves, repairs the patch's own
+       nets, routes the touched nets and fills
 
 The patches apply with ``patch -p1`` in the order of their names. Every make
-target of the ECO works on copies under ``build/eco``.
+target of the ECO works on copies under ``build/eco``. After the layout, the
+base flow's repair of the routed database and its finishing steps run on the
+ECO's copy, and the final netlist is proved equal to the patched RTL and
+checked by the scan shift and four-state reset simulations.
