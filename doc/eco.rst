@@ -1,0 +1,216 @@
+Marshwort-DPD late change: THRESHOLD on saturated bins
+======================================================
+
+Once a bin has been updated 255 times its gain has settled, and small errors
+only move it back and forth. The late change lets the update loop skip such
+updates. A new field, THRESHOLD, sits in UPDATE_CONTROL. An update of a bin
+whose count is 255 is dropped when the larger error component is no bigger
+than THRESHOLD. The radio customer takes the change only after PA
+characterization, so both revisions are delivered: the base revision as it
+was frozen, and the ECO revision, which is the same routed database with the
+change patched in.
+
+What the customer sees
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x05
+     - UPDATE_CONTROL
+     - RW
+     - 0x0000000C
+     - 3:0 SHIFT_BASE (reset 12), 25:16 THRESHOLD (reset 0)
+
+The rule is applied by each tap to the error that all three taps share,
+e = sat_12(r - z), in its own units. An update is dropped when all of these
+hold:
+
+* THRESHOLD is not 0,
+* the count that the loop reads for the bin is 255 (a value forwarded from
+  one of the two previous updates of the bin counts, as it does for the
+  gain),
+* max(\|e_I\|, \|e_Q\|) is at most THRESHOLD.
+
+A dropped update writes neither the shadow word nor the count word, so the
+previous error stays too, and nothing is forwarded to the next update of the
+same bin. For example, with THRESHOLD 40 an error of (-40, 12) at a saturated
+bin is dropped and one of (41, 0) is applied. THRESHOLD 0, the reset value,
+turns the check off, so the ECO revision behaves as the base revision until
+software writes the field. In the base revision bits 25:16 read 0 and writes
+to them are ignored.
+
+Both revisions have the same ports, pins, outline, macros and clock-tree cells, so
+chip integration can swap one GDS for the other.
+
+How the patch is made
+---------------------
+
+The base revision's RTL, bench and scripts stay as they are, so make always
+rebuilds the base database. The change is kept as patches in ``eco/``, which
+make applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``doc/`` under
+``build/eco/src``. The patched bench adds a ``threshold`` run (two seeds),
+and the frozen reference loop gets the same rule, so the loop proof is rerun
+on the patched pair.
+
+The copy is synthesized with the project's own synthesis script. The
+netlist written from the routed base database is first compared with a fresh
+synthesis of the unpatched sources, and the ECO stops unless every endpoint
+matches, so the patch is always made against the database that it will be
+applied to.
+
+``eco/eco_patch.py`` then compares the database's netlist with the patched
+synthesis. Both are simulated from the same random values at their ports,
+register outputs and macro outputs, and an endpoint whose signature differs
+is changed. For each changed endpoint it first tries a small form: the old
+net, replaced by a new register's output or a constant wherever an AND of one
+to three base nets is on. The register read-back of THRESHOLD is such a case,
+because the old read data of bits 25:16 at UPDATE_CONTROL was 0, so each of
+those ten bits becomes a mux and a select gate. Where no small form holds,
+the endpoint's cone is copied from the new netlist until it meets a base net
+with the same or the inverted signature. Gates that lose all their loads are
+removed. Every reused net and rewired pin is then proved by an exact check,
+and a counterexample joins the patterns for the next round until the check
+passes.
+
+The new registers are scan flops. Each is put on the nearest clock-tree leaf
+of its own clock, with at most two new flops on a leaf, and joins the scan
+chain just ahead of the nearest scan flop on the same clock.
+
+How the patch is applied
+------------------------
+
+``eco/eco_place_route.tcl`` runs on a copy of the routed base database. It
+applies the patch, removes the fill, locks every existing cell and legalizes
+the new cells alone, with the tie cells' padding in force for locked and new
+cells alike. A repair then sizes the new cells and buffers the nets that the
+patch touched, while every base cell and every other net is dont_touch. The
+touched nets are routed again, antennas are repaired and fill is put back.
+The base flow's own repair on the routed database (``flow/eco_repair.tcl``)
+follows, on the ECO's own extraction, and then the flow's finishing steps
+write the final DEF and GDS. The final netlist is proved equal to the patched
+RTL, and the scan shift and reset checks are run on it.
+
+``make eco`` runs all of this. Its sign-off configuration is
+``signoff/marshwort_dpd_eco.toml``, with the same limits as the base
+revision, a [frozen] table against the base 6_final.def, and the
+specification's limit of 300 instances added or moved as its own goal.
+
+The [frozen] exceptions are the base cells that the patch removes and the new
+registers, which join the clock tree. The removed cells carry the names that
+synthesis and repair gave them in the base layout, which change whenever the
+base is rebuilt, and no pattern names them without exempting every cell. The
+netlist comparison therefore writes the list (``build/eco/eco_frozen.toml``)
+before the layout runs, so the layout script cannot widen it. Sign-off fails
+any entry that matches no change, and the equivalence proof of the final
+netlist covers each removal. The configuration can be read by
+``signoff validate`` once ``make eco`` has written that file.
+
+Results
+-------
+
+The ECO revision was built on the base layout of run 024 (commit b63d2b5).
+The figures come from run 026 (the layout and timing groups of sign-off on
+the final ECO layout) unless the table says otherwise. The run record has the
+attempts before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision (run 024)
+     - ECO revision
+     - Source
+   * - patched bench, 12 runs, Verilator and four-state
+     -
+     - all pass
+     - ``make eco-rtl``
+   * - loop proof of the patched pair
+     -
+     - EQUIVALENT
+     - ``make eco-rtl``
+   * - changed endpoints, new registers
+     -
+     - 22, 25 (10 THRESHOLD bits, 5 flags a tap)
+     - netlist comparison, 16 counterexamples
+   * - cells added by the patch, removed
+     -
+     - 156, 24
+     - netlist comparison
+   * - cells added by the repairs
+     -
+     - 67 on the patch's nets, 14 on the routed database (12 hold buffers)
+     - layout logs
+   * - cells added, moved, resized
+     -
+     - 236, 0, 1 (at most 300 added or moved)
+     - run 026, frozen
+   * - setup, func, ss_100C_1v60
+     - +0.410 ns
+     - +0.410 ns
+     - run 026
+   * - hold, ff_n40C_1v95
+     - +0.113 ns
+     - +0.071 ns
+     - run 026
+   * - clock slew at tt_025C_1v80
+     - 117.8 ps
+     - 302.1 ps on 27 pins, over the 150 ps limit
+     - run 026
+   * - router violations, antennas
+     - 0, 0
+     - 0, 0
+     - run 026
+   * - power, workload at tt
+     - 119.9 mW
+     - 120.1 mW
+     - run 026
+   * - static IR drop, VDD
+     - 0.42%
+     - 0.42%
+     - run 026
+   * - final netlist against the patched RTL
+     -
+     - EQUIVALENT
+     - ``make eco`` (equivalence checker)
+   * - scan shift through eight chains, reset check
+     - pass
+     - pass
+     - ``make eco``
+
+The full sign-off of the same layout (run 027) gave SIGNOFF FAIL: 28 groups
+passed, among them bench, gatesim, coverage, mutants, rtl, frozen, DRC, LVS
+and goals. It failed clocks (the slew above), equiv (88 registers of the
+multipliers undecided against the resynthesized netlist, though rtl passed on
+the same netlist) and record (no recorded run of this configuration yet). The
+ECO revision is therefore not signed off.
+
+The one known miss is the clock slew. The ten THRESHOLD flops are put on
+leaves driven by buf_4 cells up to 506 um away, because the leaves near the
+register file are driven by buf_1 and buf_2 cells sized for a few flops, and
+the legalizer put the new flops far from the register file's crowded rows.
+Choosing each flop's leaf first and placing the flop among that leaf's sinks
+is the next step. Hold at ff fell by 42 ps, most likely for the same reason.
+
+What was not run
+----------------
+
+* The ECO revision does not carry the estimator fix of commit eda11fc,
+  because ``build/flow`` still holds the layout of commit b63d2b5. The ECO has
+  to be made again once the base layout is rebuilt at the current commit.
+  ``make eco`` then rebuilds the base first, since it depends on the finish
+  target.
+* The last layouts were made with ``make -f tools/eco.mk eco -o
+  eco-check-start -o eco-synth``, so that the sources copied before the
+  estimator fix were kept. ``make eco`` itself ran to the end on the same
+  sources before the last changes to the layout (the repair of the patch's
+  nets, the routed repair stage, escaped names and the clock-leaf choice).
+* The reference model takes no THRESHOLD, so the patched design description
+  names no model, and the model's directed cases cover the base rule only.
+* The hand-off views (LEF, Liberty, SPEF) of the ECO revision were not built
+  in these runs, and no sign-off run was recorded with ``--record``.
