@@ -24,3 +24,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 023,synthesis,,,,,,2314419,bff97ed,NUM_TAPS 3 (58253 cells); a copy with NUM_TAPS 2 gave 45003 cells and 1614086 um2
 024,sign-off,0.410,0.000,0.113,5080,0,2582636,b63d2b5,full sign-off of the layout rebuilt from an empty build folder: SIGNOFF PASS
 025,sign-off,0.421,0.000,0.134,1968,0,2574038,6052ef1,estimator side-term fix; full sign-off of the layout rebuilt from an empty build folder: SIGNOFF PASS
+026,sign-off groups (clocks failed),0.410,0.000,0.071,39,0,2584580,6c5ce98,THRESHOLD as a routed ECO on the layout of run 024: layout and timing groups
+027,sign-off (equiv clocks record failed),0.410,0.000,0.071,39,0,2584580,6c5ce98,full sign-off of run 026: SIGNOFF FAIL
