@@ -32,11 +32,8 @@ both checks, of locked and new cells alike. No padding failure came back.
 That pass then ran to the end, but three things were wrong with it:
 
 * its timing summary showed the same slack before and after, because the
-  router's session extracted parasitics that the timer never read::
-
-      [INFO LPN-0014] Timing and power see no wires until write_spef and
-      read_spef bring them this extraction
-
+  router's session extracted parasitics that the timer never read, as the
+  router's own log noted,
 * the patch added 260 cells and removed 220, because synthesis had regrouped
   the register read mux, and the copy of bits 25:16 alone took 125 gates,
   fed from table words in all three columns (nets up to 1,195 um),
@@ -123,7 +120,7 @@ constrained, exceptions, sdc, routing) and failed clocks::
 
 The THRESHOLD flops now sit on buf_4 leaves up to 506 um from the leaf's
 nearest pin, because the legalizer put them far from the register file's
-crowded rows (DPL-9537, up to 227 um) and the leaves nearby are driven by
+crowded rows (up to 227 um, by the legalizer's warning) and the leaves nearby are driven by
 buf_1 and buf_2 cells. Hold at ff fell from +0.113 ns (run 024) to +0.071 ns,
 and the routed repair added 12 hold buffers, most likely because those long
 branches delay the new flops' clocks. That was not traced further. The next step is to choose each flop's leaf first and place the flop
