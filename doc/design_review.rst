@@ -8,7 +8,7 @@ The first review covered the architecture (findings A1 to A15). The second
 covered the refined specification with its formats and update rule (S1 to
 S12). The third covered the revision that the second review caused (R1 on).
 A later reading of the plan, after the design was built, gave the cases C1
-to C6, and the late change had its own review (E1 on).
+to C6, and the late change had its own review (E1 to E6).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
@@ -273,3 +273,51 @@ bench gained the check that shows a design that would fail them.
      - medium
      - None in the design. The bench now raises a TABLE_DATA write at a random edge inside a core reset and, in another round, during init, and checks the acknowledge after init, a bin moved by exactly one and the word read back.
      - bench run resets, seeds 1 and 4
+
+Late change
+-----------
+
+The late change (THRESHOLD on saturated bins) was reviewed on the plan with
+the change, by a reviewer who had only the requirements and that plan. The
+reviewer found six cases. The fixes are in the change's own documents, which
+the ECO's patches apply to a copy (see the ECO notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan compares max(abs(e_I), abs(e_Q)) with THRESHOLD but calls it the error magnitude. At 45 degrees an error of (30, 30) has a magnitude of 42.4 and is dropped at THRESHOLD 40.
+     - medium
+     - The larger component is stated as the measure of the error in the specification and the interface. An exact magnitude needs two squarers, which the change's budget of gates does not hold.
+     - bench run threshold (ECO revision)
+   * - E2
+     - The edge at which a write of THRESHOLD reaches updates in flight was not stated, so a model and the RTL could disagree for two cycles after the write.
+     - medium
+     - THRESHOLD is taken with the error at the accept edge, as SHIFT_BASE is, and the interface says so.
+     - open: the bench writes THRESHOLD only while adaptation is off
+   * - E3
+     - With THRESHOLD above 0 a saturated bin follows only the large errors, so the shadow word moves towards their mean rather than the mean of all errors (a bin with errors of +350 and -310 at THRESHOLD 320 ends 112 above the live gain, against 10 without the rule). A count of 255 means 255 hits since the last commit.
+     - medium
+     - None in logic, as the rule is the customer's. The specification states the effect and when the rule acts. No bench case with a biased error was added, which is listed as open.
+     - open
+   * - E4
+     - The change cannot fit ten flops, because the error's flag must travel with the update from the accept edge to the loop.
+     - medium
+     - The ECO notes give the count: ten flops for THRESHOLD and five flag stages in each tap, each on its tap's existing clock leaves.
+     - ECO run (cells added)
+   * - E5
+     - The changed loop, its proof and its bench were not described, and a change that gated only the SRAM's write pins would still forward the dropped update.
+     - medium
+     - The write enable that the loop drops also clears the forward match, as before. The reference loop takes the rule in its own patch and the pair is proved again.
+     - make eco-rtl (loop proof of the patched pair)
+   * - E6
+     - The widths and the boundary of the compare were not given. (-41, 0) tells an exact compare from a ones' complement one, and -2048 reads as small in an 11-bit magnitude.
+     - low
+     - The compare is exact on the 12-bit error (a negative component uses the complement and a strict compare) and the interface gives the boundary examples.
+     - bench run threshold (ECO revision)
