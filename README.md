@@ -45,7 +45,7 @@ estimates.
 | Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 025 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 025 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 025 |
-| Late change as a routed ECO | at most 300 instances, macros and tree fixed | open, see below | |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 236 added, 0 moved, setup +0.410 ns, hold +0.071 ns; clock slew at tt 302 ps on 27 pins (limit 150): not signed off | runs 026 and 027 (base of run 024) |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -59,9 +59,24 @@ since: the estimator's side term (eda11fc), after a failing bench check
 (THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
 to a copy by make, so the frozen revision always rebuilds.
 
+The ECO revision is not signed off. Its full sign-off (run 027, on the base
+layout of run 024) failed on clock slew at the typical corner, where the ten
+new THRESHOLD flops load distant clock leaves, and on 88 multiplier
+registers that the equivalence check left undecided. Both stand in
+[signoff/pending](signoff/pending) with their figures and causes, and the
+ECO itself is described in [doc/eco.rst](doc/eco.rst). The specification's
+hand-over needs both revisions to meet every target, so the hand-over is not
+complete.
+
 Open items:
 
-- The ECO revision's layout and sign-off (see [eco/README.rst](eco/README.rst)).
+- The ECO revision's clock slew at tt, its undecided equivalence points and
+  its recorded run (signoff/pending).
+- The ECO's review cases E2 and E3 have no bench case yet: THRESHOLD is
+  written only while adaptation is off, and no run feeds a biased error
+  (see [doc/design_review.rst](doc/design_review.rst)).
+- The reference model has no THRESHOLD, so the ECO revision's expected
+  values come from the patched bench's own model only.
 - Two mutants survived in run 025 (the divider's sign register and the reset
   of one secant term flag). Neither changes an output at the block's ports,
   for the reasons given in [doc/verification.rst](doc/verification.rst).
