@@ -26,3 +26,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 025,sign-off,0.421,0.000,0.134,1968,0,2574038,6052ef1,estimator side-term fix; full sign-off of the layout rebuilt from an empty build folder: SIGNOFF PASS
 026,sign-off groups (clocks failed),0.410,0.000,0.071,39,0,2584580,6c5ce98,THRESHOLD as a routed ECO on the layout of run 024: layout and timing groups
 027,sign-off (equiv clocks record failed),0.410,0.000,0.071,39,0,2584580,6c5ce98,full sign-off of run 026: SIGNOFF FAIL
+028,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,62fe889,make signoff from a clean checkout: base revision SIGNOFF PASS, record check passed
