@@ -170,25 +170,61 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Legalize the new cells. The tie cells' padding holds for locked and new cells
-# alike, and the check reads it too, so no new cell ends beside a tie cell.
-source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
-detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
-check_placement -verbose
+# Clock leaves before legalization. Many leaves are driven by a buf_1 or buf_2
+# sized for a few flops close by, and one more branch broke the clock slew limit
+# there, so a new flop takes a leaf driven by a buf_4 or stronger whose slew at
+# the slow corner is at most leaf_slew_limit, with at most two new flops on a
+# leaf. Of those leaves it takes the one whose sinks are centred nearest to it,
+# and it is put on the sink closest to that centre before legalization. Its
+# clock branch then stays short, and its data nets take the added length.
+set leaf_slew_limit 0.18
 
-# Clock leaves by the new flops' legal places: the nearest pin of a candidate
-# leaf, with at most two new flops on a leaf. Many leaves are driven by a buf_1
-# or buf_2 sized for a few flops close by, and one more branch broke the clock
-# slew limit there, so such a leaf is taken only where no stronger one is left.
-proc leaf_penalty {net} {
+proc leaf_drive {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> drive] && $drive >= 4} {
-      return 0
+    if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> drive]} {
+      return $drive
     }
   }
-  return 1e9
+  return 0
 }
 
+proc leaf_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc leaf_sinks {net flop} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $flop} {
+      continue
+    }
+    lappend sinks [[$iterm getInst] getLocation]
+  }
+  return $sinks
+}
+
+proc nearest_sink {net flop x y} {
+  set best_distance inf
+  set best_point {}
+  foreach point [leaf_sinks $net $flop] {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_point $point
+    }
+  }
+  return [list $best_distance $best_point]
+}
+
+set leaf_fit [dict create]
 set leaf_use [dict create]
 foreach item $clock_leaves {
   lassign $item name pin leaves
@@ -196,26 +232,50 @@ foreach item $clock_leaves {
   lassign [$flop getLocation] x y
   set best ""
   set best_distance inf
+  set best_point {}
   foreach leaf $leaves {
     if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 2} {
       continue
     }
-    set penalty [leaf_penalty [find_net $leaf]]
-    foreach iterm [[find_net $leaf] getITerms] {
-      if {[$iterm getInst] eq $flop} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] px py
-      set distance [expr {abs($px - $x) + abs($py - $y) + $penalty}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+    set net [find_net $leaf]
+    if {![dict exists $leaf_fit $leaf]} {
+      dict set leaf_fit $leaf [expr {[leaf_drive $net] >= 4 && [leaf_slew $net] <= $leaf_slew_limit}]
     }
+    set sinks [leaf_sinks $net $flop]
+    if {![dict get $leaf_fit $leaf] || [llength $sinks] == 0} {
+      continue
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 0}]] / [llength $sinks]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 1}]] / [llength $sinks]}]
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+      set best_point [lindex [nearest_sink $net $flop $centre_x $centre_y] 1]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf with a buf_4 or stronger and slew in hand for $name"
   }
   eco_connect $name $pin $best
   dict incr leaf_use $best
-  puts "eco: $name on $best, [format %.1f [expr {fmod($best_distance, 1e9) / 1000.0}]] um from its nearest pin"
+  $flop setLocation {*}$best_point
+  puts "eco: $name on $best (drive [leaf_drive [find_net $best]]), its sinks centred [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# Legalize the new cells. The tie cells' padding holds for locked and new cells
+# alike, and the check reads it too, so no new cell ends beside a tie cell.
+source $::env(PROJECT_ROOT)/flow/placement_padding.tcl
+detailed_placement -report_file_name $report_dir/eco_unplaced.rpt
+check_placement -verbose
+
+foreach item $clock_leaves {
+  lassign $item name pin leaves
+  set flop [find_inst $name]
+  set leaf [[[$flop findITerm $pin] getNet] getName]
+  lassign [$flop getLocation] x y
+  lassign [nearest_sink [find_net $leaf] $flop $x $y] distance
+  puts "eco: $name legal [format %.1f [expr {$distance / 1000.0}]] um from the nearest pin of $leaf"
 }
 
 # Repair of the patch's own nets. A new cell that the legalizer put far from
@@ -239,7 +299,10 @@ foreach inst [$block getInsts] {
 set added_names [lmap inst $added {$inst getName}]
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.3
+# Timing repair only sizes here. With the new flops among their leaves' sinks,
+# its buffering for margin on paths that had met added about 70 cells and took
+# the ECO past the limit of 300 instances added or moved.
+repair_timing -setup -setup_margin 0.3 -skip_buffering
 set added {}
 foreach name $added_names {
   set inst [$block findInst $name]
