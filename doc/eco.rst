@@ -78,8 +78,11 @@ removed. Every reused net and rewired pin is then proved by an exact check,
 and a counterexample joins the patterns for the next round until the check
 passes.
 
-The new registers are scan flops. Each is put on the nearest clock-tree leaf
-of its own clock, with at most two new flops on a leaf, and joins the scan
+The new registers are scan flops. Each takes a clock-tree leaf of its own
+clock before legalization: among the 30 nearest leaves, the one whose sinks
+are centred nearest to the flop, driven by a buf_4 or stronger with at most
+0.18 ns of slew at ss, and with at most two new flops on a leaf. The flop is
+then placed among that leaf's sinks and legalized there, and joins the scan
 chain just ahead of the nearest scan flop on the same clock.
 
 How the patch is applied
@@ -190,26 +193,46 @@ multipliers undecided against the resynthesized netlist, though rtl passed on
 the same netlist) and record (no recorded run of this configuration yet). The
 ECO revision is therefore not signed off.
 
-The one known miss is the clock slew. The ten THRESHOLD flops are put on
-leaves driven by buf_4 cells up to 506 um away, because the leaves near the
-register file are driven by buf_1 and buf_2 cells sized for a few flops, and
-the legalizer put the new flops far from the register file's crowded rows.
-Choosing each flop's leaf first and placing the flop among that leaf's sinks
-is the next step. Hold at ff fell by 42 ps, most likely for the same reason.
+Second pass
+-----------
+
+The ECO was made again on the base layout rebuilt at commit 14e0a90, which
+carries the estimator fix (run 029). With the first pass's leaf choice, one
+flag flop of tap 0 was legalized 321 um from its buf_6 leaf, which put all
+nine pins of that leaf at 202.8 ps at tt. With the leaf chosen first and the
+flop placed among its sinks, every new flop ends 2.7 to 13.8 um from a pin of
+its leaf, and the patch's timing repair now only sizes cells (with
+buffering it added 71 buffers and 302 instances in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (run 027)
+     - Second pass (run 029)
+   * - instances added or moved (at most 300)
+     - 236
+     - 247
+   * - clock slew at tt (at most 150 ps)
+     - 302.1 ps on 27 pins
+     - 116.4 ps, none over
+   * - setup at ss
+     - +0.410 ns
+     - +0.360 ns
+   * - hold at ff
+     - +0.071 ns
+     - +0.134 ns
+
+Setup at ss fell by 61 ps on a path of unchanged base logic (from
+u_aligner.upd_err_q[2] to u_estimator.err_square_q[22]), most likely through
+the sizing of the patch's nets. It was not traced further.
 
 What was not run
 ----------------
 
-* The ECO revision does not carry the estimator fix of commit eda11fc,
-  because ``build/flow`` still holds the layout of commit b63d2b5. The ECO has
-  to be made again once the base layout is rebuilt at the current commit.
-  ``make eco`` then rebuilds the base first, since it depends on the finish
-  target.
-* The last layouts were made with ``make -f tools/eco.mk eco -o
-  eco-check-start -o eco-synth``, so that the sources copied before the
-  estimator fix were kept. ``make eco`` itself ran to the end on the same
-  sources before the last changes to the layout (the repair of the patch's
-  nets, the routed repair stage, escaped names and the clock-leaf choice).
+* Run 027's layout does not carry the estimator fix of commit eda11fc. Run
+  029 does, and was made with ``make eco`` on a base rebuilt at commit
+  14e0a90.
 * The reference model takes no THRESHOLD, so the patched design description
   names no model, and the model's directed cases cover the base rule only.
 * The hand-off views (LEF, Liberty, SPEF) of the ECO revision were not built
