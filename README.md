@@ -45,7 +45,7 @@ estimates.
 | Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 025 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 025 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 025 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 236 added, 0 moved, setup +0.410 ns, hold +0.071 ns; clock slew at tt 302 ps on 27 pins (limit 150): not signed off | runs 026 and 027 (base of run 024) |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF OPEN (equiv undecided, no record) | runs 029 and 030 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -59,19 +59,20 @@ since: the estimator's side term (eda11fc), after a failing bench check
 (THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
 to a copy by make, so the frozen revision always rebuilds.
 
-The ECO revision is not signed off. Its full sign-off (run 027, on the base
-layout of run 024) failed on clock slew at the typical corner, where the ten
-new THRESHOLD flops load distant clock leaves, and on 88 multiplier
-registers that the equivalence check left undecided. Both stand in
-[signoff/pending](signoff/pending) with their figures and causes, and the
-ECO itself is described in [doc/eco.rst](doc/eco.rst). The specification's
-hand-over needs both revisions to meet every target, so the hand-over is not
-complete.
+The ECO revision is not signed off. Its full sign-off (run 030, made with
+the clock-leaf fix on the current base layout) gave SIGNOFF OPEN: 28 groups
+passed, DRC, LVS, timing, clocks, frozen and the 300-instance goal among
+them, and two stay open in [signoff/pending](signoff/pending). The
+equivalence check left 102 multiplier registers undecided (the ECO's own
+equivalence step proves the netlist equal to the patched RTL), and no run of
+the ECO revision is recorded yet. The specification's hand-over needs both
+revisions to meet every target, so it is not complete. The ECO is described
+in [doc/eco.rst](doc/eco.rst).
 
 Open items:
 
-- The ECO revision's clock slew at tt, its undecided equivalence points and
-  its recorded run (signoff/pending).
+- The ECO revision's undecided equivalence points and its recorded run
+  (signoff/pending).
 - The ECO's review cases E2 and E3 have no bench case yet: THRESHOLD is
   written only while adaptation is off, and no run feeds a biased error
   (see [doc/design_review.rst](doc/design_review.rst)).
