@@ -25,3 +25,24 @@ group, and the record check, which compares the run with
 Setup slack is +0.421 ns at ss_100C_1v60, hold slack +0.134 ns at
 ff_n40C_1v95, static IR drop 0.43%, power 118.6 mW at tt_025C_1v80 and the
 worst port register skew 0.152 ns.
+
+Project checks and the ECO
+--------------------------
+
+The run ended with 8 of its 10 steps passed (``8 passed, 2 failed``). The
+loop proof, the patched sources' bench and loop proof (eco-rtl), the
+four-state bench, the reset check on RTL and netlist, the scan shift through
+every chain and the floorplan and scan check passed. Two steps failed:
+
+* signoff-eco: the ECO, made with the layout script of commit 62fe889 (before
+  the clock-leaf fix of run 029), stopped in its own equivalence step
+  (``tools/eco.mk`` eco-equiv, exit 2), so the ECO revision was not signed
+  off in this run. Run 030 signed off the layout of the fixed script
+  separately.
+* views: the base revision's views were written, and the ECO revision's
+  were not, because the view step looks for the repair stage's parasitics
+  (``5_4_eco_slow.spef``) under the ECO's results, where the ECO flow does
+  not write them.
+
+Both failures are open. ``make signoff`` has not been run again after the
+clock-leaf fix.

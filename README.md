@@ -73,6 +73,10 @@ Open items:
 
 - The ECO revision's undecided equivalence points and its recorded run
   (signoff/pending).
+- The last `make signoff` from a clean checkout (run 028, before the ECO's
+  clock-leaf fix) passed 8 of its 10 steps. The ECO's own equivalence step
+  and the ECO revision's hand-off views failed there, and `make signoff` has
+  not been run again since the fix.
 - The ECO's review cases E2 and E3 have no bench case yet: THRESHOLD is
   written only while adaptation is off, and no run feeds a biased error
   (see [doc/design_review.rst](doc/design_review.rst)).
