@@ -37,8 +37,10 @@ every chain and the floorplan and scan check passed. Two steps failed:
 * signoff-eco: the ECO, made with the layout script of commit 62fe889 (before
   the clock-leaf fix of run 029), stopped in its own equivalence step
   (``tools/eco.mk`` eco-equiv, exit 2), so the ECO revision was not signed
-  off in this run. Run 030 signed off the layout of the fixed script
-  separately.
+  off in this run. The views step made the ECO again, and there the same
+  equivalence step ended EQUIVALENT, so the step gave no answer once and
+  passed once on the same inputs. Run 030 signed off the layout of the fixed
+  script separately.
 * views: the base revision's views were written, and the ECO revision's
   were not, because the view step looks for the repair stage's parasitics
   (``5_4_eco_slow.spef``) under the ECO's results, where the ECO flow does
