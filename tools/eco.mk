@@ -117,6 +117,7 @@ eco-layout:
 # a repeater on each net whose routed detour misses the slew limit, then slew,
 # load and timing repair of what is left, legalization of the changed cells
 # alone and routing of their nets. The file names are the ones that it reads.
+# The repaired database is extracted again, as in the base flow, for the views.
 eco-repair:
 ifeq ($(ECO_ROUTE),detailed)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
@@ -126,6 +127,9 @@ ifeq ($(ECO_ROUTE),detailed)
 		|| (tail -30 $(ECO_LAYOUT)/eco_repair.log; exit 1)
 	grep -E "^eco:|RSZ-00(34|36|38|39)|violations = " $(ECO_LAYOUT)/eco_repair.log | tail -8
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	EXTRACT_STAGE=5_4_eco $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/extract_spef.tcl > $(ECO_LAYOUT)/extract_5_4_eco.log 2>&1 \
+		|| (tail -20 $(ECO_LAYOUT)/extract_5_4_eco.log; exit 1)
+	grep -E "setup wns|violat" $(ECO_LAYOUT)/extract_5_4_eco.log || true
 else
 	@echo "eco-repair: the start was not routed, so there is nothing to repair"
 endif
