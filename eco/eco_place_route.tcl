@@ -263,6 +263,11 @@ foreach item $clock_leaves {
   puts "eco: $name on $best (drive [leaf_drive [find_net $best]]), its sinks centred [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# The patched netlist, before legalization and repair: the netlist that this
+# layout is made from, which the sign-off of the ECO revision takes as its
+# synthesized netlist. The later steps only place, size, buffer and route.
+write_verilog $::env(RESULTS_DIR)/eco_patched.v
+
 # Legalize the new cells. The tie cells' padding holds for locked and new cells
 # alike, and the check reads it too, so no new cell ends beside a tie cell.
 source $::env(PROJECT_ROOT)/flow/placement_padding.tcl

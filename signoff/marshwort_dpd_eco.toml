@@ -12,8 +12,16 @@ include = ["signoff/marshwort_dpd.limits.toml", "build/eco/eco_frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
+# files.synth is the ECO netlist: the routed base netlist with the patch
+# applied, written by the layout script before legalization and repair. The
+# layout is made from it, and it is not a fresh synthesis: a fresh synthesis
+# of the patched sources builds the update engines' and the estimator's
+# multipliers differently from the base ones that the patch keeps, and the
+# comparison with it left 102 registers undecided. The ECO netlist's equality
+# with the patched RTL is proved by the ECO's own equivalence step and
+# compared by the rtl check.
 [files]
-synth = "build/eco/flow/synth/marshwort_dpd.v"
+synth = "build/eco/layout/results/sky130hd/marshwort_dpd/eco/eco_patched.v"
 def = "build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.def"
 gds = "build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds"
 
@@ -56,8 +64,8 @@ reason = "the SRAM view's 0.04 ns slew limit on address pins is met by no sky130
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan and stitched after global placement; the ECO's flops join the chains next to their neighbours"
+stage = "synthesis"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement of the base layout, so the ECO netlist has them; the ECO's flops join the chains next to their neighbours"
 
 # Crossings, as in the base revision
 [[crossing]]
