@@ -1,8 +1,8 @@
 --- a/tb/marshwort_dpd_tb.sv
 +++ b/tb/marshwort_dpd_tb.sv
-@@ -546,6 +546,49 @@
-   bit record_terms = 1'b0;
-   longint secant_log [$];
+@@ -649,6 +649,49 @@
+     return fraction_step(delay, estimate_side >= 0);
+   endfunction
  
 +  // THRESHOLD: a bin whose count is 255 skips an error whose larger component
 +  // magnitude is at most THRESHOLD, with no write at all. THRESHOLD 0 turns it off.
@@ -50,7 +50,7 @@
    function automatic void model_pair(logic [23:0] f);
      int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
      int fraction = int'(register_model[ADDR_DELAY][15:8]);
-@@ -580,8 +623,10 @@
+@@ -687,8 +730,10 @@
          secant_log.push_back(longint'(field(q, 12, 12)) - field(c, 20, 12));
        end
        update_rule(g, c, live[k][b], register_model[ADDR_SLOPE0 + k], projection(e, r_k), shift_base);
@@ -63,7 +63,7 @@
        touched[k][b] = 1'b1;
      end
    endfunction
-@@ -964,7 +1009,7 @@
+@@ -1076,7 +1121,7 @@
      register_model[ADDR_TABLE_SELECT] = 0;
      register_model[ADDR_TABLE_DATA] = 0;
      register_model[ADDR_ERROR_POWER] = 0;
@@ -72,7 +72,7 @@
                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FF0F, 32'h0, 32'h0};
    endfunction
  
-@@ -2409,6 +2454,121 @@
+@@ -2621,6 +2666,376 @@
        end
      endtask
  
@@ -122,6 +122,258 @@
 +      $display("threshold batch of %0d updates with UPDATE_CONTROL %h", samples, register_model[ADDR_UPDATE_CONTROL]);
 +      check_no_overflow("threshold batch");
 +      check_touched("threshold batch");
++    endtask
++
++    // An error whose larger component has the given magnitude, of either sign on either axis
++    static function logic [23:0] error_of_size(int magnitude);
++      int larger = chance(50) ? magnitude : -magnitude;
++      int other = random_range(-magnitude, magnitude);
++      return chance(50) ? {12'(other), 12'(larger)} : {12'(larger), 12'(other)};
++    endfunction
++
++    // A magnitude above the lower of two THRESHOLD values and at most the higher one
++    static function int size_between(int first, int second);
++      int low = (first < second) ? first : second;
++      int high = (first < second) ? second : first;
++      return random_range(low + 1, high);
++    endfunction
++
++    static function int next_threshold(int previous);
++      int value = 0;
++      do begin
++        value = random_range(40, 1000);
++      end while (value - previous < 30 && previous - value < 30);
++      return value;
++    endfunction
++
++    // THRESHOLD written four times while transmit samples and their observations run with
++    // adaptation on. The host cannot tell the core cycle at which a write lands, so the
++    // errors sent from 20 cycles before the request until 4 cycles after the acknowledge
++    // are judged alike by the old and the new value. Every other error is placed between
++    // the value in force and the one before or after it, so an error judged by the wrong
++    // value changes the words read back.
++    static task threshold_writes_in_stream();
++      logic [23:0] choices [$];
++      int values [$];
++      int pair_threshold [$];
++      int shift_base = random_range(1, 12);
++      int first_pair = pairs_modelled;
++      int next_pair = 0;
++      int samples = 0;
++      int window_pairs = 0;
++      int placed_pairs = 0;
++      int transfer_min = 1000;
++      int transfer_max = 0;
++      int earlier = 0;
++      int held = 0;
++      int coming = 0;
++      bit window = 1'b0;
++      bit writing = 1'b1;
++
++      // Two saturated bins and one close to saturation
++      for (int index = 0; index < 3; index++) begin
++        choices.push_back(random_point(1000));
++      end
++      foreach (choices[index]) begin
++        int b = bin_of(field(choices[index], 0, 12), field(choices[index], 12, 12));
++        for (int k = 0; k < 3; k++) begin
++          int count = (index < 2) ? 255 : random_range(250, 254);
++          table_write(k, TABLE_SHADOW, b, random_gain(3000, k == 0 ? 4096 : 0));
++          table_write(k, TABLE_COUNT, b, count_word(count, random_range(-2048, 2047), random_range(-2048, 2047)));
++        end
++      end
++      values.push_back(random_range(100, 900));
++      values.push_back(next_threshold(values[0]));
++      values.push_back(0);
++      values.push_back(next_threshold(0));
++      values.push_back(next_threshold(values[3]));
++      reg_write(ADDR_DELAY, 32'd0);
++      reg_write(ADDR_GAIN_PHASE, UNITY);
++      reg_write(ADDR_UPDATE_CONTROL, {6'd0, 10'(values[0]), 12'd0, 4'(shift_base)});
++      for (int k = 0; k < 3; k++) begin
++        reg_write(ADDR_SLOPE0 + 8'(k), gain_word(random_range(-20000, 20000), random_range(-20000, 20000)));
++      end
++      clear_touched();
++      set_control(ADAPT_EN);
++      first_pair = pairs_modelled;
++      next_pair = first_pair;
++      check_count++;
++      if (first_pair != departures_all.size()) begin
++        fail($sformatf("THRESHOLD writes in a stream: %0d pairs modelled against %0d departures", first_pair, departures_all.size()));
++      end
++
++      // The stream, with the model held until every pair is in
++      model_hold = 1'b1;
++      obs_from_list = 1'b1;
++      ready_stall_percent = 0;
++      tx_valid_percent = 100;
++      tx_mode = TX_DIRECTED;
++      tx_run = 1'b1;
++      earlier = values[0];
++      held = values[0];
++      coming = values[1];
++      fork
++        begin
++          for (int index = 1; index < values.size(); index++) begin
++            int start = 0;
++            wait_cycles(random_range(30, 50));
++            window = 1'b1;
++            wait_cycles(20);
++            start = core_cycle;
++            reg_write(ADDR_UPDATE_CONTROL, {6'd0, 10'(values[index]), 12'd0, 4'(shift_base)});
++            transfer_min = (core_cycle - start < transfer_min) ? core_cycle - start : transfer_min;
++            transfer_max = (core_cycle - start > transfer_max) ? core_cycle - start : transfer_max;
++            wait_cycles(4);
++            window = 1'b0;
++            earlier = held;
++            held = values[index];
++            coming = (index + 1 < values.size()) ? values[index + 1] : held;
++          end
++          wait_cycles(40);
++          writing = 1'b0;
++        end
++        begin
++          while (writing || next_pair < first_pair + samples) begin
++            @(posedge core_clk);
++            if (writing && tx_directed.size() < 2) begin
++              tx_directed.push_back(choices[random_range(0, 2)]);
++              samples++;
++            end
++            if (next_pair < first_pair + samples && departures_all.size() > next_pair && obs_list.size() < 2) begin
++              logic [23:0] r = departures_all[next_pair];
++              logic [23:0] e = '0;
++              int low = (held < coming) ? held : coming;
++              int high = (held < coming) ? coming : held;
++              if (window) begin
++                e = error_of_size((low > 0 && chance(50)) ? random_range(0, low) : random_range(high + 1, 1023));
++                window_pairs++;
++              end else if (earlier != held && (coming == held || chance(50))) begin
++                e = chance(80) ? error_of_size(size_between(earlier, held)) : error_of_size(random_range(0, 1023));
++                placed_pairs++;
++              end else begin
++                e = chance(80) ? error_of_size(size_between(held, coming)) : error_of_size(random_range(0, 1023));
++                placed_pairs++;
++              end
++              obs_list.push_back({12'(field(r, 12, 12) - field(e, 12, 12)), 12'(field(r, 0, 12) - field(e, 0, 12))});
++              pair_threshold.push_back(window ? coming : held);
++              next_pair++;
++            end
++          end
++        end
++      join
++      drain_transmit();
++      wait_obs_idle();
++
++      // Each pair judged by the value in force when it was sent
++      check_count++;
++      if (obs_model_queue.size() != pair_threshold.size()) begin
++        fail($sformatf("THRESHOLD writes in a stream: %0d observations sent, %0d planned", obs_model_queue.size(), pair_threshold.size()));
++      end
++      foreach (pair_threshold[index]) begin
++        if (obs_model_queue.size() > 0) begin
++          register_model[ADDR_UPDATE_CONTROL][25:16] = 10'(pair_threshold[index]);
++          model_pair(obs_model_queue.pop_front());
++        end
++      end
++      register_model[ADDR_UPDATE_CONTROL][25:16] = 10'(values[values.size() - 1]);
++      model_hold = 1'b0;
++      set_control(4'd0);
++      $display("THRESHOLD written as %0d, %0d, %0d and %0d after %0d in a stream of %0d updates, %0d sent around a write and %0d between two values, each write acknowledged after %0d to %0d core cycles",
++               values[1], values[2], values[3], values[4], values[0], samples, window_pairs, placed_pairs, transfer_min, transfer_max);
++      check_no_overflow("THRESHOLD writes in a stream");
++      expect_register(ADDR_UPDATE_CONTROL, register_model[ADDR_UPDATE_CONTROL], "THRESHOLD writes in a stream");
++      check_touched("THRESHOLD writes in a stream");
++    endtask
++
++    // A saturated bin with errors near +350 and -310 at THRESHOLD 320 takes the large errors
++    // alone, so its shadow word moves above the live gain. The first two errors are small, so
++    // taps 1 and 2 see the stream's sample from their first update of the bin on.
++    static task threshold_biased_bin();
++      int x_i = random_range(800, 1000);
++      int x_q = random_range(-100, 100);
++      logic [23:0] x = {12'(x_q), 12'(x_i)};
++      int b = bin_of(x_i, x_q);
++      logic [23:0] errors [$];
++      logic [23:0] mixed [$];
++      logic [23:0] stream [$];
++      logic [31:0] start_gain [3];
++      logic [31:0] start_count [3];
++      logic [31:0] value = '0;
++      int above_rule = 0;
++      int above_model = 0;
++      int above_without = 0;
++      for (int k = 0; k < 3; k++) begin
++        start_gain[k] = live[k][b];
++        start_count[k] = count_word(255, random_range(-200, 200), random_range(-200, 200));
++        table_write(k, TABLE_SHADOW, b, start_gain[k]);
++        table_write(k, TABLE_COUNT, b, start_count[k]);
++      end
++      reg_write(ADDR_DELAY, 32'd0);
++      reg_write(ADDR_GAIN_PHASE, UNITY);
++      reg_write(ADDR_UPDATE_CONTROL, {6'd0, 10'd320, 12'd0, 4'd12});
++      for (int k = 0; k < 3; k++) begin
++        reg_write(ADDR_SLOPE0 + 8'(k), UNITY);
++      end
++
++      // 28 errors near +350 and 28 near -310 in a random order
++      for (int index = 0; index < 56; index++) begin
++        mixed.push_back((index < 28) ? {12'(random_range(-40, 40)), 12'(random_range(340, 360))}
++                                     : {12'(random_range(-40, 40)), 12'(random_range(-320, -300))});
++      end
++      mixed.shuffle();
++      repeat (2) begin
++        errors.push_back({12'(random_range(-5, 5)), 12'(random_range(-5, 5))});
++      end
++      errors = {errors, mixed};
++      clear_touched();
++      set_control(ADAPT_EN);
++      repeat (errors.size()) begin
++        stream.push_back(x);
++      end
++      send_directed(stream);
++      obs_from_list = 1'b1;
++      foreach (errors[index]) begin
++        obs_list.push_back({12'(x_q - field(errors[index], 12, 12)), 12'(x_i - field(errors[index], 0, 12))});
++      end
++      wait_obs_idle();
++      set_control(4'd0);
++      check_no_overflow("biased errors at a saturated bin");
++      check_touched("biased errors at a saturated bin");
++
++      // The words from the large errors alone, and from all errors without the rule
++      for (int k = 0; k < 3; k++) begin
++        logic [31:0] gain_rule = start_gain[k];
++        logic [31:0] count_rule = start_count[k];
++        logic [31:0] gain_without = start_gain[k];
++        logic [31:0] count_without = start_count[k];
++        logic [31:0] count_read = '0;
++        for (int index = k; index < errors.size(); index++) begin
++          logic [23:0] q = projection(errors[index], x);
++          update_rule(gain_without, count_without, live[k][b], UNITY, q, 12);
++          if (field(errors[index], 0, 12) > 320) begin
++            update_rule(gain_rule, count_rule, live[k][b], UNITY, q, 12);
++          end
++        end
++        table_read(k, TABLE_SHADOW, b, value);
++        table_read(k, TABLE_COUNT, b, count_read);
++        check_count++;
++        if (value !== gain_rule || count_read !== count_rule) begin
++          fail($sformatf("tap %0d bin %0d after biased errors: shadow %h count %h, the large errors alone give %h and %h",
++                         k, b, value, count_read, gain_rule, count_rule));
++        end
++        if (k == 0) begin
++          above_rule = field(value, 0, 14) - field(live[0][b], 0, 14);
++          above_model = field(gain_rule, 0, 14) - field(live[0][b], 0, 14);
++          above_without = field(gain_without, 0, 14) - field(live[0][b], 0, 14);
++        end
++      end
++      $display("biased errors at THRESHOLD 320: tap 0 bin %0d ends %0d above the live gain (I) after 28 errors near +350 and 28 near -310, the large errors alone give %0d, all errors without the rule %0d",
++               b, above_rule, above_model, above_without);
++      check_count++;
++      if (above_rule <= 0 || above_rule <= above_without) begin
++        fail($sformatf("tap 0 bin %0d ends %0d above the live gain, which does not follow the large errors (%0d without the rule)",
++                       b, above_rule, above_without));
++      end
 +    endtask
 +
 +    static task run_threshold();
@@ -180,6 +432,9 @@
 +        end
 +      end
 +
++      threshold_writes_in_stream();
++      threshold_biased_bin();
++
 +      $display("threshold cases: %0d suppressed, %0d at the limit with a negative component, %0d one above, %0d far above, %0d with THRESHOLD 0, %0d unsaturated",
 +               threshold_cases[THRESHOLD_SUPPRESSED], threshold_cases[THRESHOLD_AT_LIMIT], threshold_cases[THRESHOLD_ABOVE_LIMIT],
 +               threshold_cases[THRESHOLD_LARGE], threshold_cases[THRESHOLD_OFF], threshold_cases[THRESHOLD_UNSATURATED]);
@@ -194,7 +449,7 @@
      static task run_uplink();
        watchdog_ns = 1.0e6;
        boot();
-@@ -2731,6 +2891,7 @@
+@@ -3007,6 +3422,7 @@
        "adapt": bench_runs::run_adapt();
        "resets": bench_runs::run_resets();
        "uplink": bench_runs::run_uplink();
