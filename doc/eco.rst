@@ -114,6 +114,88 @@ any entry that matches no change, and the equivalence proof of the final
 netlist covers each removal. The configuration can be read by
 ``signoff validate`` once ``make eco`` has written that file.
 
+Testbench
+---------
+
+The patched bench checks the rule from the ports, as the rest of the bench
+does. Its ``threshold`` run (seeds 1 and 5) reads back every shadow and
+count word that the model's updates touched and compares it with the model.
+The run has four parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Required
+   * - batches
+     - eight batches of 30 to 45 updates at bins with counts of 255, 251 to
+       254 and at most 40, with THRESHOLD 0, 1, 1023 and five random values
+       written while adaptation is off. Each error is within THRESHOLD, at
+       it with a negative component, one above it or far above it.
+     - the words equal the model's, and each kind of error occurs
+   * - small errors
+     - 30 errors within THRESHOLD at one saturated bin
+     - the shadow and count words do not change
+   * - writes in a stream
+     - transmit samples from three bins (two at count 255, one at 250 to
+       254) with their observations and adaptation on, while THRESHOLD is
+       written four times, once to 0
+     - the words equal the model's, with each error judged by the THRESHOLD
+       in force when it was accepted
+   * - biased errors
+     - one saturated bin with 28 errors near +350 and 28 near -310 in a
+       random order at THRESHOLD 320, from SLOPE 1.0 and SHIFT_BASE 12, and
+       the shadow word starting at the live gain
+     - every tap's words equal those that the large errors alone give, and
+       tap 0 ends above the live gain and above the word that all errors
+       give without the rule
+
+A write of UPDATE_CONTROL crosses from reg_clk to core_clk, so the host
+cannot tell at which core_clk edge a new THRESHOLD takes over. In the
+writes in a stream case, the errors sent from 20 core_clk cycles before the
+request until 4 cycles after the acknowledge are therefore judged alike by
+the old and the new value (at most the lower one, or above the higher one).
+The 20 cycles cover the observation FIFO and the aligner. Every other error
+lies between the value in force and the one before or after it, so an error
+judged by the wrong value changes a word. Each write was acknowledged 30 to
+33 core_clk cycles after its request, and about 220 of the 405 to 440
+updates of each run fell into these windows.
+
+The case knows the time of a write only to within its request and
+acknowledge, so it cannot tell the accept edge from one a few cycles
+later. Scratch copies of the patched RTL that compare the error with
+THRESHOLD delayed by 4, 12 or 24 core_clk cycles passed both seeds, and one
+delayed by 40 cycles failed.
+The loop proof does not cover this edge either, because both loops take
+the flag as an input.
+
+With 28 large errors at a weight of 1/128, the word of tap 0 ends 28 above
+the live gain in the I part, which the large errors alone also give, against
+0 for all errors without the rule (seeds 1, 5 and 7 in Verilator, 1 and 5
+in the four-state simulator). The run prints this as a line beginning
+``biased errors at THRESHOLD 320``.
+
+Each new check failed on a scratch copy, in Verilator, seeds 1 and 5:
+
+* The bench's model took each new THRESHOLD one write late. Writes in a
+  stream failed with 20 errors on seed 1 and 19 on seed 5, the first of
+  them (seed 1)::
+
+    ERROR at 605100.0 ns (core cycle 45380): THRESHOLD writes in a stream: shadow word of tap 0 bin 10 is 00bc0aba, model fa3b0f1a
+
+* The patched RTL's flag was held at 0, so the rule was ignored. The
+  batches, which come first, fail on this copy too and end the run at 20
+  errors, so the copy left them out and ran the two new cases first. Both
+  failed, among others with (seed 1)::
+
+    ERROR at 239700.0 ns (core cycle 17977): tap 0 bin 42 after biased errors: shadow 02dd1316 count 003f80ff, the large errors alone give 02dd1332 and ff808eff
+    ERROR at 243380.0 ns (core cycle 18253): tap 0 bin 42 ends 0 above the live gain, which does not follow the large errors (0 without the rule)
+    ERROR at 271620.0 ns (core cycle 20370): THRESHOLD writes in a stream: shadow word of tap 0 bin 13 is f59c0ed6, model f65c1314
+
+The twelve runs of the patched bench took 2.8 s in Verilator, and 21.3 s
+with the build. The new cases were not run on the ECO netlists.
+
 Results
 -------
 

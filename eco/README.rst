@@ -19,7 +19,8 @@ run it are in ``tools/eco.mk``.
      - the same rule in the frozen reference loop, so the loop proof can be
        rerun on the patched pair
    * - ``threshold_bench.patch``
-     - the bench's model of the rule and the ``threshold`` run
+     - the bench's model of the rule and the ``threshold`` run, with
+       THRESHOLD written under adaptation and a bin with biased errors
    * - ``threshold_docs.patch``
      - the interface and specification text of the field and the rule
    * - ``design.json``
