@@ -300,12 +300,12 @@ the ECO's patches apply to a copy (see the ECO notes).
      - The edge at which a write of THRESHOLD reaches updates in flight was not stated, so a model and the RTL could disagree for two cycles after the write.
      - medium
      - THRESHOLD is taken with the error at the accept edge, as SHIFT_BASE is, and the interface says so.
-     - open: the bench writes THRESHOLD only while adaptation is off
+     - bench run threshold, case writes in a stream (ECO revision), with four writes under traffic and adaptation. It knows a write only to within its request and acknowledge, so a flag formed up to 24 cycles late still passes, and the exact edge stays open.
    * - E3
      - With THRESHOLD above 0 a saturated bin follows only the large errors, so the shadow word moves towards their mean rather than the mean of all errors (a bin with errors of +350 and -310 at THRESHOLD 320 ends 112 above the live gain, against 10 without the rule). A count of 255 means 255 hits since the last commit.
      - medium
-     - None in logic, as the rule is the customer's. The specification states the effect and when the rule acts. No bench case with a biased error was added, which is listed as open.
-     - open
+     - None in logic, as the rule is the customer's. The specification states the effect and when the rule acts. The bench drives a saturated bin with errors near +350 and -310 at THRESHOLD 320 and requires the words that the large errors alone give.
+     - bench run threshold, case biased errors (ECO revision)
    * - E4
      - The change cannot fit ten flops, because the error's flag must travel with the update from the accept edge to the loop.
      - medium
