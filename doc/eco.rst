@@ -104,6 +104,21 @@ RTL, and the scan shift and reset checks are run on it.
 revision, a [frozen] table against the base 6_final.def, and the
 specification's limit of 300 instances added or moved as its own goal.
 
+The sign-off's synthesized netlist for this revision is the ECO netlist: the
+routed base netlist with the patch applied, which the layout script writes
+(``eco_patched.v``) once the new flops have their clock leaves and before
+legalization and repair. The layout is made from that netlist, so the
+equivalence group compares like with like, and the later steps may only
+place, size, buffer and route. The fresh synthesis of the patched sources is
+still made, because the patch is derived from it, but it is not the layout's
+source. Compared with it, the equivalence group left 102 registers undecided
+in run 030, all of them products of the update engines' projection
+multipliers and the estimator's side term, because the patch keeps the base
+multipliers and the fresh synthesis builds them differently. The ECO
+netlist's function is covered by the ECO's own equivalence step (the final
+netlist against the patched RTL, a full proof) and by the sign-off's rtl
+group, which compares the final netlist with the patched sources.
+
 The [frozen] exceptions are the base cells that the patch removes and the new
 registers, which join the clock tree. The removed cells carry the names that
 synthesis and repair gave them in the base layout, which change whenever the
