@@ -211,6 +211,30 @@ Each new check failed on a scratch copy, in Verilator, seeds 1 and 5:
 The twelve runs of the patched bench took 2.8 s in Verilator, and 21.3 s
 with the build. The new cases were not run on the ECO netlists.
 
+The sign-off's mutation run on this revision (run 031) caught 29 of 30
+mutants over all modules and 18 of 20 in the control group. Two survivors
+are the base revision's, explained in the verification notes. The third
+drops the reset of ``forward_match_1`` in tap 1's update loop. That flop
+steers the loop's source select on every edge, but it can differ from the
+original only between a reset and the loop's first gated clock edge after
+it, and in that window the memory and the first history stage both hold
+their reset values (gain 0, count 0, shift 1), so both sources give the same
+sum, old gain and old error. Every register that the select feeds is then
+in reset or qualified by a valid that is 0 (the write enable, the history
+valid, the first-hit flag), and the flop is reloaded from a compare that is
+0 at the first edge after the release, before data_valid can rise. The
+loop's clock gate is closed during a core reset, so the flop keeps its old
+value through it, which the argument covers too.
+
+A scratch bench outside the repository ran the original and this mutant top
+side by side on the same stimulus and compared all 13 output ports at both
+edges of every clock. All 12 runs, each with the flop powered up at 0 and
+at 1, and 8 further runs that pulled core_rst_n low just after an edge with
+a forward of a repeated bin in flight, showed no difference (about 10.4
+million comparisons). The pair bench did report a difference when the
+mutant's flop was forced to 1 in mid-run, so it can see one. It was not
+run in the four-state simulator or with every tap mutated.
+
 Results
 -------
 
@@ -333,4 +357,5 @@ What was not run
 * The reference model takes no THRESHOLD, so the patched design description
   names no model, and the model's directed cases cover the base rule only.
 * The hand-off views (LEF, Liberty, SPEF) of the ECO revision were not built
-  in these runs, and no sign-off run was recorded with ``--record``.
+  in runs 026 to 030. They are built since the repair stage extracts its
+  database again, and the ECO revision's figures were recorded in run 031.

@@ -29,3 +29,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 028,sign-off (make signoff; eco and views failed),0.421,0.000,0.134,1968,0,2574038,62fe889,make signoff from a clean checkout: base revision SIGNOFF PASS with the record check; 8 of 10 steps passed (ECO equivalence step and ECO views failed)
 029,sign-off groups (goals without bench figures),0.360,0.000,0.134,9,0,2576151,98bdac4,ECO made again on the base rebuilt at 14e0a90; new flops placed among their clock leaves' sinks before legalization: clocks pass
 030,sign-off (equiv record open),0.360,0.000,0.134,,0,,98bdac4,full sign-off of the ECO of run 029: SIGNOFF OPEN, 28 groups passed
+031,sign-off (record written),0.360,0.000,0.134,,0,,a91ccd6,ECO sign-off against the ECO netlist (equiv 0 undecided) with --record: 30 groups passed; the pending rows were removed
