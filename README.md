@@ -20,32 +20,36 @@ crossing north to south in the channel east of tap 1.
 
 ## Targets and results
 
-The base revision is signed off: `signoff run signoff/marshwort_dpd.toml`
-gave SIGNOFF PASS in run 025, on the layout of commit 6052ef1 rebuilt from an
-empty build folder. The figures below come from that run's report unless the
-last column says otherwise. Figures that touch the SRAMs rest on the kit's
-typical-only timing view and the specification's 5 mW per macro, so they are
-estimates.
+Both revisions are signed off. `make signoff THREADS=8` from a clean
+checkout of commit 87d2320 with an empty build folder (run 032) rebuilt the
+base layout from synthesis to GDS and gave SIGNOFF PASS for it, then made
+the late change as an ECO on that routed database and gave SIGNOFF PASS for
+the ECO revision, each with its record check against
+[runs/signoff.csv](runs/signoff.csv). The base figures are the same to
+every printed digit as in runs 025 and 028. The figures below come from run
+032's reports unless the last column says otherwise. Figures that touch the
+SRAMs rest on the kit's typical-only timing view and the specification's
+5 mW per macro, so they are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 025 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 025 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 025 |
-| Scan shift mode | 20 MHz, every corner | met at every corner | run 025 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 025 |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 025 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 025 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 025 |
-| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 025 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 032 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 032 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 032 |
+| Scan shift mode | 20 MHz, every corner | met at every corner | run 032 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 032 |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 032 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 032 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 032 |
+| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 032 |
 | Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 025 build |
 | Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 025 build |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 025 |
-| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 025 |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 032 |
+| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 032 |
 | Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 025 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 025 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 025 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF OPEN (equiv undecided, no record) | runs 029 and 030 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 032 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 032 |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF PASS | runs 031 and 032 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -57,34 +61,30 @@ need a reason from a report, a review or a failing test. One has been made
 since: the estimator's side term (eda11fc), after a failing bench check
 (run 025). The late change
 (THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
-to a copy by make, so the frozen revision always rebuilds.
+to a copy by make, so the frozen revision always rebuilds. The ECO is
+described in [doc/eco.rst](doc/eco.rst). Its sign-off compares the layout
+with the ECO netlist (the routed base netlist with the patch applied),
+because that is what the layout is made from. A fresh synthesis of the
+patched sources builds the multipliers differently, and the equivalence
+check against it left 102 registers undecided (run 030). The ECO netlist is
+proved equal to the patched RTL by the ECO's own equivalence step.
 
-The ECO revision is not signed off. Its full sign-off (run 030, made with
-the clock-leaf fix on the current base layout) gave SIGNOFF OPEN: 28 groups
-passed, DRC, LVS, timing, clocks, frozen and the 300-instance goal among
-them, and two stay open in [signoff/pending](signoff/pending). The
-equivalence check left 102 multiplier registers undecided (the ECO's own
-equivalence step proves the netlist equal to the patched RTL), and no run of
-the ECO revision is recorded yet. The specification's hand-over needs both
-revisions to meet every target, so it is not complete. The ECO is described
-in [doc/eco.rst](doc/eco.rst).
+[signoff/pending](signoff/pending) is empty.
 
-Open items:
+Open items and known weaknesses:
 
-- The ECO revision's undecided equivalence points and its recorded run
-  (signoff/pending).
-- The last `make signoff` from a clean checkout (run 028, before the ECO's
-  clock-leaf fix) passed 8 of its 10 steps. The ECO's own equivalence step
-  and the ECO revision's hand-off views failed there, and `make signoff` has
-  not been run again since the fix.
-- The ECO's review cases E2 and E3 have no bench case yet: THRESHOLD is
-  written only while adaptation is off, and no run feeds a biased error
-  (see [doc/design_review.rst](doc/design_review.rst)).
+- Review case E2 of the late change is covered only to within a register
+  write's request and acknowledge: the bench cannot tell THRESHOLD taken at
+  the accept edge from THRESHOLD taken up to 24 cycles later.
 - The reference model has no THRESHOLD, so the ECO revision's expected
   values come from the patched bench's own model only.
-- Two mutants survived in run 025 (the divider's sign register and the reset
-  of one secant term flag). Neither changes an output at the block's ports,
-  for the reasons given in [doc/verification.rst](doc/verification.rst).
+- Mutants that survive change no output at the block's ports, for the
+  reasons given in [doc/verification.rst](doc/verification.rst) (base
+  revision) and [doc/eco.rst](doc/eco.rst) (tap 1's forward_match_1, in the
+  ECO revision's draw).
+- The sign-off's rtl check proves most of the netlist, but 1,218 of about
+  28,000 compare points (the SRAM data inputs behind the multipliers) rest
+  on random simulation.
 - Sign-off's DRC did not check metal density, and treats the SRAMs as black
   boxes in DRC and LVS.
 - A known weakness of the function, listed in
@@ -108,7 +108,8 @@ It took about four minutes on this machine.
 rebuilds every level from a clean checkout to GDS, the ECO included, runs the
 sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
-netlist, the floorplan and scan targets) and builds the hand-off views.
+netlist, the floorplan and scan targets) and builds the hand-off views. It
+took 73 minutes on 8 threads (run 032).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
 `make scan-shift`, `make netlist-xcheck`, `make eco-rtl`, `make eco`,
