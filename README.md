@@ -42,11 +42,11 @@ SRAMs rest on the kit's typical-only timing view and the specification's
 | Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 032 (workload run) |
 | Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 032 |
 | Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 032 |
-| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 025 build |
-| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 025 build |
+| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 032 build |
+| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 032 build |
 | Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 032 |
 | DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 032 |
-| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 025 |
+| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 032 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 032 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 032 |
 | Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF PASS | runs 031 and 032 |
