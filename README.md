@@ -83,8 +83,8 @@ Open items and known weaknesses:
   revision) and [doc/eco.rst](doc/eco.rst) (tap 1's forward_match_1, in the
   ECO revision's draw).
 - The sign-off's rtl check proves most of the netlist, but 1,218 of about
-  28,000 compare points (the SRAM data inputs behind the multipliers) rest
-  on random simulation.
+  28,000 compare points (shadow SRAM data inputs among them) rest on
+  random simulation, in both revisions.
 - Sign-off's DRC did not check metal density, and treats the SRAMs as black
   boxes in DRC and LVS.
 - A known weakness of the function, listed in
