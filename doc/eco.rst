@@ -311,8 +311,8 @@ The full sign-off of the same layout (run 027) gave SIGNOFF FAIL: 28 groups
 passed, among them bench, gatesim, coverage, mutants, rtl, frozen, DRC, LVS
 and goals. It failed clocks (the slew above), equiv (88 registers of the
 multipliers undecided against the resynthesized netlist, though rtl passed on
-the same netlist) and record (no recorded run of this configuration yet). The
-ECO revision is therefore not signed off.
+the same netlist) and record (no recorded run of this configuration yet), so
+that layout was not signed off.
 
 Second pass
 -----------
@@ -347,6 +347,18 @@ buffering it added 71 buffers and 302 instances in all).
 Setup at ss fell by 61 ps on a path of unchanged base logic (from
 u_aligner.upd_err_q[2] to u_estimator.err_square_q[22]), most likely through
 the sizing of the patch's nets. It was not traced further.
+
+Sign-off
+--------
+
+With the ECO netlist as the synthesized netlist, the full sign-off of the
+second pass passed every group (run 031), and its figures were recorded.
+``make signoff`` from a clean checkout of commit 87d2320 (run 032) then
+rebuilt the base, made the ECO on it and gave SIGNOFF PASS for both
+revisions, with 31 groups passed for the ECO revision and every recorded
+figure matched. The ECO's figures there equal run 029's: 247 instances
+added, none moved, setup +0.360 ns at ss, hold +0.134 ns at ff and clock
+slew 116.4 ps at tt.
 
 What was not run
 ----------------
