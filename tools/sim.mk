@@ -19,7 +19,7 @@ SRAM_MODEL := $(SIM_ROOT)/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 
 RTL_FILES := $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_ROOT)/design.json"))["files"]))'))
 BENCH_TOP := marshwort_dpd_tb
-BENCH_FILES := $(SIM_ROOT)/tb/marshwort_dpd_tb.sv
+BENCH_FILES := $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_ROOT)/design.json"))["bench"]["files"]))'))
 XCHECK_FILES := $(SIM_ROOT)/tb/marshwort_dpd_xcheck_tb.sv
 
 # One run per line, from design.json's bench block
