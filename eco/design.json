@@ -34,7 +34,7 @@
     {"port": "obs_rst_n", "active": "low", "sync": false},
     {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "marshwort_dpd_tb", "files": ["build/eco/src/tb/marshwort_dpd_tb.sv"], "inc": [], "data": ["tests/cases"],
+  "bench": {"top": "marshwort_dpd_tb", "files": ["build/eco/src/tb/marshwort_dpd_tb.sv", "build/eco/src/tb/threshold_edge_check.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 20, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=stalls", "+test=stalls +seed=2", "+test=registers",
                          "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",

@@ -72,7 +72,7 @@
                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FF0F, 32'h0, 32'h0};
    endfunction
  
-@@ -2621,6 +2666,376 @@
+@@ -2621,6 +2666,466 @@
        end
      endtask
  
@@ -285,6 +285,95 @@
 +      check_touched("THRESHOLD writes in a stream");
 +    endtask
 +
++    // THRESHOLD written six times under a stream whose errors all lie between the value
++    // in force and the next one, so the flag of every update accepted near a write
++    // depends on the edge at which the write lands. The bins stay below a count of 255,
++    // so no update is dropped and the words read back do not depend on that edge.
++    static task threshold_flag_edges();
++      logic [23:0] choices [$];
++      int chosen_bins [$];
++      int values [$];
++      int shift_base = random_range(1, 12);
++      int first_pair = 0;
++      int samples = 0;
++      int pairs = 0;
++      int held = 0;
++      int coming = 0;
++      bit writing = 1'b1;
++
++      // Three unsaturated bins, each of its own
++      while (choices.size() < 3) begin
++        logic [23:0] x = random_point(1000);
++        int b = bin_of(field(x, 0, 12), field(x, 12, 12));
++        if (!(b inside {chosen_bins})) begin
++          choices.push_back(x);
++          chosen_bins.push_back(b);
++        end
++      end
++      foreach (chosen_bins[index]) begin
++        for (int k = 0; k < 3; k++) begin
++          table_write(k, TABLE_SHADOW, chosen_bins[index], random_gain(3000, k == 0 ? 4096 : 0));
++          table_write(k, TABLE_COUNT, chosen_bins[index], count_word(random_range(1, 10), random_range(-2048, 2047), random_range(-2048, 2047)));
++        end
++      end
++      values.push_back(random_range(100, 900));
++      for (int index = 1; index < 7; index++) begin
++        values.push_back(index == 3 ? 0 : next_threshold(values[index - 1]));
++      end
++      reg_write(ADDR_DELAY, 32'd0);
++      reg_write(ADDR_GAIN_PHASE, UNITY);
++      reg_write(ADDR_UPDATE_CONTROL, {6'd0, 10'(values[0]), 12'd0, 4'(shift_base)});
++      clear_touched();
++      set_control(ADAPT_EN);
++      first_pair = pairs_modelled;
++      check_count++;
++      if (first_pair != departures_all.size()) begin
++        fail($sformatf("THRESHOLD flag edges: %0d pairs modelled against %0d departures", first_pair, departures_all.size()));
++      end
++
++      ready_stall_percent = 0;
++      tx_valid_percent = 100;
++      tx_mode = TX_DIRECTED;
++      tx_run = 1'b1;
++      obs_from_list = 1'b1;
++      held = values[0];
++      coming = values[1];
++      fork
++        begin
++          for (int index = 1; index < values.size(); index++) begin
++            wait_cycles(random_range(20, 30));
++            reg_write(ADDR_UPDATE_CONTROL, {6'd0, 10'(values[index]), 12'd0, 4'(shift_base)});
++            wait_cycles(30);
++            held = values[index];
++            coming = (index + 1 < values.size()) ? values[index + 1] : held;
++          end
++          wait_cycles(40);
++          writing = 1'b0;
++        end
++        begin
++          while (writing || pairs < samples) begin
++            @(posedge core_clk);
++            if (writing && tx_directed.size() < 2) begin
++              tx_directed.push_back(choices[random_range(0, 2)]);
++              samples++;
++            end
++            if (pairs < samples && departures_all.size() > first_pair + pairs && obs_list.size() < 2) begin
++              logic [23:0] r = departures_all[first_pair + pairs];
++              logic [23:0] e = (held == coming) ? error_of_size(random_range(0, 1023)) : error_of_size(size_between(held, coming));
++              obs_list.push_back({12'(field(r, 12, 12) - field(e, 12, 12)), 12'(field(r, 0, 12) - field(e, 0, 12))});
++              pairs++;
++            end
++          end
++        end
++      join
++      drain_transmit();
++      wait_obs_idle();
++      set_control(4'd0);
++      $display("THRESHOLD written six times from %0d in a stream of %0d updates at unsaturated bins", values[0], samples);
++      check_no_overflow("THRESHOLD flag edges");
++      check_touched("THRESHOLD flag edges");
++    endtask
++
 +    // A saturated bin with errors near +350 and -310 at THRESHOLD 320 takes the large errors
 +    // alone, so its shadow word moves above the live gain. The first two errors are small, so
 +    // taps 1 and 2 see the stream's sample from their first update of the bin on.
@@ -433,6 +522,7 @@
 +      end
 +
 +      threshold_writes_in_stream();
++      threshold_flag_edges();
 +      threshold_biased_bin();
 +
 +      $display("threshold cases: %0d suppressed, %0d at the limit with a negative component, %0d one above, %0d far above, %0d with THRESHOLD 0, %0d unsaturated",
@@ -449,7 +539,7 @@
      static task run_uplink();
        watchdog_ns = 1.0e6;
        boot();
-@@ -3007,6 +3422,7 @@
+@@ -3007,6 +3512,7 @@
        "adapt": bench_runs::run_adapt();
        "resets": bench_runs::run_resets();
        "uplink": bench_runs::run_uplink();
@@ -457,3 +547,93 @@
        default: fail($sformatf("no run named %s", test_name));
      endcase
      if (max_latency > 0) begin
+--- a/tb/threshold_edge_check.sv
++++ b/tb/threshold_edge_check.sv
+@@ -0,0 +1,87 @@
++// THRESHOLD against the error at the update engines' accept edge
++
++module threshold_edge_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        upd_valid,
++  input logic [11:0] upd_err_i,
++  input logic [11:0] upd_err_q,
++  input logic [9:0]  threshold,
++  input logic        upd_small_error,
++  input logic [2:0]  adapt_run,
++  input logic [2:0]  accept_small_error
++);
++
++  // Larger component magnitude at most THRESHOLD, exact on 12 bits, and 0 turns it off
++  function automatic logic rule(logic [11:0] error_i, logic [11:0] error_q, logic [9:0] limit);
++    int magnitude_i = int'($signed(error_i));
++    int magnitude_q = int'($signed(error_q));
++    magnitude_i = magnitude_i < 0 ? -magnitude_i : magnitude_i;
++    magnitude_q = magnitude_q < 0 ? -magnitude_q : magnitude_q;
++    return limit != 0 && magnitude_i <= int'(limit) && magnitude_q <= int'(limit);
++  endfunction
++
++  int check_count = 0;
++  int threshold_count = 0;
++  int small_count = 0;
++  int mismatch_count = 0;
++
++  logic [2:0] pending = '0;
++  logic       pending_flag;
++  logic       expected;
++
++  // Both checks read the values that the edge samples. The flags accepted at
++  // the previous edge are compared first, because the engines hold them until
++  // their next accept.
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      pending = '0;
++    end else begin
++      for (int k = 0; k < 3; k++) begin
++        if (pending[k] && accept_small_error[k] !== pending_flag) begin
++          mismatch_count++;
++          $error("threshold edge check: tap %0d accepted flag %b at the previous edge, the rule gives %b", k, accept_small_error[k], pending_flag);
++        end
++      end
++
++      pending = upd_valid ? adapt_run : '0;
++      if (pending != '0) begin
++        expected = rule(upd_err_i, upd_err_q, threshold);
++        check_count++;
++        threshold_count += int'(threshold != 0);
++        small_count += int'(expected);
++        if (upd_small_error !== expected) begin
++          mismatch_count++;
++          $error("threshold edge check: error (%0d, %0d) at THRESHOLD %0d gives flag %b, the rule gives %b", $signed(upd_err_i), $signed(upd_err_q), threshold, upd_small_error, expected);
++        end
++        pending_flag = expected;
++      end
++    end
++  end
++
++  // Every threshold run must see the rule both ways, so a check that never fires fails
++  final begin
++    string test_name = "";
++    void'($value$plusargs("test=%s", test_name));
++    $display("threshold edge check: %0d accept edges, %0d with THRESHOLD set, %0d small errors, %0d mismatches", check_count, threshold_count, small_count, mismatch_count);
++    if (check_count == 0) begin
++      $display("threshold edge check: NO ACCEPT EDGE CHECKED");
++    end
++    if (test_name == "threshold" && (threshold_count == 0 || small_count == 0 || small_count == check_count)) begin
++      $error("threshold edge check: the threshold run did not check the rule both ways");
++    end
++  end
++
++endmodule
++
++bind marshwort_dpd threshold_edge_check u_threshold_edge_check (
++  .clk                (core_clk),
++  .rst_n              (core_rst_n_sync),
++  .upd_valid          (upd_valid),
++  .upd_err_i          (upd_err_i),
++  .upd_err_q          (upd_err_q),
++  .threshold          (u_regs.update_threshold),
++  .upd_small_error    (upd_small_error),
++  .adapt_run          ({g_tap2.u_tap2.adapt_run, u_tap1.adapt_run, u_tap0.adapt_run}),
++  .accept_small_error ({g_tap2.u_tap2.u_update.accept_small_error, u_tap1.u_update.accept_small_error, u_tap0.u_update.accept_small_error})
++);
