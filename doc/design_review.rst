@@ -300,7 +300,7 @@ the ECO's patches apply to a copy (see the ECO notes).
      - The edge at which a write of THRESHOLD reaches updates in flight was not stated, so a model and the RTL could disagree for two cycles after the write.
      - medium
      - THRESHOLD is taken with the error at the accept edge, as SHIFT_BASE is, and the interface says so.
-     - bench run threshold, case writes in a stream (ECO revision), with four writes under traffic and adaptation. It knows a write only to within its request and acknowledge, so a flag formed up to 24 cycles late still passes, and the exact edge stays open.
+     - bench run threshold, case flag edges (ECO revision), with the bound check of the flag at every accept edge. A flag formed with THRESHOLD one, four or 24 cycles late fails it. The case writes in a stream checks the same writes from the ports, only to within a write's request and acknowledge.
    * - E3
      - With THRESHOLD above 0 a saturated bin follows only the large errors, so the shadow word moves towards their mean rather than the mean of all errors (a bin with errors of +350 and -310 at THRESHOLD 320 ends 112 above the live gain, against 10 without the rule). A count of 255 means 255 hits since the last commit.
      - medium

@@ -158,6 +158,12 @@ The run has four parts:
        written four times, once to 0
      - the words equal the model's, with each error judged by the THRESHOLD
        in force when it was accepted
+   * - flag edges
+     - transmit samples from three bins at counts of 1 to 10 with adaptation
+       on, while THRESHOLD is written six times, once to 0, and every error
+       lies between the value in force and the next one
+     - the bound check below finds no mismatch, and the words equal the
+       model's
    * - biased errors
      - one saturated bin with 28 errors near +350 and 28 near -310 in a
        random order at THRESHOLD 320, from SLOPE 1.0 and SHIFT_BASE 12, and
@@ -185,6 +191,80 @@ delayed by 40 cycles failed.
 The loop proof does not cover this edge either, because both loops take
 the flag as an input.
 
+The exact edge is therefore checked inside the design. The bench file
+``tb/threshold_edge_check.sv`` is bound into the top level, where the flag
+is formed. At every core_clk edge at which a tap accepts an update
+(``upd_valid`` with that tap's ``adapt_run``), it evaluates the rule on
+``upd_err_i``, ``upd_err_q`` and the THRESHOLD register of the register file
+as they are at that edge, exactly on the 12-bit components. It compares the
+result with ``upd_small_error`` at the same edge and with each accepting
+tap's ``accept_small_error`` after it, and raises $error on a mismatch. At
+the end of every run it prints how many accept edges it checked, and a run
+with none prints ``NO ACCEPT EDGE CHECKED``. A ``threshold`` run fails when
+it did not see the flag both ways with THRESHOLD set.
+
+The writes in a stream case keeps its errors near a write on one side of
+both values, so the flag there does not depend on the edge. The flag edges
+case does the opposite. Its bins stay far below 255, so no update is
+dropped and the words do not depend on the edge, but each of its errors
+lies between the old and the new value, so any accept near a write tells
+the edges apart. In ``make eco-rtl`` the check counted these accept edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state
+   * - workload
+     - 6032
+     - 6032
+   * - stalls, seeds 1 and 2
+     - 0, 0
+     - 0, 0
+   * - registers
+     - 0
+     - 0
+   * - tables, seeds 1 and 3
+     - 2811, 2806
+     - 2748, 2955
+   * - adapt
+     - 3292
+     - 3495
+   * - resets, seeds 1 and 4
+     - 756, 753
+     - 753, 923
+   * - uplink
+     - 0
+     - 0
+   * - threshold, seed 1
+     - 1371 (1154 with THRESHOLD set, 641 small)
+     - 1375 (1152, 659)
+   * - threshold, seed 5
+     - 1350 (1136, 661)
+     - 1378 (1161, 712)
+
+No mismatch was found in any run. The stalls, registers and uplink runs
+never turn adaptation on, so they print the warning and check nothing.
+Only the threshold runs write THRESHOLD under adaptation.
+
+The check failed on scratch copies of the patched RTL whose flag used
+THRESHOLD delayed by 1, 4 or 24 core_clk cycles. In Verilator each copy
+stopped at the first flag edges write, on seed 1 with::
+
+    %Error: threshold_edge_check.sv:55: Assertion failed in marshwort_dpd_tb.dut.u_threshold_edge_check: threshold edge check: error (-12, 517) at THRESHOLD 709 gives flag 0, the rule gives 1
+
+and on seed 5 with the error (-49, 749) at THRESHOLD 820. In the four-state
+simulator the copy delayed by one cycle (seed 1) reported 24 mismatches and
+exited with 1, although the bench's own port checks passed on it::
+
+    ERROR: threshold_edge_check.sv:55: threshold edge check: error (-597, -85) at THRESHOLD 497 gives flag 1, the rule gives 0
+    threshold edge check: 1375 accept edges, 1152 with THRESHOLD set, 659 small errors, 24 mismatches
+
+With ``adapt_run`` tied to 0 in a scratch copy of the check, the threshold
+run printed ``NO ACCEPT EDGE CHECKED`` and $error for a rule that was not
+seen both ways, so Verilator printed ``%Error``, which fails the run.
+
 With 28 large errors at a weight of 1/128, the word of tap 0 ends 28 above
 the live gain in the I part, which the large errors alone also give, against
 0 for all errors without the rule (seeds 1, 5 and 7 in Verilator, 1 and 5
@@ -208,8 +288,9 @@ Each new check failed on a scratch copy, in Verilator, seeds 1 and 5:
     ERROR at 243380.0 ns (core cycle 18253): tap 0 bin 42 ends 0 above the live gain, which does not follow the large errors (0 without the rule)
     ERROR at 271620.0 ns (core cycle 20370): THRESHOLD writes in a stream: shadow word of tap 0 bin 13 is f59c0ed6, model f65c1314
 
-The twelve runs of the patched bench took 2.8 s in Verilator, and 21.3 s
-with the build. The new cases were not run on the ECO netlists.
+The twelve runs of the patched bench took 2.6 s in Verilator, and 20.7 s
+with the build, and all of ``make eco-rtl`` (both simulators and the loop
+proof) took 71 s. The new cases were not run on the ECO netlists.
 
 The sign-off's mutation run on this revision (run 031) caught 29 of 30
 mutants over all modules and 18 of 20 in the control group. Two survivors
