@@ -20,7 +20,9 @@ run it are in ``tools/eco.mk``.
        rerun on the patched pair
    * - ``threshold_bench.patch``
      - the bench's model of the rule and the ``threshold`` run, with
-       THRESHOLD written under adaptation and a bin with biased errors
+       THRESHOLD written under adaptation and a bin with biased errors, and
+       ``tb/threshold_edge_check.sv``, bound into the top level, which checks
+       the small-error flag against THRESHOLD at every accept edge
    * - ``threshold_docs.patch``
      - the interface and specification text of the field and the rule
    * - ``design.json``
