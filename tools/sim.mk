@@ -15,6 +15,8 @@ PERIOD_NS ?= 13.333
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+# Bound checks on the RTL's hierarchy, which the netlists lack
+RTL_DEFINES := -DRTL_INTERNAL_CHECKS
 SRAM_MODEL := $(SIM_ROOT)/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 
 RTL_FILES := $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_ROOT)/design.json"))["files"]))'))
@@ -31,7 +33,7 @@ VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
 $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	mkdir -p $(SIM_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(KIT_DEFINES) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(KIT_DEFINES) $(RTL_DEFINES) \
 		--top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator -j $(THREADS) --build-jobs $(THREADS) \
 		$(KIT_MODELS) $(RTL_FILES) $(SRAM_MODEL) $(BENCH_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1
 
@@ -48,7 +50,7 @@ bench-fourstate:
 	mkdir -p $(SIM_BUILD)/fourstate
 	cd $(SIM_ROOT) && $(BENCH_RUNS) | { failed=0; index=0; while read -r args; do \
 		index=$$((index + 1)); log=$(SIM_BUILD)/fourstate/run_$$index.log; \
-		poppy sim $(KIT_DEFINES) --top $(BENCH_TOP) --threads 1 $(KIT_MODELS) $(RTL_FILES) $(SRAM_MODEL) \
+		poppy sim $(KIT_DEFINES) $(RTL_DEFINES) --top $(BENCH_TOP) --threads 1 $(KIT_MODELS) $(RTL_FILES) $(SRAM_MODEL) \
 			$(BENCH_FILES) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass  $$args"; else echo "FAIL  $$args  ($$log)"; failed=1; fi; \
