@@ -203,6 +203,12 @@ the end of every run it prints how many accept edges it checked, and a run
 with none prints ``NO ACCEPT EDGE CHECKED``. A ``threshold`` run fails when
 it did not see the flag both ways with THRESHOLD set.
 
+The bind is compiled only with ``RTL_INTERNAL_CHECKS`` defined, which the
+project's own bench runs (``make eco-rtl``, in both simulators) set. The
+sign-off command also runs this bench on the synthesized and final netlists
+and on mutated copies, where the bound names do not exist, so its bench,
+gatesim and mutants groups run without the check.
+
 The writes in a stream case keeps its errors near a write on one side of
 both values, so the flag there does not depend on the edge. The flag edges
 case does the opposite. Its bins stay far below 255, so no update is

@@ -549,7 +549,7 @@
      if (max_latency > 0) begin
 --- a/tb/threshold_edge_check.sv
 +++ b/tb/threshold_edge_check.sv
-@@ -0,0 +1,87 @@
+@@ -0,0 +1,91 @@
 +// THRESHOLD against the error at the update engines' accept edge
 +
 +module threshold_edge_check (
@@ -626,6 +626,9 @@
 +
 +endmodule
 +
++// Bound only where the RTL's hierarchy exists. Sign-off runs this bench on
++// netlists and mutated copies too, which have no such names.
++`ifdef RTL_INTERNAL_CHECKS
 +bind marshwort_dpd threshold_edge_check u_threshold_edge_check (
 +  .clk                (core_clk),
 +  .rst_n              (core_rst_n_sync),
@@ -637,3 +640,4 @@
 +  .adapt_run          ({g_tap2.u_tap2.adapt_run, u_tap1.adapt_run, u_tap0.adapt_run}),
 +  .accept_small_error ({g_tap2.u_tap2.u_update.accept_small_error, u_tap1.u_update.accept_small_error, u_tap0.u_update.accept_small_error})
 +);
++`endif
