@@ -73,9 +73,12 @@ proved equal to the patched RTL by the ECO's own equivalence step.
 
 Open items and known weaknesses:
 
-- Review case E2 of the late change is covered only to within a register
-  write's request and acknowledge: the bench cannot tell THRESHOLD taken at
-  the accept edge from THRESHOLD taken up to 24 cycles later.
+- Review case E2 of the late change (the edge at which THRESHOLD applies)
+  is checked at the exact accept edge only by a check bound to the RTL's
+  hierarchy, in the project's own bench runs (`make eco-rtl`). The sign-off
+  command's bench, gatesim and mutants groups run the same bench without
+  it, and from the ports the bench places a write only to within its
+  request and acknowledge.
 - The reference model has no THRESHOLD, so the ECO revision's expected
   values come from the patched bench's own model only.
 - Mutants that survive change no output at the block's ports, for the
