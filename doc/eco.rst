@@ -445,7 +445,8 @@ rebuilt the base, made the ECO on it and gave SIGNOFF PASS for both
 revisions, with 31 groups passed for the ECO revision and every recorded
 figure matched. The ECO's figures there equal run 029's: 247 instances
 added, none moved, setup +0.360 ns at ss, hold +0.134 ns at ff and clock
-slew 116.4 ps at tt.
+slew 116.4 ps at tt. Run 033 repeated it at commit 19725c7, with the bound
+THRESHOLD edge check in the bench, and gave the same verdicts and figures.
 
 What was not run
 ----------------

@@ -31,3 +31,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 030,sign-off (equiv record open),0.360,0.000,0.134,,0,,98bdac4,full sign-off of the ECO of run 029: SIGNOFF OPEN, 28 groups passed
 031,sign-off (record written),0.360,0.000,0.134,,0,,a91ccd6,ECO sign-off against the ECO netlist (equiv 0 undecided) with --record: 30 groups passed; the pending rows were removed
 032,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,87d2320,make signoff from a clean checkout: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO setup +0.360 ns
+033,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,19725c7,make signoff at the final commit: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO bench with the bound THRESHOLD edge check
