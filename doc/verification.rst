@@ -11,7 +11,8 @@ The reference model is ``model/marshwort_model.py``. It computes the bin,
 the three-tap output with its rounding and saturation, the aligned
 observation, the error and its projection, the mean-step update of a shadow
 word and its count, the commit, the secant slope and the pairing of
-observations with transmitted samples. The bench carries its own copy of the same arithmetic in
+observations with transmitted samples, and the late change's THRESHOLD rule
+(THRESHOLD 0 gives the revision without it). The bench carries its own copy of the same arithmetic in
 SystemVerilog, because it has to follow random traffic as it runs. The two
 are held together by the directed cases in ``tests/cases/``, which
 ``model/generate_cases.py`` writes from the Python model:
@@ -34,6 +35,12 @@ are held together by the directed cases in ``tests/cases/``, which
    * - ``error_rule.hex``
      - 400 sets of (r, f, previous f, FRACTION, c, r_k) with z, e and q
      - the registers run, against the bench's model
+   * - ``threshold_rule.hex``
+     - 400 updates (G, G_live, s, q, SHIFT_BASE, count, e, THRESHOLD) with
+       their results under the late change's THRESHOLD rule, the interface
+       document's examples first
+     - the threshold run of the ECO revision's bench (``doc/eco.rst``),
+       against the bench's model; the base bench does not read it
 
 Running it
 ----------

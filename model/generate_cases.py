@@ -116,12 +116,64 @@ def error_case(rng):
           words)
 
 
+def threshold_case(rng):
+    """Updates under THRESHOLD of the late change, the interface's examples first."""
+    examples = [(40, (-40, 12)), (40, (-41, 0)), (40, (30, 30)), (1023, (-2048, 0)),
+                (1023, (1023, -1023)), (0, (0, 0))]
+    gains = [8191, -8192, 0, 4096, -1]
+    slopes = [32767, -32768, 4096, 0, -4096]
+    words = []
+    for index in range(400):
+        directed = index % 2 == 0
+        if index < len(examples):
+            threshold, e = examples[index]
+            count = 255
+        else:
+            threshold = rng.choice([0, 1, 2, 40, 1022, 1023]) if directed else rng.randint(0, 1023)
+            count = rng.choice([255, 255, 255, 254, 0, 128]) if directed else rng.choice([255, rng.randint(0, 254)])
+            limit = max(threshold, 1)
+            # Each component within, at or just above THRESHOLD, or anywhere
+            def part():
+                kind = rng.randint(0, 4)
+                if kind == 0:
+                    return rng.randint(-limit, limit)
+                if kind == 1:
+                    return rng.choice([-threshold, threshold])
+                if kind == 2:
+                    return rng.choice([-threshold - 1, threshold + 1])
+                if kind == 3:
+                    return rng.choice([2047, -2048, 0])
+                return rng.randint(-2048, 2047)
+            e = (sat_part(part()), sat_part(part()))
+
+        def pick(choices, low, high):
+            return tuple(rng.choice(choices) if directed else rng.randint(low, high) for _ in range(2))
+
+        gain = pick(gains, -8192, 8191)
+        live = pick(gains, -8192, 8191)
+        slope = pick(slopes, -32768, 32767)
+        q = tuple(rng.randint(-2048, 2047) for _ in range(2))
+        shift_base = rng.randint(0, 15)
+        new_gain, new_count = model.update_with_threshold(gain, count, live, slope, q, shift_base, e, threshold)
+        words += [model.gain_word(gain), model.gain_word(live), model.pack(slope[0], slope[1], 16),
+                  model.pack(q[0], q[1], 12), (shift_base << 8) | count, model.pack(e[0], e[1], 12),
+                  threshold, model.gain_word(new_gain), new_count]
+    write("threshold_rule.hex",
+          "(G, G_live, s, q, shift base << 8 | count, e, THRESHOLD, G', count') each",
+          words)
+
+
+def sat_part(value):
+    return model.sat(value, 12)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     rng = random.Random(20261223)
     transmit_case(rng)
     update_case(rng)
     error_case(rng)
+    threshold_case(rng)
 
 
 if __name__ == "__main__":

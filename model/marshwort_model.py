@@ -122,6 +122,21 @@ def update(gain, count, live, slope, q, shift_base):
     return new_gain, min(255, count + 1)
 
 
+def threshold_drops(count, e, threshold):
+    """THRESHOLD of the late change: an update of a bin whose count is 255 is
+    dropped when the larger component magnitude of the error is at most
+    THRESHOLD. THRESHOLD 0, the reset value, drops nothing; the revision
+    without the late change behaves as THRESHOLD 0."""
+    return threshold != 0 and count == 255 and max(abs(e[0]), abs(e[1])) <= threshold
+
+
+def update_with_threshold(gain, count, live, slope, q, shift_base, e, threshold):
+    """One update under THRESHOLD: a dropped update leaves the gain and the count."""
+    if threshold_drops(count, e, threshold):
+        return gain, count
+    return update(gain, count, live, slope, q, shift_base)
+
+
 def commit(live_word, shadow_word, count_word_value):
     """Returns the live, shadow and count words after a commit."""
     if count_word_value & 0xFF == 0:
