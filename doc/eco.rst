@@ -135,6 +135,17 @@ Testbench
 The patched bench checks the rule from the ports, as the rest of the bench
 does. Its ``threshold`` run (seeds 1 and 5) reads back every shadow and
 count word that the model's updates touched and compares it with the model.
+Before its traffic, the run checks the bench's THRESHOLD rule against the
+reference model: ``tests/cases/threshold_rule.hex``, which
+``model/generate_cases.py`` writes from the model's ``threshold_drops`` and
+``update_with_threshold``, holds 400 updates (the six examples of the
+interface document first, then counts of 255, 254, 128 and 0 with errors
+within THRESHOLD, at it, one above it and anywhere), and the bench's rule
+and update must give the same gain and count word in every one. In the
+ECO copy's bench run of this change (seeds 1 and 5), 52 of the 400 were
+dropped and none differed. With the bench's compare changed from at most
+THRESHOLD to below THRESHOLD in a scratch copy, both threshold runs failed
+on this check (31 of 400 cases differ) before any traffic.
 The run has four parts:
 
 .. list-table::
@@ -454,8 +465,6 @@ What was not run
 * Run 027's layout does not carry the estimator fix of commit eda11fc. Run
   029 does, and was made with ``make eco`` on a base rebuilt at commit
   14e0a90.
-* The reference model takes no THRESHOLD, so the patched design description
-  names no model, and the model's directed cases cover the base rule only.
 * The hand-off views (LEF, Liberty, SPEF) of the ECO revision were not built
   in runs 026 to 030. They are built since the repair stage extracts its
   database again, and the ECO revision's figures were recorded in run 031.

@@ -41,7 +41,7 @@
                          "+test=resets +seed=4", "+test=uplink",
                          "+test=threshold", "+test=threshold +seed=5"]},
   "spec": "build/eco/src/doc/specification.rst",
-  "model": null,
+  "model": "model/marshwort_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/marshwort_dpd.sdc"]},

@@ -1,6 +1,41 @@
 --- a/tb/marshwort_dpd_tb.sv
 +++ b/tb/marshwort_dpd_tb.sv
-@@ -649,6 +649,49 @@
+@@ -361,6 +361,34 @@
+     end
+   endtask
+ 
++  // Cross-check of the bench's THRESHOLD rule against the cases that the
++  // reference model writes for it
++  task automatic check_threshold_cases();
++    int mismatches = 0;
++    int drops = 0;
++    logic [31:0] gain = '0;
++    logic [31:0] count = '0;
++    $readmemh("tests/cases/threshold_rule.hex", case_words);
++    for (int index = 0; index < 400; index++) begin
++      gain = case_words[index * 9];
++      count = {24'd0, case_words[index * 9 + 4][7:0]};
++      if (threshold_drops(count[7:0], case_words[index * 9 + 5][23:0], int'(case_words[index * 9 + 6]))) begin
++        drops++;
++      end else begin
++        update_rule(gain, count, case_words[index * 9 + 1], case_words[index * 9 + 2], case_words[index * 9 + 3][23:0],
++                    int'(case_words[index * 9 + 4][11:8]));
++      end
++      if (gain !== case_words[index * 9 + 7] || count[7:0] !== case_words[index * 9 + 8][7:0]) begin
++        mismatches++;
++      end
++    end
++    check_count++;
++    if (mismatches != 0) begin
++      fail($sformatf("bench THRESHOLD rule differs from the generated threshold cases in %0d of 400 cases", mismatches));
++    end
++    $display("threshold cases from the reference model: 400 updates, %0d dropped, %0d differ", drops, mismatches);
++  endtask
++
+   // Table contents as the bench knows them
+ 
+   logic [31:0] live [3][256] = '{default: '{default: '0}};
+@@ -649,6 +677,60 @@
      return fraction_step(delay, estimate_side >= 0);
    endfunction
  
@@ -14,6 +49,17 @@
 +  localparam int THRESHOLD_UNSATURATED = 5;
 +  int threshold_cases [6];
 +
++  // The rule alone, as the reference model states it
++  function automatic bit threshold_drops(logic [7:0] count, logic [23:0] e, int threshold);
++    int e_i = field(e, 0, 12);
++    int e_q = field(e, 12, 12);
++    int magnitude_i = (e_i < 0) ? -e_i : e_i;
++    int magnitude_q = (e_q < 0) ? -e_q : e_q;
++    int magnitude = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
++    return threshold != 0 && count == 8'd255 && magnitude <= threshold;
++  endfunction
++
++  // The rule for an update of the bench's tables, counting the cases met
 +  function automatic bit threshold_suppressed(logic [31:0] count, logic [23:0] e);
 +    int threshold = int'(register_model[ADDR_UPDATE_CONTROL][25:16]);
 +    int e_i = field(e, 0, 12);
@@ -26,11 +72,11 @@
 +      if (threshold != 0 && magnitude <= threshold) begin
 +        threshold_cases[THRESHOLD_UNSATURATED]++;
 +      end
-+      return 1'b0;
++      return threshold_drops(count[7:0], e, threshold);
 +    end
 +    if (threshold == 0) begin
 +      threshold_cases[THRESHOLD_OFF]++;
-+      return 1'b0;
++      return threshold_drops(count[7:0], e, threshold);
 +    end
 +    if (magnitude == threshold && (e_i == -threshold || e_q == -threshold)) begin
 +      threshold_cases[THRESHOLD_AT_LIMIT]++;
@@ -44,13 +90,13 @@
 +    if (magnitude <= threshold) begin
 +      threshold_cases[THRESHOLD_SUPPRESSED]++;
 +    end
-+    return magnitude <= threshold;
++    return threshold_drops(count[7:0], e, threshold);
 +  endfunction
 +
    function automatic void model_pair(logic [23:0] f);
      int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
      int fraction = int'(register_model[ADDR_DELAY][15:8]);
-@@ -687,8 +730,10 @@
+@@ -687,8 +769,10 @@
          secant_log.push_back(longint'(field(q, 12, 12)) - field(c, 20, 12));
        end
        update_rule(g, c, live[k][b], register_model[ADDR_SLOPE0 + k], projection(e, r_k), shift_base);
@@ -63,7 +109,7 @@
        touched[k][b] = 1'b1;
      end
    endfunction
-@@ -1076,7 +1121,7 @@
+@@ -1076,7 +1160,7 @@
      register_model[ADDR_TABLE_SELECT] = 0;
      register_model[ADDR_TABLE_DATA] = 0;
      register_model[ADDR_ERROR_POWER] = 0;
@@ -72,7 +118,7 @@
                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FF0F, 32'h0, 32'h0};
    endfunction
  
-@@ -2621,6 +2666,466 @@
+@@ -2621,6 +2705,467 @@
        end
      endtask
  
@@ -468,6 +514,7 @@
 +    static task run_threshold();
 +      logic [31:0] value;
 +      watchdog_ns = 3.0e6;
++      check_threshold_cases();
 +      boot();
 +      reg_write(ADDR_BLOCK_LENGTH, 64);
 +      write_random_tables(0, 63, 1'b1);
@@ -539,7 +586,7 @@
      static task run_uplink();
        watchdog_ns = 1.0e6;
        boot();
-@@ -3007,6 +3512,7 @@
+@@ -3007,6 +3552,7 @@
        "adapt": bench_runs::run_adapt();
        "resets": bench_runs::run_resets();
        "uplink": bench_runs::run_uplink();
