@@ -82,7 +82,7 @@
       "+test=uplink"
     ]
   },
-  "spec": "doc/specification.rst",
+  "spec": "doc/spec.rst",
   "model": "model/marshwort_model.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -40,7 +40,7 @@
                          "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",
                          "+test=resets +seed=4", "+test=uplink",
                          "+test=threshold", "+test=threshold +seed=5"]},
-  "spec": "build/eco/src/doc/specification.rst",
+  "spec": "build/eco/src/doc/spec.rst",
   "model": "model/marshwort_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",

@@ -64,8 +64,8 @@
  STATUS reads INIT_DONE as 1 in practice, because no transfer is served
  during init. COMMIT_BUSY is high from a commit request until the last tap
  has copied its last word. FIFO_OVERFLOW is set by every overflow of the
---- a/doc/specification.rst
-+++ b/doc/specification.rst
+--- a/doc/spec.rst
++++ b/doc/spec.rst
 @@ -154,6 +154,17 @@
      count' = min(255, count + 1)
      prev'  = q_k

@@ -129,7 +129,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan, formats, clocks and resets
+- [doc/spec.rst](doc/spec.rst): the plan, formats, clocks and resets
 - [doc/interface.rst](doc/interface.rst): ports, register map, outcomes of colliding requests
 - [doc/integration.rst](doc/integration.rst): what chip integration needs
 - [doc/transmit.rst](doc/transmit.rst), [doc/update_loop.rst](doc/update_loop.rst), [doc/feedback.rst](doc/feedback.rst): the units
