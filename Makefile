@@ -13,7 +13,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv density check-floorplan function-checks early test signoff signoff-base signoff-eco
 
 # Simulation and proofs
 bench:
@@ -32,9 +32,12 @@ loop-proof:
 scan-shift netlist-xcheck:
 	$(SCAN) $@
 
-# The placed netlist against the RTL
+# The placed netlist against the RTL, and the final routed netlist against the RTL
 placed-equiv:
 	$(EQUIV) placed-equiv
+
+final-equiv: finish
+	$(EQUIV) placed-equiv EQUIV_STAGE=6_final EQUIV_DIR=$(CURDIR)/build/equiv_final
 
 # Synthesis and layout stages
 synth floorplan place cts grt route finish placed-def:
@@ -71,6 +74,12 @@ eco-rtl:
 eco: finish
 	$(ECO) eco
 
+# Metal density of both revisions' GDS by the kit's density deck. It reads the
+# GDS that finish and eco wrote, and fails where one is missing.
+density:
+	python3 flow/check_density.py $(RESULTS)/6_final.gds marshwort_dpd build/density/base
+	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
+
 # Hand-off views of both revisions
 views: finish eco
 	$(VIEWS) views
@@ -79,7 +88,8 @@ views: finish eco
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off command on both revisions and the project's own checks. Every step
 # runs, and the last line counts them.
-SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck check-floorplan views
+SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
+	check-floorplan views
 
 signoff-base: finish
 	signoff run $(CONFIG)

@@ -332,3 +332,28 @@ point of 46%, SRAM orientation, manufacturing grid, row boundaries, 60 um
 channels and no row under 14 um, pin edges with the uplink in its channel,
 eight chains each in one clock domain and not ending on a synchronizer's
 first stage, and signal routing up to met4.
+
+``flow/check_density.py`` runs the kit's KLayout density deck
+(``met_min_ca_density.lydrc``) on a final GDS. The deck measures the clear
+(unfilled) fraction of li1 and met1 to met5 over the whole layout boundary
+and reports a layer whose clear area lies under its minimum (0.4, and 0.24
+on met5). The script fails on any reported item, on a layer figure missing
+from the deck's log, and on a missing GDS or report; on a test layout with
+li1 to met4 covered whole it failed with five items. The deck has no
+windowed density and no minimum metal density, so neither is checked.
+``make density`` runs it on both revisions' GDS, as a step of
+``make signoff``. On the GDS of run 033 (base and ECO revision) it passed
+with clear areas of 0.842 (li1), 0.771, 0.785, 0.807, 0.759 and 0.601
+(met1 to met5) in the base revision, and the same to within 0.001 in the
+ECO revision (run 034).
+
+``make final-equiv`` proves the final routed netlist (``6_final.odb``,
+with the clock tree, repair buffers, scan chains and fill) equal to the RTL
+with the equivalence checker, scan held off, as ``make placed-equiv`` does
+for the placed netlist in CI. On run 033's layout it was EQUIVALENT, with the
+checker's certificate accepted (run 034). The sign-off command's rtl check
+leaves 1,218 compare points (among them the shadow SRAMs' data inputs) to
+random simulation. This proof compares the outputs and the nine SRAMs' pins
+(the SRAMs themselves are boxes) and left nothing undecided, under its stated
+assumptions: scan_en and test_mode held at 0, an unknown in the RTL taken as
+any value, and no search for glitches on clocks and resets.
