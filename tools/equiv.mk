@@ -13,6 +13,15 @@ EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print("
 
 .PHONY: placed-equiv
 
+# eqcheck's search is randomized, and on the same job it sometimes stays on
+# a path that runs out of any budget (see doc/implementation.rst, run 035):
+# a try that gives no answer (exit 2) is repeated with a new search, up to
+# EQUIV_TRIES tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
+# certificate, passes; a difference (exit 1) or a refusal stops at once, and
+# the last try's status is the step's.
+EQUIV_TRIES ?= 3
+EQUIV_BUDGET_S ?= 600
+
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the inputs one folder below.
 placed-equiv:
@@ -23,6 +32,10 @@ placed-equiv:
 	python3 $(EQUIV_ROOT)/tools/drop_port.py scan_out $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v
 	gatesyn ref --top marshwort_dpd --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_ROOT)/tools/placed_equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		tail -n 1 eqcheck.log; exit $$status
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|^budget_wall_s: .*|budget_wall_s: $(EQUIV_BUDGET_S)|' \
+		$(EQUIV_ROOT)/tools/placed_equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && for try in $$(seq 1 $(EQUIV_TRIES)); do \
+		eqcheck --config job.yaml > eqcheck_$$try.log 2>&1; status=$$?; \
+		echo "try $$try of $(EQUIV_TRIES), exit $$status: $$(tail -n 1 eqcheck_$$try.log | cut -c1-400)"; \
+		[ $$status -eq 2 ] || break; \
+	done; cp eqcheck_$$try.log eqcheck.log; exit $$status
