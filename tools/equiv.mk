@@ -19,8 +19,15 @@ EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print("
 # EQUIV_TRIES tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
 # certificate, passes; a difference (exit 1) or a refusal stops at once, and
 # the last try's status is the step's.
-EQUIV_TRIES ?= 3
+EQUIV_TRIES ?= 4
 EQUIV_BUDGET_S ?= 600
+
+# The synthesis run's inner stages (synth.tcl writes them with -stages) guide
+# the search from the RTL to the netlist; the checker believes nothing in them.
+# With them the base revision's placed and final netlists were proved in 30 to
+# 50 s in each of five tries. The ECO netlist is the base netlist with a patch,
+# which neither revision's stages describe, so the ECO passes EQUIV_HINTS empty.
+EQUIV_HINTS ?= $(EQUIV_ROOT)/build/flow/synth/stages
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the inputs one folder below.
@@ -34,6 +41,8 @@ placed-equiv:
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|^budget_wall_s: .*|budget_wall_s: $(EQUIV_BUDGET_S)|' \
 		$(EQUIV_ROOT)/tools/placed_equiv.yaml > $(EQUIV_DIR)/job.yaml
+	$(if $(EQUIV_HINTS),test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }; \
+		cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages; echo "hints: ['in/stages']" >> $(EQUIV_DIR)/job.yaml)
 	cd $$(realpath $(EQUIV_DIR)) && for try in $$(seq 1 $(EQUIV_TRIES)); do \
 		eqcheck --config job.yaml > eqcheck_$$try.log 2>&1; status=$$?; \
 		echo "try $$try of $(EQUIV_TRIES), exit $$status: $$(tail -n 1 eqcheck_$$try.log | cut -c1-400)"; \

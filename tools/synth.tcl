@@ -25,7 +25,8 @@ link_design $::env(DESIGN_NAME)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 report_results
 write_netlist $out_dir/$::env(DESIGN_NAME).v
