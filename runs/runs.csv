@@ -32,3 +32,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 031,sign-off (record written),0.360,0.000,0.134,,0,,a91ccd6,ECO sign-off against the ECO netlist (equiv 0 undecided) with --record: 30 groups passed; the pending rows were removed
 032,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,87d2320,make signoff from a clean checkout: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO setup +0.360 ns
 033,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,19725c7,make signoff at the final commit: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO bench with the bound THRESHOLD edge check
+034,checks on run 033's build,,,,,,,509fd25,final netlist EQUIVALENT to the RTL; kit density deck clean on both GDS; ECO bench checks THRESHOLD against the reference model's 400 cases
+035,CI (make test),,,,,,,509fd25,placed-equiv INCONCLUSIVE after 2400 s on the netlist of run 033; same job passes in 2 min on a second try; synthesis stages as hints give 28 to 50 s
+036,CI (make test),,,,,,,56c1128,make test with an empty HOME: 5 of 5 steps passed in 368 s; placed-equiv guided by the synthesis stages, first try EQUIVALENT

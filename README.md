@@ -79,17 +79,25 @@ Open items and known weaknesses:
   command's bench, gatesim and mutants groups run the same bench without
   it, and from the ports the bench places a write only to within its
   request and acknowledge.
-- The reference model has no THRESHOLD, so the ECO revision's expected
-  values come from the patched bench's own model only.
 - Mutants that survive change no output at the block's ports, for the
   reasons given in [doc/verification.rst](doc/verification.rst) (base
   revision) and [doc/eco.rst](doc/eco.rst) (tap 1's forward_match_1, in the
   ECO revision's draw).
-- The sign-off's rtl check proves most of the netlist, but 1,218 of about
-  28,000 compare points (shadow SRAM data inputs among them) rest on
-  random simulation, in both revisions.
-- Sign-off's DRC did not check metal density, and treats the SRAMs as black
-  boxes in DRC and LVS.
+- The sign-off's rtl check leaves 1,218 of about 28,000 compare points
+  (shadow SRAM data inputs among them) to random simulation, in both
+  revisions. The project's own equivalence proofs of the final netlists
+  against the RTL (`make final-equiv`, and the ECO's equivalence step)
+  decide every point, with scan held off (run 034).
+- Sign-off's DRC does not check metal density. The kit's density deck,
+  run by `make density`, measures the whole layout only (no windows, no
+  minimum metal density). The SRAMs are black boxes in DRC and LVS.
+- The equivalence checker's search is randomized: on one job it either
+  proves the pair within minutes or runs out of any budget (run 035). The
+  base revision's steps are guided by the synthesis run's inner stages,
+  and every equivalence step repeats a try without an answer, up to four
+  tries of 600 s; an ECO step without hints can therefore take up to 40
+  minutes. Only a checked certificate passes
+  ([tools/README.rst](tools/README.rst)).
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
@@ -111,11 +119,13 @@ It took about four minutes on this machine.
 rebuilds every level from a clean checkout to GDS, the ECO included, runs the
 sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
-netlist, the floorplan and scan targets) and builds the hand-off views. It
+netlist, the final netlist's equivalence with the RTL, the kit's metal
+density deck on both GDS, the floorplan and scan targets) and builds the
+hand-off views. It
 took 77 minutes on 8 threads (run 033).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
-`make scan-shift`, `make netlist-xcheck`, `make eco-rtl`, `make eco`,
+`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make eco-rtl`, `make eco`,
 `make views`. Build outputs go to `build/`.
 
 ## Tools
