@@ -35,3 +35,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 034,checks on run 033's build,,,,,,,509fd25,final netlist EQUIVALENT to the RTL; kit density deck clean on both GDS; ECO bench checks THRESHOLD against the reference model's 400 cases
 035,CI (make test),,,,,,,509fd25,placed-equiv INCONCLUSIVE after 2400 s on the netlist of run 033; same job passes in 2 min on a second try; synthesis stages as hints give 28 to 50 s
 036,CI (make test),,,,,,,56c1128,make test with an empty HOME: 5 of 5 steps passed in 368 s; placed-equiv guided by the synthesis stages, first try EQUIVALENT
+037,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,56c1128,make signoff from a clean checkout: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; final netlists EQUIVALENT at the first try; density deck clean on both GDS
