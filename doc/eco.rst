@@ -457,7 +457,11 @@ revisions, with 31 groups passed for the ECO revision and every recorded
 figure matched. The ECO's figures there equal run 029's: 247 instances
 added, none moved, setup +0.360 ns at ss, hold +0.134 ns at ff and clock
 slew 116.4 ps at tt. Run 033 repeated it at commit 19725c7, with the bound
-THRESHOLD edge check in the bench, and gave the same verdicts and figures.
+THRESHOLD edge check in the bench, and gave the same verdicts and figures. Run
+037 repeated it at commit 56c1128, with the bench's THRESHOLD rule checked
+against the reference model's cases and the ECO's final netlist proved
+equal to the patched RTL at the first try, and gave the same verdicts and
+figures again.
 
 What was not run
 ----------------

@@ -115,7 +115,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-It took about four minutes on this machine.
+It took about six minutes on this machine (run 036).
 
     make signoff
 
