@@ -1309,7 +1309,7 @@ module marshwort_dpd_tb;
       commit_model();
     endtask
 
-    // Traffic helpers
+    // Traffic tasks
 
     static task wait_cycles(int cycles);
       repeat (cycles) @(posedge core_clk);
@@ -1346,7 +1346,7 @@ module marshwort_dpd_tb;
       wait_cycles(60);
     endtask
 
-    // Reset helpers
+    // Reset tasks
 
     static task boot();
       obs_phase_ns = real'(random_range(0, 999)) * period_ns / 1000.0;
@@ -1790,7 +1790,7 @@ module marshwort_dpd_tb;
       end
     endtask
 
-    // Adaptation helpers
+    // Adaptation tasks
 
     static task quiet();
       drain_transmit();
