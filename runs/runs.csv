@@ -36,3 +36,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 035,CI (make test),,,,,,,509fd25,placed-equiv INCONCLUSIVE after 2400 s on the netlist of run 033; same job passes in 2 min on a second try; synthesis stages as hints give 28 to 50 s
 036,CI (make test),,,,,,,56c1128,make test with an empty HOME: 5 of 5 steps passed in 368 s; placed-equiv guided by the synthesis stages, first try EQUIVALENT
 037,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,56c1128,make signoff from a clean checkout: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; final netlists EQUIVALENT at the first try; density deck clean on both GDS
+038,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,99a3be9,make signoff from a clean checkout on a replaced machine: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; every figure equal to run 037; ECO views proof needed its second try
+039,CI (make test),,,,,,,99a3be9,.ci/run with an empty HOME on the replaced machine: 5 of 5 steps passed in 378 s

@@ -21,38 +21,38 @@ crossing north to south in the channel east of tap 1.
 ## Targets and results
 
 Both revisions are signed off. `make signoff THREADS=8` from a clean
-checkout of commit 56c1128 with an empty build folder (run 037) rebuilt the
-base layout from synthesis to GDS and gave SIGNOFF PASS for it, then made
-the late change as an ECO on that routed database and gave SIGNOFF PASS for
-the ECO revision, each with its record check against
-[runs/signoff.csv](runs/signoff.csv), and passed all twelve of its steps.
-The base layout's final DEF is byte for byte the one of run 033, and every
-sign-off figure is the same as in runs 025, 028, 032 and 033. The figures
-below come from run 037's reports unless the last column says otherwise.
+checkout of commit 99a3be9 with an empty build folder, on a machine that
+held no earlier build (run 038), rebuilt the base layout from synthesis to
+GDS and gave SIGNOFF PASS for it, then made the late change as an ECO on
+that routed database and gave SIGNOFF PASS for the ECO revision, each with
+its record check against [runs/signoff.csv](runs/signoff.csv), and passed
+all twelve of its steps. Every sign-off figure is the same as in runs 025,
+028, 032, 033 and 037. The figures below come from run 038's reports
+unless the last column says otherwise.
 Figures that touch the SRAMs rest on the kit's typical-only timing view and
 the specification's 5 mW per macro, so they are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 037 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 037 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 037 |
-| Scan shift mode | 20 MHz, every corner | met at every corner | run 037 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 037 |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 037 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 037 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 037 |
-| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 037 |
-| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 037 build |
-| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 037 build |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 037 |
-| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 037 |
-| Metal density | not stated; the kit's deck | clean on both revisions; clear area 0.60 (met5) to 0.84 (li1), whole layout only | run 037 (`make density`) |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 037 (equivalence checker) |
-| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 037 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 037 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 037 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF PASS | runs 031 and 037 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 038 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 038 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 038 |
+| Scan shift mode | 20 MHz, every corner | met at every corner | run 038 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 038 |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 038 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 038 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 038 |
+| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 038 |
+| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 038 build |
+| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 038 build |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 038 |
+| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 038 |
+| Metal density | not stated; the kit's deck | clean on both revisions; clear area 0.60 (met5) to 0.84 (li1), whole layout only | run 038 (`make density`) |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 038 (equivalence checker) |
+| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 038 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 038 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 038 |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF PASS | runs 031 and 038 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -115,7 +115,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-It took about six minutes on this machine (run 036).
+It took about six minutes on this machine (runs 036 and 039).
 
     make signoff
 
@@ -125,7 +125,7 @@ scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, the kit's metal
 density deck on both GDS, the floorplan and scan targets) and builds the
 hand-off views. It
-took 90 minutes on 8 threads (run 037).
+took 90 to 95 minutes on 8 threads (runs 037 and 038).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
 `make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make eco-rtl`, `make eco`,
