@@ -195,3 +195,25 @@ name. The taps are ``u_tap0`` and ``u_tap1`` at the top and ``g_tap2.u_tap2``
 inside the generate block that NUM_TAPS enables, each with ``u_live``,
 ``u_shadow`` and ``u_count`` around one ``u_macro``. The uplink registers
 are ``u_uplink.stage_south_*`` and ``u_uplink.stage_north_*``.
+
+Hand-off views
+--------------
+
+``make views`` writes, for each revision (build/views/base and
+build/views/eco), the final GDS, the routed netlist, the parasitics of the
+routed layout extracted with the kit's max and min rules
+(marshwort_dpd_max.spef and marshwort_dpd_min.spef), the block's SDC, a LEF
+abstract of the outline, pins and blockages, and a Liberty timing model at
+ss 1.60 V 100 C (with the max parasitics) and at ff 1.95 V -40 C (with the
+min parasitics), written by ``flow/write_views.tcl``. The flow's own final
+SPEF, which the platform's extraction rules make with less capacitance on
+long nets, is not handed off. Each timing model is written in a session of its
+own with only that corner's libraries and parasitics loaded, because a
+session with several corners loaded gives the fast model the slow delays
+and would hide hold misses at the chip. The models are written from a copy
+of the block's SDC without its set_driving_cell line, since the chip brings
+its own drivers. On run 038's layout both models came out byte for byte the
+same with and without that line; the SDC's copy stands beside each model in
+the views folder. The models describe functional mode only (scan_en held
+low). ``make views`` built both revisions' views from run 038's layouts
+with these scripts; no chip-level timing has been run against them.
