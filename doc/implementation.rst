@@ -1,8 +1,8 @@
 Marshwort-DPD implementation
 ============================
 
-The block is laid out flat on sky130hd with OpenROAD-flow-scripts and our own
-hooks in ``flow/``. The floorplan follows the data flow. Samples enter on the
+The block is laid out flat on sky130hd with OpenROAD-flow-scripts and the project's
+own hooks in ``flow/``. The floorplan follows the data flow. Samples enter on the
 west edge, the index unit and the feedback side sit in a west strip, three
 tap columns hold the nine SRAMs, and the output leaves on the east edge. The
 uplink crosses the die from south to north in its own channel. Which tool
@@ -12,8 +12,8 @@ Core size
 ---------
 
 The core is sized from the synthesized netlist at the start of the floorplan
-(``flow/core_size.tcl``). We take the standard-cell area with every flop
-counted as its scan twin, add the macro area, and divide by the starting
+(``flow/core_size.tcl``). The script takes the standard-cell area with every flop
+counted as its scan twin, adds the macro area, and divides by the starting
 utilization of 46%. Taps, fill and repair buffers are not counted. The core is
 then cut to a 3:2 rectangle on whole sites (0.46 um) and rows (2.72 um). A
 margin of 10.12 um by 10.88 um between core and die holds the ends of the

@@ -97,8 +97,8 @@ dropped bits are known to be zero, which removes the lower partial-product
 rows of the squarer. Only bits 16 to 8 of the sum are kept, and bit 16 sets
 the bin to 255.
 
-We compared the defined bin with the exact ``min(255, (x_I^2 + x_Q^2) >> 14)``
-over all 2^24 input pairs with ``tests/bin_error.py``. The defined bin is
+``tests/bin_error.py`` compares the defined bin with the exact ``min(255, (x_I^2 + x_Q^2) >> 14)``
+over all 2^24 input pairs. The defined bin is
 never above the exact one.
 
 .. list-table::
@@ -308,8 +308,8 @@ placed wires. The port delays stand in for the rest of the block:
 * smp_* arrive 2.1 ns after the clock (0.6 ns clock to output and 1.5 ns of
   wire from the west strip to tap 0).
 * The live read data arrives at 8.0 ns (the falling edge, about 1.0 ns of
-  macro delay and 0.3 ns of wire). The macro has a typical view only, so we
-  doubled its typical delay of at most 0.48 ns.
+  macro delay and 0.3 ns of wire). The macro has a typical view only, so its
+  typical delay of at most 0.48 ns is doubled.
 * addr1 needs 0.2 ns of setup (0.103 ns typical, doubled).
 * psum_in arrives at 1.2 ns from the neighbouring tap, and live_wr_* at
   1.0 ns.

@@ -226,9 +226,9 @@ Timing
 ------
 
 The loop path runs from the registered read data or a history register to the
-din0 pins of the shadow and count SRAMs. We synthesized the engine alone with
+din0 pins of the shadow and count SRAMs. The engine was synthesized alone with
 the project's synthesis script at ss_100C_1v60 and a 13.333 ns clock, and
-timed the netlist with OpenSTA using 0.4 ns of setup uncertainty and a 5%
+the netlist was timed with OpenSTA using 0.4 ns of setup uncertainty and a 5%
 derate. The din0 setup (0.103 ns times 1.1), the port-0 select in the tap and
 the wire to the SRAM are modelled as a 1.5 ns output delay (0.5 ns, 0.4 ns
 and 0.6 ns). SRAM read data is taken as arriving 7.7 ns after the rising

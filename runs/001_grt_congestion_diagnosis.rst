@@ -34,8 +34,8 @@ layers, with the real tracks still free::
     met3            601924        187599           31.17%             1 /  0 / 1184
     [INFO GRT-9010] 4681 gcell edges exceed the adjusted capacity by 6043 tracks; all have free tracks.
 
-How we looked
--------------
+How it was examined
+-------------------
 
 ``flow/channel_crossings.py`` reads the DEF and the route guides of a run.
 The netlist is flat, so only flops and macros carry their module's name. The
@@ -56,8 +56,8 @@ loop channel). The four channels that cross a column (south band, middle
 channel, loop channel, north band) are about 690 um high together, so about
 1,750 horizontal tracks cross each column.
 
-What we found
--------------
+What was found
+--------------
 
 The overflow sits in the middle and loop channels of taps 2 and 1 (run 001)
 or almost all in the loop channel of tap 1 (run 002, 2,896 of 3,866 tracks at

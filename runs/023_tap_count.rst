@@ -3,7 +3,7 @@ Run 023: cell count with two and with three taps
 
 The specification allows two memory taps in place of three once trial
 synthesis gives the area, and the plan keeps three unless they exceed 60,000
-logic cells. We synthesized the RTL of commit bff97ed twice with the project's
+logic cells. The RTL of commit bff97ed was synthesized twice with the project's
 synthesis script at ss_100C_1v60 and the 13.333 ns clock: once as it stands
 (NUM_TAPS = 3) and once from a scratch copy with the parameter's default set
 to 2. Nothing else changed, and the copy was not committed.
