@@ -8,12 +8,13 @@ EQUIV := $(MAKE) --no-print-directory -f tools/equiv.mk
 SCAN := $(MAKE) --no-print-directory -f tools/scan.mk
 ECO := $(MAKE) --no-print-directory -f tools/eco.mk
 VIEWS := $(MAKE) --no-print-directory -f tools/views.mk
+CLOCKS := $(MAKE) --no-print-directory -f tools/clocks.mk
 ECO_CONFIG := signoff/marshwort_dpd_eco.toml
 CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv density check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv density port-clocks check-floorplan function-checks early test signoff signoff-base signoff-eco
 
 # Simulation and proofs
 bench:
@@ -81,6 +82,16 @@ density:
 	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
 
 # Hand-off views of both revisions
+# Clock insertion delay and skew at the port registers of both revisions, at
+# ss and ff, then the same report on a copy with one port cut from its
+# register, which must fail. The ECO revision's layout must already exist.
+port-clocks: finish
+	$(CLOCKS) port-clocks
+	test -f build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.odb || { echo "no ECO layout: run make eco"; exit 1; }
+	$(CLOCKS) port-clocks CLOCK_RESULTS=$(CURDIR)/build/eco/layout/results/sky130hd/marshwort_dpd/eco \
+		CLOCK_RUNTIME=$(CURDIR)/build/eco/flow/runtime CLOCK_OUT=$(CURDIR)/build/port_clocks/eco
+	$(CLOCKS) port-clocks-fault
+
 views: finish eco
 	$(VIEWS) views
 	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
@@ -89,7 +100,7 @@ views: finish eco
 # sign-off command on both revisions and the project's own checks. Every step
 # runs, and the last line counts them.
 SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
-	check-floorplan views
+	port-clocks check-floorplan views
 
 signoff-base: finish
 	signoff run $(CONFIG)

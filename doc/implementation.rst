@@ -357,3 +357,42 @@ random simulation. This proof compares the outputs and the nine SRAMs' pins
 (the SRAMs themselves are boxes) and left nothing undecided, under its stated
 assumptions: scan_en and test_mode held at 0, an unknown in the RTL taken as
 any value, and no search for glitches on clocks and resets.
+
+``make port-clocks`` reports the clock insertion delay and skew at the port
+registers of both revisions' final layouts with
+``flow/port_clock_report.tcl``, at ss (the kit's max extraction) and at ff
+(its min extraction), each corner in a session of its own, in functional
+mode. A port register is one that an input port reaches, or that reaches an
+output port, through logic alone; the data ports are grouped by the
+interface's names and directions. For each group the report gives the late
+(5% derated) and early arrival of the clock's rising edge at the registers'
+clock pins, counted from the clock port, the spread of the late arrivals,
+and the offset of the group's mean from the mean over every register of its
+clock, from which the port budgets are counted. The script fails when a data
+port reaches no register, when a group's registers are on more or fewer than
+one clock, when a clock pin has no arrival or an ideal clock, and when a
+register is clocked on the falling edge. The same step then cuts tx_in_valid
+from its register in a scratch copy of the base database
+(``tests/clock_report/break_port.tcl``) and passes only if the report fails
+on it and names that port. It does not judge the figures against a limit:
+the port budgets and the skew at the port registers are sign-off's checks.
+
+On run 038's base layout it read, at ss::
+
+    group   dir    clock      regs  late min late mean late max  early min  spread   offset
+    obs     input  obs_clk      25    0.920    0.924    0.931    0.833    0.010   -0.007
+    reg     output reg_clk      33    1.369    1.374    1.385    1.238    0.016   -0.002
+    reg     input  reg_clk      42    1.362    1.378    1.383    1.233    0.020    0.002
+    tx_in   input  core_clk     25    3.273    3.321    3.362    2.961    0.088   -0.031
+    tx_in   output core_clk      1    3.303    3.303    3.303    2.988    0.000   -0.049
+    tx_out  output core_clk     29    3.289    3.340    3.372    2.975    0.083   -0.013
+    tx_out  input  core_clk     42    3.289    3.345    3.372    2.975    0.083   -0.007
+    ul_in   input  core_clk     66    3.287    3.373    3.487    2.974    0.200    0.020
+    ul_out  output core_clk     66    3.287    3.374    3.488    2.974    0.201    0.021
+
+and over every register, core_clk 3.235 to 3.491 ns (8,624 clock pins, the
+SRAMs' included), obs_clk 0.920 to 0.943 ns and reg_clk 1.362 to 1.385 ns.
+At ff the insertion is 1.19 to 1.30 ns on core_clk and the largest group
+spread 0.057 ns (uplink). The ECO revision's figures differ by 3 ps at most.
+The faulty copy failed with ``FAIL input port tx_in_valid reaches no
+register``.

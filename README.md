@@ -39,6 +39,7 @@ the specification's 5 mW per macro, so they are estimates.
 | Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 038 |
 | Scan shift mode | 20 MHz, every corner | met at every corner | run 038 |
 | Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 038 |
+| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 3.24 to 3.49 ns late at ss, 1.19 to 1.30 ns at ff; spread within a port group 0.201 ns at most (uplink, ss) | `make port-clocks` on run 038's layout |
 | Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 038 (bench) |
 | Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 038 (workload run) |
 | Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 038 |
@@ -123,12 +124,12 @@ rebuilds every level from a clean checkout to GDS, the ECO included, runs the
 sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, the kit's metal
-density deck on both GDS, the floorplan and scan targets) and builds the
-hand-off views. It
+density deck on both GDS, clock insertion delay and skew at the port
+registers, the floorplan and scan targets) and builds the hand-off views. It
 took 90 to 95 minutes on 8 threads (runs 037 and 038).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
-`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make eco-rtl`, `make eco`,
+`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make port-clocks`, `make eco-rtl`, `make eco`,
 `make views`. Build outputs go to `build/`.
 
 ## Tools
