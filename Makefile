@@ -102,11 +102,15 @@ views: finish eco
 SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
 	port-clocks check-floorplan views
 
+# SIGNOFF_ARGS=--record writes the figures of both revisions to runs/signoff.csv,
+# after a change that moves them; without it the record check compares.
+SIGNOFF_ARGS ?=
+
 signoff-base: finish
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 signoff-eco: eco
-	signoff run $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
 
 signoff:
 	@passed=0; failed=0; \

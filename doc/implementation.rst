@@ -154,7 +154,21 @@ kinds of blockage serve global placement only and are removed after it
 (``flow/release_regions.tcl``), because the legalizer treats a partial
 blockage as a hard one. Placement regions for the units were tried and gave
 more wire and more overflow in every arrangement (``runs/003_placement_regions.rst``),
-so ``PLACEMENT_REGIONS`` selects none.
+so ``PLACEMENT_REGIONS`` selects none of them.
+
+It selects two small ones for the uplink, as the plan's floorplan places it:
+the first register stage (``u_uplink.stage_south_*``) in a 30 um band along
+the south core edge and the second (``u_uplink.stage_north_*``) in one along
+the north edge, each across the pins' stretch of the tap 1 to tap 0 channel.
+Without them (runs up to 038) the placer put the two registers of each bit
+side by side, in clusters at the south edge west of the channel, in the
+channel at 300 to 460 um, beside tap 0 at about 630 um and at the north
+edge, with two pairs far west; the port budgets held, but the wires from
+the pins to the registers crossed the die. With the bands (run 040) every
+first stage lies within 40 um of the south edge and every second stage
+within 45 um of the north edge, and the stage-to-stage wire crosses the die
+inside the block. The regions are released with the blockages after global
+placement, and the legalizer kept the registers in their bands.
 
 Pins
 ----
@@ -330,6 +344,9 @@ Checks
 report and ``flow/config.mk`` to the targets above: utilization within a
 point of 46%, SRAM orientation, manufacturing grid, row boundaries, 60 um
 channels and no row under 14 um, pin edges with the uplink in its channel,
+each uplink register stage within 60 um of its pins' core edge inside that
+channel (on run 038's placed layout, made before the uplink bands, it failed
+on 122 of the 132 registers),
 eight chains each in one clock domain and not ending on a synchronizer's
 first stage, and signal routing up to met4.
 

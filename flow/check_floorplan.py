@@ -162,6 +162,42 @@ def check_pins(pins, die, boxes):
         print(f"ok   {len(pins)} pins on their edges")
 
 
+UPLINK_BAND = 60.0
+UPLINK_BITS = 66
+
+
+def check_uplink(components, rows, boxes):
+    """The uplink's first register stage by the south pins, its second by the
+    north pins: within UPLINK_BAND of the core edge and inside the tap 1 to
+    tap 0 channel."""
+    before = len(failures)
+    core_y0 = min(row[1] for row in rows)
+    core_y1 = max(row[1] for row in rows) + ROW_HEIGHT
+    tap1 = [box for name, box in boxes.items() if "u_tap1" in name]
+    tap0 = [box for name, box in boxes.items() if "u_tap0" in name]
+    if not tap1 or not tap0:
+        fail("no tap 1 or tap 0 SRAM to find the uplink channel by")
+        return
+    west_edge = max(box[2] for box in tap1)
+    east_edge = min(box[0] for box in tap0)
+    counts = {}
+    for name, (master, x, y, orient) in sorted(components.items()):
+        match = re.match(r"u_uplink\.stage_(south|north)_", name)
+        if not match:
+            continue
+        stage = match.group(1)
+        counts[stage] = counts.get(stage, 0) + 1
+        distance = y - core_y0 if stage == "south" else core_y1 - y
+        if distance > UPLINK_BAND or not west_edge <= x <= east_edge:
+            fail(f"uplink register {name} at ({x:.1f}, {y:.1f}) is not within {UPLINK_BAND:.0f} um of the "
+                 f"{stage} edge in the channel {west_edge:.1f} to {east_edge:.1f}")
+    for stage in ("south", "north"):
+        if counts.get(stage, 0) != UPLINK_BITS:
+            fail(f"{counts.get(stage, 0)} uplink {stage} stage registers, not {UPLINK_BITS}")
+    if len(failures) == before:
+        print(f"ok   {2 * UPLINK_BITS} uplink registers by their pins")
+
+
 def check_chains(components, nets, pins):
     before = len(failures)
     pin_nets = defaultdict(dict)
@@ -281,6 +317,7 @@ def main():
     check_utilization(sys.argv[2])
     boxes = check_macros(components, rows)
     check_pins(pins, die, boxes)
+    check_uplink(components, rows, boxes)
     check_chains(components, nets, pins)
     check_layers(config, routed_layers)
     print("FLOORPLAN CHECK " + ("FAIL" if failures else "PASS"))

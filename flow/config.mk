@@ -47,10 +47,11 @@ export CORE_ASPECT = 1.5
 export SKIP_REPAIR_TIE_FANOUT = 0
 
 # Placement
-# Regions cost wire and overflow in every set tried (runs 003 to 009), so
-# none is selected, and the script only reports the nets between units.
+# Regions for the units cost wire and overflow in every set tried (runs 003
+# to 009), so only the uplink's two register stages get one each, by their
+# pins; the script also reports the nets between units.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/placement_regions.tcl
-export PLACEMENT_REGIONS =
+export PLACEMENT_REGIONS = uplink_south uplink_north
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H = met3

@@ -6,8 +6,15 @@ source $::env(PROJECT_ROOT)/flow/floorplan_util.tcl
 set block [ord::get_db_block]
 
 # Group of a register, clock gate or macro from its hierarchical name, or ""
-# for the uplink and the output buffer, which stay free.
+# for the output buffer, which stays free. The uplink's first stage belongs
+# by its south pins and its second by its north pins.
 proc group_of {name} {
+  if {[string match u_uplink.stage_south_* $name]} {
+    return uplink_south
+  }
+  if {[string match u_uplink.stage_north_* $name]} {
+    return uplink_north
+  }
   if {[regexp {^(?:g_tap\d\.)?u_tap(\d)\.} $name -> tap]} {
     return tap$tap
   }
@@ -167,6 +174,16 @@ set boxes [dict create \
   tap0 [list \
     [list [expr {$tap1_x1 + $side}] $core_y0 [expr {$middle_10 - $uplink_strip / 2}] $core_y1] \
     [list [expr {$middle_10 + $uplink_strip / 2}] $core_y0 [expr {$tap0_x0 - $side}] $core_y1]]]
+
+# The uplink's register stages sit in bands along the south and north core
+# edges, across the pins' stretch of the tap 1 to tap 0 channel (the same
+# stretch as flow/pins.tcl gives the pins), so that each bit's wire runs from
+# its south pin to its first stage, across the die to its second stage and
+# on to its north pin.
+set uplink_band 30.0
+lassign [column_gap 1 0] channel_west channel_east
+dict set boxes uplink_south [list [list [expr {$channel_west + 10.0}] $core_y0 [expr {$channel_east - 10.0}] [expr {$core_y0 + $uplink_band}]]]
+dict set boxes uplink_north [list [list [expr {$channel_west + 10.0}] [expr {$core_y1 - $uplink_band}] [expr {$channel_east - 10.0}] $core_y1]]
 
 # Regions and groups. They serve global placement only and are taken away
 # before repair and legalization (flow/release_regions.tcl), so that the
