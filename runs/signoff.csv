@@ -3,34 +3,34 @@ marshwort_dpd,bench_error_power_first,2567
 marshwort_dpd,bench_error_power_last,89
 marshwort_dpd,bench_latency_cycles,7
 marshwort_dpd,bench_tx_samples_per_kcycle,1000
-marshwort_dpd,cell_area_um2,802037
+marshwort_dpd,cell_area_um2,823910
 marshwort_dpd,core_area_um2,5.16002e+06
 marshwort_dpd,die_area_um2,5.25853e+06
 marshwort_dpd,excepted_endpoints,474
 marshwort_dpd,exceptions,13
-marshwort_dpd,hold_slack_ns,0.133964
+marshwort_dpd,hold_slack_ns,0.127859
 marshwort_dpd,max_delays_ns,12
 marshwort_dpd,period_ns,13.333
-marshwort_dpd,power_mw,118.565
-marshwort_dpd,setup_slack_ns,0.421169
+marshwort_dpd,power_mw,119.631
+marshwort_dpd,setup_slack_ns,0.851453
 marshwort_dpd,synth_cells,58348
 marshwort_dpd,timed_endpoints,58683
-marshwort_dpd,wire_length_um,5.15118e+06
+marshwort_dpd,wire_length_um,5.27586e+06
 marshwort_dpd_eco,bench_error_power_first,2567
 marshwort_dpd_eco,bench_error_power_last,89
 marshwort_dpd_eco,bench_latency_cycles,7
 marshwort_dpd_eco,bench_tx_samples_per_kcycle,1000
-marshwort_dpd_eco,cell_area_um2,804150
+marshwort_dpd_eco,cell_area_um2,825867
 marshwort_dpd_eco,core_area_um2,5.16002e+06
 marshwort_dpd_eco,die_area_um2,5.25853e+06
-marshwort_dpd_eco,eco_instances,247
+marshwort_dpd_eco,eco_instances,238
 marshwort_dpd_eco,excepted_endpoints,474
 marshwort_dpd_eco,exceptions,13
-marshwort_dpd_eco,hold_slack_ns,0.133964
+marshwort_dpd_eco,hold_slack_ns,0.127859
 marshwort_dpd_eco,max_delays_ns,12
 marshwort_dpd_eco,period_ns,13.333
-marshwort_dpd_eco,power_mw,118.669
-marshwort_dpd_eco,setup_slack_ns,0.359504
-marshwort_dpd_eco,synth_cells,78054
+marshwort_dpd_eco,power_mw,119.722
+marshwort_dpd_eco,setup_slack_ns,0.710275
+marshwort_dpd_eco,synth_cells,81049
 marshwort_dpd_eco,timed_endpoints,58858
-marshwort_dpd_eco,wire_length_um,5.18804e+06
+marshwort_dpd_eco,wire_length_um,5.3094e+06
