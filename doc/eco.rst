@@ -463,6 +463,14 @@ against the reference model's cases and the ECO's final netlist proved
 equal to the patched RTL at the first try, and gave the same verdicts and
 figures again.
 
+Run 040 made the ECO again on the base layout with the uplink stages in
+their bands (commit b46de29), with the same patches and scripts: 238
+instances added, none moved, 25 removed, setup +0.710 ns at ss, hold +0.128
+ns at ff, clock slew 106.2 ps, SIGNOFF PASS with 30 groups passed (the
+record check was not judged, since that run wrote the record). Its
+survivors are the same three as before: the divider's negative flag, tap
+0's term_valid reset and tap 1's forward_match_1 reset.
+
 What was not run
 ----------------
 

@@ -394,22 +394,27 @@ from its register in a scratch copy of the base database
 on it and names that port. It does not judge the figures against a limit:
 the port budgets and the skew at the port registers are sign-off's checks.
 
-On run 038's base layout it read, at ss::
+On run 040's base layout (uplink stages in their bands) it read, at ss::
 
     group   dir    clock      regs  late min late mean late max  early min  spread   offset
-    obs     input  obs_clk      25    0.920    0.924    0.931    0.833    0.010   -0.007
-    reg     output reg_clk      33    1.369    1.374    1.385    1.238    0.016   -0.002
-    reg     input  reg_clk      42    1.362    1.378    1.383    1.233    0.020    0.002
-    tx_in   input  core_clk     25    3.273    3.321    3.362    2.961    0.088   -0.031
-    tx_in   output core_clk      1    3.303    3.303    3.303    2.988    0.000   -0.049
-    tx_out  output core_clk     29    3.289    3.340    3.372    2.975    0.083   -0.013
-    tx_out  input  core_clk     42    3.289    3.345    3.372    2.975    0.083   -0.007
-    ul_in   input  core_clk     66    3.287    3.373    3.487    2.974    0.200    0.020
-    ul_out  output core_clk     66    3.287    3.374    3.488    2.974    0.201    0.021
+    obs     input  obs_clk      25    0.936    0.938    0.942    0.846    0.007   -0.008
+    reg     output reg_clk      33    0.710    0.715    0.719    0.642    0.009    0.005
+    reg     input  reg_clk      42    0.701    0.706    0.711    0.634    0.010   -0.004
+    tx_in   input  core_clk     25    3.139    3.153    3.307    2.840    0.167   -0.144
+    tx_in   output core_clk      1    3.139    3.139    3.139    2.840    0.000   -0.158
+    tx_out  output core_clk     29    3.248    3.262    3.273    2.939    0.025   -0.035
+    tx_out  input  core_clk     42    3.248    3.265    3.273    2.939    0.025   -0.032
+    ul_in   input  core_clk     66    3.260    3.275    3.285    2.949    0.025   -0.023
+    ul_out  output core_clk     66    3.272    3.321    3.343    2.961    0.070    0.024
 
-and over every register, core_clk 3.235 to 3.491 ns (8,624 clock pins, the
-SRAMs' included), obs_clk 0.920 to 0.943 ns and reg_clk 1.362 to 1.385 ns.
-At ff the insertion is 1.19 to 1.30 ns on core_clk and the largest group
-spread 0.057 ns (uplink). The ECO revision's figures differ by 3 ps at most.
-The faulty copy failed with ``FAIL input port tx_in_valid reaches no
-register``.
+and over every register, core_clk 3.101 to 3.531 ns (8,624 clock pins, the
+SRAMs' included), obs_clk 0.936 to 0.952 ns and reg_clk 0.692 to 0.719 ns.
+At ff the insertion is 1.16 to 1.28 ns on core_clk and the largest group
+spread 0.039 ns (tx_in). The ECO revision's figures differ by 10 ps at
+most. The faulty copy failed with ``FAIL input port tx_in_valid reaches no
+register``. On run 038's layout, before the bands, the uplink groups had
+spreads of 0.200 and 0.201 ns at ss and core_clk spanned 3.235 to 3.491
+ns. The bands gather each uplink stage's registers in one place, so their
+spread fell, while the spread over every core_clk register widened to 0.430
+ns (the tree now also reaches the two edge bands); sign-off's port skew rose
+from 0.152 to 0.229 ns and its clock checks pass.

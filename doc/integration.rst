@@ -69,7 +69,8 @@ re-timed at the top.
 The uplink pins lie in line with the north-south channel between two tap
 columns, so the chip's uplink bus should cross the block at that channel.
 Each bit passes two registers on core_clk, the first by the south pins and
-the second by the north pins.
+the second by the north pins (since run 040; the floorplan check holds each
+stage within 60 um of its edge).
 
 Clocks
 ------

@@ -38,3 +38,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 037,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,56c1128,make signoff from a clean checkout: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; final netlists EQUIVALENT at the first try; density deck clean on both GDS
 038,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,99a3be9,make signoff from a clean checkout on a replaced machine: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; every figure equal to run 037; ECO views proof needed its second try
 039,CI (make test),,,,,,,99a3be9,.ci/run with an empty HOME on the replaced machine: 5 of 5 steps passed in 378 s
+040,sign-off (make signoff --record),0.851,0.000,0.128,2803,0,2595911,b46de29,uplink stages in bands by their pins: 13 of 13 steps passed; base and ECO SIGNOFF PASS with figures recorded (setup +0.851 / +0.710 ns; ECO 238 added 0 moved); floorplan check holds the uplink registers (fails on 122 of 132 in run 038's placement)

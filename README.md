@@ -20,40 +20,44 @@ crossing north to south in the channel east of tap 1.
 
 ## Targets and results
 
-Both revisions are signed off. `make signoff THREADS=8` from a clean
-checkout of commit 99a3be9 with an empty build folder, on a machine that
-held no earlier build (run 038), rebuilt the base layout from synthesis to
-GDS and gave SIGNOFF PASS for it, then made the late change as an ECO on
-that routed database and gave SIGNOFF PASS for the ECO revision, each with
-its record check against [runs/signoff.csv](runs/signoff.csv), and passed
-all twelve of its steps. Every sign-off figure is the same as in runs 025,
-028, 032, 033 and 037. The figures below come from run 038's reports
-unless the last column says otherwise.
-Figures that touch the SRAMs rest on the kit's typical-only timing view and
-the specification's 5 mW per macro, so they are estimates.
+Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean checkout of commit b46de29 with an empty build folder (run 040)
+rebuilt the base layout from synthesis to GDS, with the uplink's two
+register stages now held by their pins as the plan's floorplan places them,
+and gave SIGNOFF PASS for it, then made the late change as an ECO on that
+routed database and gave SIGNOFF PASS for the ECO revision, and passed
+every other step of it. The layout change moved the recorded figures (setup
+slack from +0.421 to +0.851 ns), so run 040 wrote them to
+[runs/signoff.csv](runs/signoff.csv), and the record check was not judged in
+that run; see [runs/040_uplink_bands.rst](runs/040_uplink_bands.rst) for
+the confirmation run against the record. The figures below come from run
+040's reports unless the last column says otherwise. Figures that touch the
+SRAMs rest on the kit's typical-only timing view and the specification's
+5 mW per macro, so they are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.421 ns | run 038 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 038 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.134 ns (ff) | run 038 |
-| Scan shift mode | 20 MHz, every corner | met at every corner | run 038 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.152 ns at most | run 038 |
-| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 3.24 to 3.49 ns late at ss, 1.19 to 1.30 ns at ff; spread within a port group 0.201 ns at most (uplink, ss) | `make port-clocks` on run 038's layout |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 038 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 038 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.40% VSS, fed at the met5 strap ends | run 038 |
-| Power, workload at tt | none given | 118.6 mW (71.0 mW SRAMs, estimate) | run 038 |
-| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 038 build |
-| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 038 build |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 038 |
-| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 038 |
-| Metal density | not stated; the kit's deck | clean on both revisions; clear area 0.60 (met5) to 0.84 (li1), whole layout only | run 038 (`make density`) |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 038 (equivalence checker) |
-| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 78,078 placed with taps and fill | run 038 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 038 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 038 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 247 added, 0 moved, setup +0.360 ns, hold +0.134 ns, clock slew 116.4 ps at tt; SIGNOFF PASS | runs 031 and 038 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +0.851 ns | run 040 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 040 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.128 ns (ff) | run 040 |
+| Scan shift mode | 20 MHz, every corner | met at every corner | run 040 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.229 ns at most | run 040 |
+| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 3.10 to 3.53 ns late at ss, 1.16 to 1.28 ns at ff; spread within a port group 0.167 ns at most (tx_in, ss) | run 040 (`make port-clocks`) |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 040 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 040 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.43% VDD, 0.39% VSS, fed at the met5 strap ends | run 040 |
+| Power, workload at tt | none given | 119.6 mW (71.0 mW SRAMs, estimate) | run 040 |
+| Outline | near 3:2, 46% starting utilization | 2,781.62 x 1,855.04 um core (1.499:1), 45.97% at the floorplan | flow report, run 040 build |
+| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 040 build |
+| Uplink register stages | first by the south pins, second by the north pins (plan) | all 66 first-stage registers within 40 um of the south edge, all 66 second-stage within 45 um of the north edge, in the tap 1 to tap 0 channel | run 040 (`make check-floorplan`) |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 040 |
+| DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 040 |
+| Metal density | not stated; the kit's deck | clean on both revisions; clear area 0.60 (met5) to 0.84 (li1), whole layout only | run 040 (`make density`) |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 040 (equivalence checker) |
+| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 81,064 placed with taps and fill | run 040 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 040 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 040 |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 238 added, 0 moved, setup +0.710 ns, hold +0.128 ns, clock slew 106.2 ps; SIGNOFF PASS | run 040 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -63,7 +67,10 @@ Runs and their records are in [runs/](runs/), with the table in
 The RTL was frozen at commit beee584. Later changes to the frozen revision
 need a reason from a report, a review or a failing test. One has been made
 since: the estimator's side term (eda11fc), after a failing bench check
-(run 025). The late change
+(run 025). The layout changed once after the freeze, with the RTL as it
+was: the uplink's register stages were placed by their pins (b46de29), after
+the port register report showed both stages of each bit side by side away
+from the pins, against the plan's floorplan (run 040). The late change
 (THRESHOLD on saturated bins) is kept as patches in [eco/](eco/) and applied
 to a copy by make, so the frozen revision always rebuilds. The ECO is
 described in [doc/eco.rst](doc/eco.rst). Its sign-off compares the layout
