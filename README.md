@@ -29,8 +29,9 @@ routed database and gave SIGNOFF PASS for the ECO revision, and passed
 every other step of it. The layout change moved the recorded figures (setup
 slack from +0.421 to +0.851 ns), so run 040 wrote them to
 [runs/signoff.csv](runs/signoff.csv), and the record check was not judged in
-that run; see [runs/040_uplink_bands.rst](runs/040_uplink_bands.rst) for
-the confirmation run against the record. The figures below come from run
+that run. Run 041, `make signoff` from a clean checkout against that record,
+rebuilt the same final DEF byte for byte and passed the base sign-off with
+its record check ([runs/041_make_signoff_record.rst](runs/041_make_signoff_record.rst)). The figures below come from run
 040's reports unless the last column says otherwise. Figures that touch the
 SRAMs rest on the kit's typical-only timing view and the specification's
 5 mW per macro, so they are estimates.
@@ -123,7 +124,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-It took about six minutes on this machine (runs 036 and 039).
+It took about five to six minutes on this machine (runs 036, 039 and 042).
 
     make signoff
 
