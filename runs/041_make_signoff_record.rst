@@ -10,5 +10,24 @@ passed with its record check::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS marshwort_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The rest of the run is recorded below as far as it had come when this
-record was written.
+The ECO step failed. Its equivalence proof of the ECO netlist against the
+patched RTL, which runs without hints, gave no answer in any of its four
+tries of 600 s (24, 24, 24 and 12 compare points undecided)::
+
+    try 4 of 4, exit 2: ... Verdict: INCONCLUSIVE (exit 2): budget-exhausted 12 compare points are not decided: _5141_[0]@1, ...
+    step signoff-eco FAILED
+
+so the ECO revision's sign-off did not run, and its record check against
+run 040's record is not confirmed. The ECO layout and the netlist given to
+the proof are byte for byte the ones of run 040 (final DEF MD5
+a769b4f82db0fdb45d6c252965c3ae33, netlist MD5
+5c30d1367b7ee3cb0f5f0c0ff208a7f4), which run 040 proved EQUIVALENT at the
+first try and signed off (SIGNOFF PASS). The failure is the randomized
+search listed in the README, not a difference: a difference ends the step
+with exit 1 at once. It stays a listed miss of this run.
+
+The later steps of the run (loop proof, the ECO bench runs, the four-state
+runs, scan shift, final equivalence, density, port clocks, floorplan check
+and views) were still running when this record was written, and their
+results are not recorded here; the views step makes the ECO again and may
+meet the same search.
