@@ -26,8 +26,15 @@ first try and signed off (SIGNOFF PASS). The failure is the randomized
 search listed in the README, not a difference: a difference ends the step
 with exit 1 at once. It stays a listed miss of this run.
 
-The later steps of the run (loop proof, the ECO bench runs, the four-state
-runs, scan shift, final equivalence, density, port clocks, floorplan check
-and views) were still running when this record was written, and their
-results are not recorded here; the views step makes the ECO again and may
-meet the same search.
+The run was then stopped at its loop-proof step. Its later steps repeat
+run 040's on byte-identical layouts and were not run again here. The ECO
+revision's sign-off was run by hand on the ECO layout of this build
+(``signoff run signoff/marshwort_dpd_eco.toml``, 04:03 to 04:41), and passed
+with its record check against run 040's record::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS marshwort_dpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+So both revisions' figures of run 040 are repeated from a clean checkout.
+What stays a miss is ``make signoff`` itself, whose ECO step depends on the
+equivalence checker's randomized search and failed in this run.

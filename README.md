@@ -31,7 +31,8 @@ slack from +0.421 to +0.851 ns), so run 040 wrote them to
 [runs/signoff.csv](runs/signoff.csv), and the record check was not judged in
 that run. Run 041, `make signoff` from a clean checkout against that record,
 rebuilt the same final DEF byte for byte and passed the base sign-off with
-its record check, but its ECO step failed on the equivalence search (see
+its record check; its ECO step failed on the equivalence search, and the
+ECO sign-off run by hand on the same build passed with its record check (see
 the open items and [runs/041_make_signoff_record.rst](runs/041_make_signoff_record.rst)). The figures below come from run
 040's reports unless the last column says otherwise. Figures that touch the
 SRAMs rest on the kit's typical-only timing view and the specification's
@@ -112,9 +113,9 @@ Open items and known weaknesses:
   minutes. Only a checked certificate passes
   ([tools/README.rst](tools/README.rst)). In run 041 the ECO step got no
   answer in all four tries, on the same netlist that run 040 proved at the
-  first try, so that `make signoff` failed its ECO sign-off step and the
-  ECO revision's record check against run 040's record is not confirmed
-  (listed miss). The ECO revision's sign-off stands on run 040.
+  first try, so that `make signoff` failed its ECO sign-off step (listed
+  miss). The ECO sign-off, run by hand on that build, passed with its
+  record check against run 040's record.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
