@@ -314,6 +314,22 @@ ul_out_* exactly two core_clk cycles after they enter, with no other change.
 The first register stage sits by the south pins and the second by the north
 pins.
 
+Size
+----
+
+The block was first estimated at about 40,000 cells and nine SRAMs as
+placed. That figure was low. The first synthesis of the full RTL gave 58,253
+cells with three taps (9,126 of them flops) and 45,003 with two (run 023),
+so the planned size is about 58,000 cells after synthesis, with three taps
+and nine SRAMs. Repair, the clock tree, taps and fill take the placed count
+to about 81,000.
+
+Three taps were kept. With their nine SRAMs they come to 2.31 mm2 of cells
+and macros, against 1.61 mm2 for two taps with six SRAMs. The block as first
+estimated, 40,000 cells at the same 10.3 um2 a cell plus nine SRAMs, is about
+2.13 mm2, so three taps lie nearer to it, and they keep the current sample
+and both delays that the function asks for.
+
 Targets
 -------
 
@@ -338,3 +354,5 @@ Targets
      - rectangle near 3:2 at 46% starting utilization
    * - routing
      - signals on met1 to met4, grid on met4 and met5
+   * - size
+     - about 58,000 cells after synthesis, three taps, nine SRAMs (see Size)

@@ -57,7 +57,7 @@ SRAMs rest on the kit's typical-only timing view and the specification's
 | DRC, LVS, antennas | clean | 0 violations, LVS match, antennas clean | run 040 |
 | Metal density | not stated; the kit's deck | clean on both revisions; clear area 0.60 (met5) to 0.84 (li1), whole layout only | run 040 (`make density`) |
 | Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 040 (equivalence checker) |
-| Cells | about 40,000 planned | 58,348 after synthesis (9,126 flops), 81,064 placed with taps and fill | run 040 |
+| Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 81,064 placed with taps and fill | run 040 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 040 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 040 |
 | Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 238 added, 0 moved, setup +0.710 ns, hold +0.128 ns, clock slew 106.2 ps; SIGNOFF PASS | run 040 |
