@@ -148,7 +148,7 @@ endif
 
 eco-equiv:
 	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv \
-		EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=$(ECO_STAGE) EQUIV_RTL="$(ECO_RTL)" SRAM_LIB=$(SRAM_LIB) EQUIV_HINTS= placed-equiv
+		EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=$(ECO_STAGE) EQUIV_RTL="$(ECO_RTL)" SRAM_LIB=$(SRAM_LIB) EQUIV_HINTS=$(BASE_FLOW)/synth/stages placed-equiv
 
 # Scan shift through every chain and the four-state reset check, on the ECO's final netlist
 ECO_SCAN = $(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/scan.mk THREADS=$(THREADS) \

@@ -26,7 +26,12 @@ EQUIV_BUDGET_S ?= 600
 # the search from the RTL to the netlist; the checker believes nothing in them.
 # With them the base revision's placed and final netlists were proved in 30 to
 # 50 s in each of five tries. The ECO netlist is the base netlist with a patch,
-# which neither revision's stages describe, so the ECO passes EQUIV_HINTS empty.
+# so the ECO passes the base synthesis's stages: their ladder settles every
+# unchanged compare point, and the search is left with the patched cones
+# alone (the write enable's cone to the shadow and count SRAMs' chip selects
+# and the loops' forwarding flags, 22 points). Without hints it gave no
+# answer in 600 s in about half of its tries, and the ECO synthesis's own
+# stages left 96 points to the search (run 044).
 EQUIV_HINTS ?= $(EQUIV_ROOT)/build/flow/synth/stages
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
