@@ -81,7 +81,6 @@ density:
 	python3 flow/check_density.py $(RESULTS)/6_final.gds marshwort_dpd build/density/base
 	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
 
-# Hand-off views of both revisions
 # Clock insertion delay and skew at the port registers of both revisions, at
 # ss and ff, then the same report on a copy with one port cut from its
 # register, which must fail. The ECO revision's layout must already exist.
@@ -92,7 +91,10 @@ port-clocks: finish
 		CLOCK_RUNTIME=$(CURDIR)/build/eco/flow/runtime CLOCK_OUT=$(CURDIR)/build/port_clocks/eco
 	$(CLOCKS) port-clocks-fault
 
-views: finish eco
+# Hand-off views of both revisions. The ECO revision's layout must already
+# exist: make eco reruns the whole ECO, its proof included.
+views: finish
+	test -f build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.odb || { echo "no ECO layout: run make eco"; exit 1; }
 	$(VIEWS) views
 	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
 
