@@ -14,7 +14,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv density port-clocks check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv density port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco
 
 # Simulation and proofs
 bench:
@@ -81,7 +81,6 @@ density:
 	python3 flow/check_density.py $(RESULTS)/6_final.gds marshwort_dpd build/density/base
 	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
 
-# Hand-off views of both revisions
 # Clock insertion delay and skew at the port registers of both revisions, at
 # ss and ff, then the same report on a copy with one port cut from its
 # register, which must fail. The ECO revision's layout must already exist.
@@ -92,6 +91,37 @@ port-clocks: finish
 		CLOCK_RUNTIME=$(CURDIR)/build/eco/flow/runtime CLOCK_OUT=$(CURDIR)/build/port_clocks/eco
 	$(CLOCKS) port-clocks-fault
 
+# Routed timing of the update loops and of the whole block, with sign-off's
+# parasitics, at ss for setup and at ff for hold. It reads the SPEF and the
+# report that signoff-base leaves, so it runs after that step and has no
+# prerequisite that would rebuild the layout. The summary compares the worst
+# slacks with sign-off's own.
+LOOP_RESULTS ?= $(RESULTS)
+LOOP_RUNTIME ?= build/flow/runtime
+LOOP_SIGNOFF ?= build/signoff/marshwort_dpd
+LOOP_OUT ?= build/loop_timing
+LOOP_THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+
+# $(call loop_timing,CORNER,CHECK)
+define loop_timing
+LOOP_NETLIST=$(LOOP_RESULTS)/6_final.v LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/$(1).spef \
+	LOOP_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	LOOP_SRAM_LIB=$(LOOP_RUNTIME)/sky130_sram_1kbyte_1rw1r_32x256_8.lib LOOP_SDC=constraints/marshwort_dpd.sdc \
+	LOOP_CORNER=$(1) LOOP_CHECK=$(2) LOOP_REPORT=$(LOOP_OUT)/$(1).rpt LOOP_PATHS=$(LOOP_OUT)/$(1)_paths.rpt \
+	sta -no_splash -threads $(LOOP_THREADS) -exit flow/loop_timing.tcl > $(LOOP_OUT)/$(1).log 2>&1 \
+	|| { grep -v "^Warning" $(LOOP_OUT)/$(1).log | tail -5; exit 1; }
+endef
+
+loop-timing:
+	rm -rf $(LOOP_OUT)
+	mkdir -p $(LOOP_OUT)
+	$(call loop_timing,ss_100C_1v60,setup)
+	$(call loop_timing,ff_n40C_1v95,hold)
+	python3 flow/loop_timing_table.py --setup $(LOOP_OUT)/ss_100C_1v60.rpt --hold $(LOOP_OUT)/ff_n40C_1v95.rpt \
+		--signoff $(LOOP_SIGNOFF)/report.json --out $(LOOP_OUT)/summary.rst
+
+# Hand-off views of both revisions
 views: finish eco
 	$(VIEWS) views
 	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
@@ -99,7 +129,7 @@ views: finish eco
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off command on both revisions and the project's own checks. Every step
 # runs, and the last line counts them.
-SIGNOFF_STEPS = signoff-base signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
+SIGNOFF_STEPS = signoff-base loop-timing signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
 	port-clocks check-floorplan views
 
 # SIGNOFF_ARGS=--record writes the figures of both revisions to runs/signoff.csv,

@@ -264,7 +264,254 @@ two rows show what it left, not what the loop needs. The runs at 6 ns show
 the shortest loop each form reaches: the restructured loop is 2.1 ns faster,
 for about 1,500 more cells when synthesized for speed and about 700 more at
 the target clock. The slack left is for the wires across the loop channel.
-The placed timing of the loop is part of the layout runs.
+The routed figures are in the next section.
+
+Routed timing
+-------------
+
+These figures are from run 040, timed on its final netlist with the
+parasitics that sign-off extracted from its final layout, one corner per
+OpenSTA session. ``make loop-timing`` runs ``flow/loop_timing.tcl`` in
+functional mode with propagated clocks and the SDC's derate (5%, and 10% on
+the SRAM's own delays), at ss_100C_1v60 for setup and at ff_n40C_1v95 for
+hold, and ``flow/loop_timing_table.py`` turns the reports into the tables
+below. The step reads what the sign-off command leaves in
+``build/signoff/marshwort_dpd`` (the SPEF of each corner and
+``report.json``), so ``make signoff`` runs it right after signoff-base. It
+fails when a SPEF is missing or belongs to another layout, when a report
+line or section is missing or not understood, and when its worst slacks
+differ from sign-off's by more than 5 ps. For run 040 they agree to 0.1 ps:
+
+.. list-table:: Worst slacks against sign-off (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - This script
+     - Sign-off
+   * - ss_100C_1v60
+     - setup
+     - +0.8515
+     - +0.8515
+   * - ss_100C_1v60
+     - hold
+     - +0.4970
+     - +0.4970
+   * - ff_n40C_1v95
+     - setup
+     - +4.8188
+     - +4.8188
+   * - ff_n40C_1v95
+     - hold
+     - +0.1279
+     - +0.1279
+
+A loop path starts at any register of ``u_loop``. Its write endpoints are
+din0, addr0, csb0 and web0 of the same tap's shadow and count SRAMs. wmask0
+is tied high, so it has no path. Its register endpoints are the D pins of
+``u_loop``'s own registers. The write endpoints rest on the SRAM's
+typical-only view (setup 0.103 ns), so those figures are estimates. The
+register endpoints do not involve the SRAM model.
+
+.. list-table:: Worst loop paths at ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Tap
+     - Endpoints
+     - Slack
+     - Arrival
+     - Required
+     - Start
+     - End
+   * - ``u_tap0``
+     - shadow and count port 0
+     - +1.251
+     - 14.708
+     - 15.958
+     - ``u_tap0.u_update.u_loop.forward_match_1``
+     - ``u_tap0.u_shadow.u_macro/din0[2]``
+   * - ``u_tap0``
+     - loop registers
+     - +1.206
+     - 14.470
+     - 15.676
+     - ``u_tap0.u_update.u_loop.wait_step_q[1]``
+     - ``u_tap0.u_update.u_loop.hist2_sum_q[10]``
+   * - ``u_tap1``
+     - shadow and count port 0
+     - +1.223
+     - 14.894
+     - 16.117
+     - ``u_tap1.u_update.u_loop.forward_match_1``
+     - ``u_tap1.u_shadow.u_macro/din0[17]``
+   * - ``u_tap1``
+     - loop registers
+     - +1.265
+     - 14.363
+     - 15.628
+     - ``u_tap1.u_update.u_loop.wait_step_q[1]``
+     - ``u_tap1.u_update.u_loop.hist2_sum_q[9]``
+   * - ``g_tap2.u_tap2``
+     - shadow and count port 0
+     - +1.071
+     - 14.920
+     - 15.991
+     - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
+     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[24]``
+   * - ``g_tap2.u_tap2``
+     - loop registers
+     - +1.177
+     - 14.403
+     - 15.581
+     - ``g_tap2.u_tap2.u_update.u_loop.wait_step_i[0]``
+     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[2]``
+
+In every tap the worst write path starts at forward_match_1 and passes
+through full adders, so in the netlist the forward select picks the adder's
+operands rather than one of two finished sums. After its buffer tree the
+path runs through the carry-save stage and the 22-bit add, the one-hot shift
+select and the saturation, the port-0 select in the tap and the wire to
+din0. The loop registers are clocked through the engine's clock gate. In
+these checks their clock arrives 0.21 ns to 0.38 ns after the SRAM's clk0,
+derate included, and that time is lost from the cycle.
+
+.. list-table:: Worst write path of each tap, run 040, ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - ``u_tap0``
+     - ``u_tap1``
+     - ``g_tap2.u_tap2``
+   * - Launch clock at forward_match_1
+     - 3.359
+     - 3.416
+     - 3.428
+   * - Clock to Q
+     - 0.910
+     - 0.791
+     - 0.740
+   * - Logic and wires to din0
+     - 10.439 (34 cells)
+     - 10.687 (38 cells)
+     - 10.752 (35 cells)
+   * - Capture clock at clk0, less the period
+     - 2.984
+     - 3.208
+     - 3.053
+   * - Uncertainty and setup, less reconvergence pessimism
+     - 0.359
+     - 0.424
+     - 0.394
+   * - Slack
+     - +1.251
+     - +1.223
+     - +1.071
+
+The worst register path of every tap ends at hist2_sum, the distance-2
+result finished a cycle early. It starts at the wait stage's step T and
+runs through two adds in series, B = G_live + T and then the three-operand
+add from the last write, followed by the shift select and the saturation.
+
+The loop is not among the ten worst setup endpoints of the block. Its worst
+path (+1.071 ns in ``g_tap2.u_tap2``) is 0.22 ns better than the block's
+worst, and all ten are wide arithmetic in the update and tap engines, each
+with one cycle for a multiply and its sum or for a long carry chain.
+
+.. list-table:: Worst setup endpoints of the block at ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Rank
+     - Slack
+     - Start
+     - End
+   * - 1
+     - +0.851
+     - ``g_tap2.u_tap2.u_update.term_num_q[2]``
+     - ``g_tap2.u_tap2.u_update.secant_num_q[31]``
+   * - 2
+     - +0.867
+     - ``g_tap2.u_tap2.u_engine.product_qi[0]``
+     - ``g_tap2.u_tap2.u_engine.psum_q[25]``
+   * - 3
+     - +0.934
+     - ``u_tap1.u_update.project_i[2]``
+     - ``u_tap1.u_update.read_product_q[27]``
+   * - 4
+     - +0.946
+     - ``g_tap2.u_tap2.u_update.term_num_q[2]``
+     - ``g_tap2.u_tap2.u_update.secant_num_q[30]``
+   * - 5
+     - +0.962
+     - ``u_tap0.u_update.delta_projection_i[1]``
+     - ``u_tap0.u_update.term_num_i[25]``
+   * - 6
+     - +0.980
+     - ``u_tap0.u_update.accept_ref_i[2]``
+     - ``u_tap0.u_update.project_q[3]``
+   * - 7
+     - +0.982
+     - ``g_tap2.u_tap2.u_update.project_q[0]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[27]``
+   * - 8
+     - +0.983
+     - ``u_tap0.u_update.delta_projection_i[1]``
+     - ``u_tap0.u_update.term_num_i[28]``
+   * - 9
+     - +0.988
+     - ``u_tap0.u_update.delta_projection_i[1]``
+     - ``u_tap0.u_update.term_num_i[27]``
+   * - 10
+     - +0.988
+     - ``g_tap2.u_tap2.u_engine.product_ii[0]``
+     - ``g_tap2.u_tap2.u_engine.psum_i[26]``
+
+Ranks 1 and 4 are the secant sum NUM_q of tap 2, where the 48-bit
+saturating add of the new term ends in a ripple of full adders. Ranks 2 and
+10 are tap 2's partial sum (E5), the sum of two of its 26-bit products. Ranks 3 and 7 are the step product s * q at A+1 in taps 1 and 2.
+Ranks 5, 8 and 9 are tap 0's secant term dG * conj(dq), and rank 6 is tap
+0's projection e * conj(r) with its shift and saturation at A. Every path
+of the list is between registers, so none of them rests on the SRAM model.
+
+.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95 (ns)
+   :header-rows: 1
+
+   * - Rank
+     - Slack
+     - Start
+     - End
+   * - 1
+     - +0.128
+     - ``obs_i[9]``
+     - ``u_aligner.u_fifo.in_i[9]``
+   * - 2
+     - +0.133
+     - ``u_aligner.upd_ref2_q[11]``
+     - ``g_tap2.u_tap2.u_update.accept_ref_q[11]``
+   * - 3
+     - +0.133
+     - ``obs_q[1]``
+     - ``u_aligner.u_fifo.in_q[1]``
+   * - 4
+     - +0.136
+     - ``u_aligner.u_fifo.overflow_last``
+     - ``u_estimator.corr_qq[1]/SCD``
+   * - 5
+     - +0.136
+     - ``obs_i[4]``
+     - ``u_aligner.u_fifo.in_i[4]``
+
+No loop path is among the five worst hold endpoints. Ranks 1, 3 and 5 are
+observation inputs into the FIFO's input registers, whose minimum input
+delay of zero is counted from the mean obs_clk arrival. Rank 2 is the
+aligner's reference sample into tap 2's accept register, and rank 4 is a
+scan hop into an estimator register's scan input, which is timed in
+functional mode as well. All five sit just under the 0.15 ns margin to
+which the layout's hold repair works.
+
+The flow's final netlist leaves out the 146 antenna diodes that the
+extracted layout holds, so their pin load is missing on those nets, and
+the worst slacks still agree with sign-off's. The ECO revision, the
+typical corner and the scan shift mode were not timed by this step.
 
 Unit testbench
 --------------

@@ -140,10 +140,13 @@ scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, the kit's metal
 density deck on both GDS, clock insertion delay and skew at the port
 registers, the floorplan and scan targets) and builds the hand-off views. It
-took 90 to 95 minutes on 8 threads (runs 037 and 038).
+took 90 to 95 minutes on 8 threads (runs 037 and 038). Right after the base
+sign-off it runs `make loop-timing`, which times the update loops and the
+block's worst paths on the parasitics that sign-off extracted (about a
+minute and a half on run 040's build).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
-`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make port-clocks`, `make eco-rtl`, `make eco`,
+`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make port-clocks`, `make loop-timing`, `make eco-rtl`, `make eco`,
 `make views`. Build outputs go to `build/`.
 
 ## Tools
