@@ -14,7 +14,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv density port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco
 
 # Simulation and proofs
 bench:
@@ -75,12 +75,6 @@ eco-rtl:
 eco: finish
 	$(ECO) eco
 
-# Metal density of both revisions' GDS by the kit's density deck. It reads the
-# GDS that finish and eco wrote, and fails where one is missing.
-density:
-	python3 flow/check_density.py $(RESULTS)/6_final.gds marshwort_dpd build/density/base
-	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
-
 # Clock insertion delay and skew at the port registers of both revisions, at
 # ss and ff, then the same report on a copy with one port cut from its
 # register, which must fail. The ECO revision's layout must already exist.
@@ -131,7 +125,7 @@ views: finish
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off command on both revisions and the project's own checks. Every step
 # runs, and the last line counts them.
-SIGNOFF_STEPS = signoff-base loop-timing signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv density \
+SIGNOFF_STEPS = signoff-base loop-timing signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv \
 	port-clocks check-floorplan views
 
 # SIGNOFF_ARGS=--record writes the figures of both revisions to runs/signoff.csv,

@@ -16,6 +16,10 @@ sdc = ["constraints/marshwort_dpd.sdc"]
 name = "shift"
 sdc = ["constraints/marshwort_dpd.sdc"]
 
+# The kit's density rules on the filled GDS, with the DRC deck
+[decks]
+density = true
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
