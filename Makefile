@@ -14,7 +14,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv density port-clocks check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv density port-clocks check-floorplan function-checks early test signoff signoff-base signoff-eco handoff
 
 # Simulation and proofs
 bench:
@@ -81,7 +81,6 @@ density:
 	python3 flow/check_density.py $(RESULTS)/6_final.gds marshwort_dpd build/density/base
 	python3 flow/check_density.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.gds marshwort_dpd build/density/eco
 
-# Hand-off views of both revisions
 # Clock insertion delay and skew at the port registers of both revisions, at
 # ss and ff, then the same report on a copy with one port cut from its
 # register, which must fail. The ECO revision's layout must already exist.
@@ -92,9 +91,22 @@ port-clocks: finish
 		CLOCK_RUNTIME=$(CURDIR)/build/eco/flow/runtime CLOCK_OUT=$(CURDIR)/build/port_clocks/eco
 	$(CLOCKS) port-clocks-fault
 
+# Hand-off views of both revisions, then the two LEFs against each other and
+# both comparisons on doctored copies, which must fail. handoff alone writes
+# them from finished layouts named by the VIEWS_* folders.
+VIEWS_BASE_RESULTS ?= $(RESULTS)
+VIEWS_BASE_RUNTIME ?= build/flow/runtime
+VIEWS_ECO_RESULTS ?= build/eco/layout/results/sky130hd/marshwort_dpd/eco
+VIEWS_ECO_RUNTIME ?= build/eco/flow/runtime
+
 views: finish eco
-	$(VIEWS) views
-	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
+	$(MAKE) --no-print-directory handoff
+
+handoff:
+	$(VIEWS) views VIEW_RESULTS=$(VIEWS_BASE_RESULTS) VIEW_RUNTIME=$(VIEWS_BASE_RUNTIME) VIEW_OUT=$(CURDIR)/build/views/base VIEW_REVISION=base
+	$(VIEWS) views VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_RUNTIME=$(VIEWS_ECO_RUNTIME) VIEW_OUT=$(CURDIR)/build/views/eco VIEW_REVISION=ECO
+	python3 flow/compare_lef.py build/views/base/marshwort_dpd.lef build/views/eco/marshwort_dpd.lef
+	$(VIEWS) faults VIEW_RUNTIME=$(VIEWS_BASE_RUNTIME) VIEW_BASE=$(CURDIR)/build/views/base VIEW_ECO=$(CURDIR)/build/views/eco
 
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off command on both revisions and the project's own checks. Every step

@@ -61,7 +61,7 @@ budget after core_clk.
      - each chain's clock
 
 The input and output budgets of each group are the specification's targets,
-counted from the mean clock arrival at the block's registers. The block was
+counted as described under Port budgets below. The block was
 timed with a ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each
 output, so a chip net with a weaker driver or a larger load must be
 re-timed at the top.
@@ -100,6 +100,105 @@ them passes a two-flop synchronizer or a Gray-coded pointer inside the block,
 so the chip needs no timing relation between them. In scan shift all three
 clock pins run at 50 ns.
 
+Each clock has its own tree inside the block, built from its pin, so every
+register sees the edge well after the pin does. ``make port-clocks`` measured
+this insertion delay on run 040's base layout, from the clock pin to the
+clock pin of every register of that clock (late arrival with the 5% derate,
+in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss min
+     - ss mean
+     - ss max
+     - ff min
+     - ff mean
+     - ff max
+   * - core_clk
+     - 3.101
+     - 3.298
+     - 3.531
+     - 1.160
+     - 1.230
+     - 1.280
+   * - obs_clk
+     - 0.936
+     - 0.946
+     - 0.952
+     - 0.372
+     - 0.377
+     - 0.381
+   * - reg_clk
+     - 0.692
+     - 0.710
+     - 0.719
+     - 0.270
+     - 0.288
+     - 0.294
+
+The ECO revision's figures are within 10 ps of these (core_clk reaches
+3.541 ns at ss). Within one port group the registers spread by 0.167 ns at
+most (tx_in at ss), and the implementation notes give every group.
+
+The chip's tree must treat each clock pin of the block as a sink that
+already carries the mean insertion delay. The edge has to reach core_clk
+about 3.30 ns (ss) or 1.23 ns (ff) before it reaches the chip's own
+registers that exchange data with the block, and obs_clk and reg_clk
+0.95 and 0.71 ns (ss) before theirs, so that both ends of each port path are
+clocked together. The timing models carry this delay as min and max
+clock-tree-path arcs on each clock pin, for a tree builder that balances
+against them. A chip that balances to the clock pin instead fails hold on
+every input to the block by up to the insertion delay, since the block's
+registers capture that much later, and loses the same time from every
+output path.
+
+Port budgets
+------------
+
+Every input and output budget counts from the clock edge at one register of
+its clock, the one whose arrival lies nearest the mean over all registers of
+that clock. In the hand-off SDC this is the ``-reference_pin`` of each
+``set_input_delay`` and ``set_output_delay``, and the file's header names
+the register with its arrival at ss. For example, the 5.3 ns input budget of
+tx_in means that data launched by a chip register clocked in balance with
+the block's registers must be valid at the tx_in pins within 5.3 ns of that
+edge, and ``-min 0.0`` means it must not change before the edge. The
+reference registers chosen on run 040's layouts at ss are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base revision
+     - ECO revision
+   * - core_clk
+     - ``g_tap2.u_tap2.u_update.term_den[2]$_DFF_PP0_/CLK`` (3.298 ns)
+     - ``g_tap2.u_tap2.u_engine.product_qq[1]$_DFF_P_/CLK`` (3.300 ns)
+   * - obs_clk
+     - ``u_aligner.u_fifo.memory[2][3]$_DFFE_PP_/CLK`` (0.946 ns)
+     - the same
+   * - reg_clk
+     - ``u_regs.u_front.held_wdata[16]$_DFFE_PP_/CLK`` (0.710 ns)
+     - the same
+
+The block's own SDC picks the register again in every session, from that
+session's parasitics. With sign-off's own extraction in run 040 it chose
+``u_tap0.u_update.term_num_q[10]`` for core_clk, and at the ff corner it can
+choose another register too. On the base layout at ff with the min
+extraction, the hand-off SDC's worst port slacks (ports only) differed from
+the block SDC's by 6.7 ps at most on core_clk ports, 1.5 ps on obs_clk ports
+and 0.2 ps on reg_clk ports (functional mode, one run on run 040's views).
+At ss with the max extraction, where the hand-off SDC was resolved, they are
+equal.
+
+A reference pin lies inside the block, so the hand-off SDC serves timing of
+the block's netlist with its SPEF, alone or flat under the chip with the
+instance path put in front. With the timing models the chip times its ports
+against the models' own setup and hold checks, which take the place of the
+budgets.
+
 Resets
 ------
 
@@ -133,19 +232,26 @@ The observation reset reaches the core side of the FIFO through a
 synchronizer on core_clk, and the core reset reaches the register front end
 through one on reg_clk, so the front end can end a transfer in flight.
 
-Each reset must be held low for the specification's minimum length with all
-three clocks running. The slowest response to a reset is the register front
-end ending a transfer after a core reset. The core's alive level falls at
-once and stays low until init ends. The front end needs up to one reg_clk
-period until its first synchronizer edge, one more until the second, and
-one for its acknowledge register, 120 ns in all. The minimum of 200 ns
-leaves two reg_clk periods beyond that. A clock that is stopped during a
-reset delays these responses until it runs again.
+Each reset must be held low for at least 200 ns, the specification's
+minimum, with all three clocks running. The slowest response to a reset is
+the register front end ending a transfer after a core reset. The core's
+alive level falls at once and stays low until init ends. The front end needs
+up to one reg_clk period until its first synchronizer edge, one more until
+the second, and one for its acknowledge register, 120 ns in all. The minimum
+leaves two reg_clk periods beyond that. A clock that is stopped
+during a reset delays these responses until it runs again.
 
 The resets may be asserted and released in any order. After core_rst_n is
 released the block writes the reset content of all nine tables, which takes
 256 core_clk cycles plus the synchronizer (about 3.5 us). tx_in_ready stays
 low and the register port holds its acknowledge until then.
+
+In functional mode the reset pins need no timing relation to any clock. The
+block bounds only its own wire from each pin to the synchronizers, at 12 ns.
+In scan shift test_mode passes each reset straight to the flops of its
+domain, so the chip must time the reset pins as inputs on their clocks with
+the scan budget (40% of the 50 ns period) and hold them released while
+shifting.
 
 Scan
 ----
@@ -181,12 +287,88 @@ to end before it runs functional patterns that read the tables.
 Power
 -----
 
-The block's supply pins are its met5 straps (VPWR and VGND). The chip feeds
-them at their west and east ends, which are the feed points used for the
-block's static IR-drop figure. Each SRAM draws its own supply from the met4
-straps that cross it. The block's share of the drop is the specification's
-figure, so the chip's own grid must stay within whatever the chip-level
-budget leaves above it.
+The block's supply pins, VDD and VSS, are the ends of its met5 straps. Each
+net has 34 horizontal straps, 3.2 um wide at a 54.4 um pitch, VSS from
+y = 36.48 um and VDD from y = 63.68 um, so the two nets alternate every
+27.2 um. Every strap ends in a pin 5 um long on the west edge and another
+on the east edge, 68 feed points per net. The chip must connect to all of
+them, because the block's static IR-drop figure was taken with a source at
+each. Each SRAM draws its own supply from the met4 ring that the met5
+straps cross.
+
+With every strap end as an ideal source and each SRAM at 5 mW, run 040's
+sign-off read a drop of 0.43% of VDD on VDD and 0.39% on VSS, about a
+seventh of the specification's 3% per rail. Drops at the two levels add, so
+the chip's grid from its bumps to the strap ends may drop at most 2.57% on
+VDD and 2.61% on VSS if the total is held to 3%. A chip that feeds fewer
+strap ends, one edge only for example, raises the block's own drop. That
+case has not been analysed.
+
+Keep-outs and pin map
+---------------------
+
+The LEF abstract obstructs nwell, pwell, li1 and met1 to met5 over the
+whole outline (2,801.86 x 1,876.80 um), so the chip routes no wire across
+the block on any layer. Its signal wires end on the pins at the edges, and
+its grid joins the met5 strap ends. Signal pins are 0.8 x 0.3 um on met3
+(west and east) and 0.14 x 0.485 um on met2 (south and north). The table
+gives where each group sits along its edge (pin centres, in um from the
+south-west corner, y on the west and east edges and x on the south and
+north edges). Both revisions have the same pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - tx_in_i, tx_in_q, tx_in_valid, tx_in_ready
+     - west
+     - met3
+     - 65.62 to 185.30
+   * - core_clk
+     - west
+     - met3
+     - 797.30
+   * - scan_en
+     - west
+     - met3
+     - 937.38
+   * - reg_clk, reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - west
+     - met3
+     - 1,420.18 to 1,626.90
+   * - obs_clk, obs_valid, obs_i, obs_q
+     - west
+     - met3
+     - 1,768.34 to 1,874.42
+   * - test_mode, reg_rst_n, core_rst_n, obs_rst_n
+     - west
+     - met3
+     - 1,837.70 to 1,863.54
+   * - scan_in[7:0], scan_out[7:0]
+     - west
+     - met3
+     - 45.22 to 1,841.78, among the groups above
+   * - tx_out_i, tx_out_q, tx_out_ready, tx_out_valid
+     - east
+     - met3
+     - 35.70 to 105.06
+   * - ul_in_*
+     - south
+     - met2
+     - 1,849.43 to 2,134.63
+   * - ul_out_*
+     - north
+     - met2
+     - 1,858.63 to 2,141.99
+   * - VDD, VSS
+     - west and east
+     - met5
+     - 36.48 to 1,862.08, one strap every 27.2 um
+
+Exact pin shapes are in the LEF.
 
 Instances for the floorplan
 ---------------------------
@@ -200,21 +382,96 @@ are ``u_uplink.stage_south_*`` and ``u_uplink.stage_north_*``.
 Hand-off views
 --------------
 
-``make views`` writes, for each revision (build/views/base and
-build/views/eco), the final GDS, the routed netlist, the parasitics of the
-routed layout extracted with the kit's max and min rules
-(marshwort_dpd_max.spef and marshwort_dpd_min.spef), the block's SDC, a LEF
-abstract of the outline, pins and blockages, and a Liberty timing model at
-ss 1.60 V 100 C (with the max parasitics) and at ff 1.95 V -40 C (with the
-min parasitics), written by ``flow/write_views.tcl``. The flow's own final
+``make views`` writes the views of each revision into its own folder,
+build/views/base and build/views/eco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - marshwort_dpd.gds
+     - final layout with fill, pin shapes on datatypes 16 and 20
+   * - marshwort_dpd.lef
+     - abstract with outline, pins and obstructions
+   * - marshwort_dpd.v
+     - final netlist without fill and tap cells (antenna diodes kept)
+   * - marshwort_dpd.pg.v
+     - the same netlist with VDD and VSS connected, for LVS at the chip
+   * - marshwort_dpd_max.spef, _typ.spef, _min.spef
+     - routed layout extracted with the kit's max, nominal and min rules
+   * - marshwort_dpd_ss_100C_1v60.lib
+     - timing model at ss 1.60 V 100 C, with the max extraction
+   * - marshwort_dpd_tt_025C_1v80.lib
+     - timing model at tt 1.80 V 25 C, with the nominal extraction
+   * - marshwort_dpd_ff_n40C_1v95.lib
+     - timing model at ff 1.95 V -40 C, with the min extraction
+   * - marshwort_dpd_func.sdc, marshwort_dpd_shift.sdc
+     - hand-off SDC of the functional and the scan shift mode
+
+The work folder beside them holds the logs and check tables and is not
+part of the hand-off.
+
+The flow extracts the routed stage with the kit's max and min rules only.
+For the tt model the views step extracts the same stage with the kit's
+nominal rules, in the same way (``flow/extract_typical.tcl``). Done with the
+max rules once on run 040's base layout, that extraction gave the flow's max
+SPEF again, except for the last digit of some values and the numbering of
+some inner nodes on 14,894 of its 5.0 million lines. The flow's own final
 SPEF, which the platform's extraction rules make with less capacitance on
-long nets, is not handed off. Each timing model is written in a session of its
-own with only that corner's libraries and parasitics loaded, because a
-session with several corners loaded gives the fast model the slow delays
+long nets, is not handed off.
+
+Each timing model is written in a session of its own with only that
+corner's libraries and parasitics loaded (``flow/write_views.tcl``), because
+a session with several corners loaded gives the fast model the slow delays
 and would hide hold misses at the chip. The models are written from a copy
 of the block's SDC without its set_driving_cell line, since the chip brings
-its own drivers. On run 038's layout both models came out byte for byte the
-same with and without that line; the SDC's copy stands beside each model in
-the views folder. The models describe functional mode only (scan_en held
-low). ``make views`` built both revisions' views from run 038's layouts
-with these scripts; no chip-level timing has been run against them.
+its own drivers, and they describe functional mode only (scan_en held low).
+The SRAM has a typical view only, so every model is built on the SRAM's
+typical timing, and its figures around the SRAMs are estimates.
+
+The block's SDC cannot be read outside this project, because it sources a
+file from the sign-off command's installation and forms its port budgets
+with that file's procedures. ``flow/write_handoff_sdc.tcl`` therefore reads
+it in an OpenSTA session on the handed-off netlist at ss with the max
+extraction, with the tree marked as built, records every constraint as that
+session resolves it, and writes it out in plain SDC with the block SDC's
+comments, so that each exception keeps its reason. Port delays become
+numbers on their clocks with the reference register named.
+``flow/port_slacks.tcl`` then times both SDCs in OpenSTA at ss with the max
+extraction, and ``flow/compare_port_slacks.py`` compares the worst setup and
+hold slack of each port bus (36 buses) and of each pair of launching and
+capturing clocks (9 pairs, which brings in the crossing exceptions). It
+fails on any difference, on a missing row, and on any line that reading the
+hand-off SDC printed. The LEFs of the two revisions are compared by
+``flow/compare_lef.py``, which fails on any difference in pins, outline or
+obstructions.
+
+On run 040's layouts (``make handoff`` with the VIEWS_* folders pointing
+at that build), both revisions' views were written in 5 minutes on 4
+threads. Both hand-off SDCs of each revision gave the same slacks as the
+block SDC on all 36 buses and 9 clock pairs, and OpenSTA printed no warning
+while reading them. The two LEFs matched in 314
+pins, the outline and 8 obstruction shapes. The same step checks that each
+comparison fails on a doctored copy. With tx_in_valid's pin moved to met2
+the LEF comparison failed on that pin, and with the tx_in input budget
+raised from 5.3 to 5.4 ns the slack comparison failed on tx_in_i, tx_in_q,
+tx_in_valid and tx_out_ready, 0.1 ns each. No chip-level timing, LVS or
+IR-drop analysis has been run against these views.
+
+Choosing a revision
+-------------------
+
+The two revisions have the same LEF, the same macros and the same clock
+tree cells, so the chip's floorplan, pins, grid and clock tree serve either.
+The base revision is the frozen design. The ECO revision adds THRESHOLD in
+UPDATE_CONTROL (see the ECO notes). Its reset value 0 turns the check off,
+so the ECO revision behaves as the base revision until software writes the
+field. The ECO revision is the one to take once the radio customer has
+approved the change after PA characterization, and the base revision
+otherwise. Both are signed off (run 040), with setup slacks of +0.851 ns
+(base) and +0.710 ns (ECO) and hold slack of +0.128 ns in both.
+
+Take all the views of one revision from its own folder. The netlists,
+parasitics and models differ between the revisions, and so do the hand-off
+SDCs, whose core_clk budgets count from different registers.

@@ -1,6 +1,6 @@
 # Hand-off views of a finished layout: one Liberty model per corner, each
 # written in a session of its own (several corners loaded at once give the
-# fast model the slow delays), and the LEF abstract once
+# fast model the slow delays), and the LEF abstract and netlists once
 
 read_db $::env(VIEW_ODB)
 read_liberty $::env(VIEW_CELL_LIB)
@@ -30,7 +30,7 @@ if {$dropped == 0} {
   puts stderr "write_views: no set_driving_cell line found in $::env(VIEW_SDC)"
   exit 1
 }
-set view_sdc [file join [file dirname $::env(VIEW_LIB)] view_$::env(VIEW_CORNER).sdc]
+set view_sdc [file join $::env(VIEW_WORK) view_$::env(VIEW_CORNER).sdc]
 set sdc_out [open $view_sdc w]
 puts -nonewline $sdc_out [join $kept "\n"]
 close $sdc_out
@@ -43,4 +43,19 @@ write_timing_model -library_name marshwort_dpd_$::env(VIEW_CORNER) $::env(VIEW_L
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# Netlists without fill and tap cells, which hold no devices; the antenna
+# diodes stay, since the parasitics and LVS see them
+if {[info exists ::env(VIEW_NETLIST)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {__(fill|tapvpwrvgnd)_[0-9]+$} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
+  write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEW_PG_NETLIST)
 }

@@ -144,7 +144,9 @@ took 90 to 95 minutes on 8 threads (runs 037 and 038).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
 `make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make port-clocks`, `make eco-rtl`, `make eco`,
-`make views`. Build outputs go to `build/`.
+`make views` (both revisions' hand-off views, described in
+[doc/integration.rst](doc/integration.rst); `make handoff` writes them from
+finished layouts). Build outputs go to `build/`.
 
 ## Tools
 
