@@ -14,7 +14,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco
+	placed-def placed-equiv final-equiv port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco handoff
 
 # Simulation and proofs
 bench:
@@ -115,12 +115,24 @@ loop-timing:
 	python3 flow/loop_timing_table.py --setup $(LOOP_OUT)/ss_100C_1v60.rpt --hold $(LOOP_OUT)/ff_n40C_1v95.rpt \
 		--signoff $(LOOP_SIGNOFF)/report.json --out $(LOOP_OUT)/summary.rst
 
-# Hand-off views of both revisions. The ECO revision's layout must already
-# exist: make eco reruns the whole ECO, its proof included.
+# Hand-off views of both revisions, then the two LEFs against each other and
+# both comparisons on doctored copies, which must fail. handoff alone writes
+# them from finished layouts named by the VIEWS_* folders. The ECO revision's
+# layout must already exist: make eco reruns the whole ECO, its proof included.
+VIEWS_BASE_RESULTS ?= $(RESULTS)
+VIEWS_BASE_RUNTIME ?= build/flow/runtime
+VIEWS_ECO_RESULTS ?= build/eco/layout/results/sky130hd/marshwort_dpd/eco
+VIEWS_ECO_RUNTIME ?= build/eco/flow/runtime
+
 views: finish
-	test -f build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.odb || { echo "no ECO layout: run make eco"; exit 1; }
-	$(VIEWS) views
-	$(VIEWS) views VIEW_RESULTS=build/eco/layout/results/sky130hd/marshwort_dpd/eco VIEW_RUNTIME=build/eco/flow/runtime VIEW_OUT=build/views/eco
+	test -f $(VIEWS_ECO_RESULTS)/6_final.odb || { echo "no ECO layout: run make eco"; exit 1; }
+	$(MAKE) --no-print-directory handoff
+
+handoff:
+	$(VIEWS) views VIEW_RESULTS=$(VIEWS_BASE_RESULTS) VIEW_RUNTIME=$(VIEWS_BASE_RUNTIME) VIEW_OUT=$(CURDIR)/build/views/base VIEW_REVISION=base
+	$(VIEWS) views VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_RUNTIME=$(VIEWS_ECO_RUNTIME) VIEW_OUT=$(CURDIR)/build/views/eco VIEW_REVISION=ECO
+	python3 flow/compare_lef.py build/views/base/marshwort_dpd.lef build/views/eco/marshwort_dpd.lef
+	$(VIEWS) faults VIEW_RUNTIME=$(VIEWS_BASE_RUNTIME) VIEW_BASE=$(CURDIR)/build/views/base VIEW_ECO=$(CURDIR)/build/views/eco
 
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off command on both revisions and the project's own checks. Every step

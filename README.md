@@ -146,8 +146,10 @@ block's worst paths on the parasitics that sign-off extracted (about a
 minute and a half on run 040's build).
 Other targets: `make bench`, `make bench-fourstate`, `make xcheck`,
 `make loop-proof`, `make synth`, `make place`, `make route`, `make finish`,
-`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make density`, `make port-clocks`, `make loop-timing`, `make eco-rtl`, `make eco`,
-`make views`. Build outputs go to `build/`.
+`make scan-shift`, `make netlist-xcheck`, `make final-equiv`, `make port-clocks`, `make loop-timing`, `make eco-rtl`, `make eco`,
+`make views` (both revisions' hand-off views, described in
+[doc/integration.rst](doc/integration.rst); `make handoff` writes them from
+finished layouts). Build outputs go to `build/`.
 
 ## Tools
 
