@@ -350,19 +350,14 @@ on 122 of the 132 registers),
 eight chains each in one clock domain and not ending on a synchronizer's
 first stage, and signal routing up to met4.
 
-``flow/check_density.py`` runs the kit's KLayout density deck
-(``met_min_ca_density.lydrc``) on a final GDS. The deck measures the clear
-(unfilled) fraction of li1 and met1 to met5 over the whole layout boundary
-and reports a layer whose clear area lies under its minimum (0.4, and 0.24
-on met5). The script fails on any reported item, on a layer figure missing
-from the deck's log, and on a missing GDS or report; on a test layout with
-li1 to met4 covered whole it failed with five items. The deck has no
-windowed density and no minimum metal density, so neither is checked.
-``make density`` runs it on both revisions' GDS, as a step of
-``make signoff``. On the GDS of run 033 (base and ECO revision) it passed
-with clear areas of 0.842 (li1), 0.771, 0.785, 0.807, 0.759 and 0.601
-(met1 to met5) in the base revision, and the same to within 0.001 in the
-ECO revision (run 034).
+Metal density is judged by the sign-off command, whose drc check runs the
+kit's density deck on the filled GDS of each revision (``[decks] density =
+true`` in both configurations). The deck measures the clear (unfilled)
+fraction of li1 and met1 to met5 over the whole layout and fails a layer
+whose clear area lies under its minimum (0.4, and 0.24 on met5). It has no
+windowed density and no minimum metal density, so neither is checked. On
+run 040's base GDS it read clear areas of 0.840 (li1), 0.771, 0.780, 0.795,
+0.757 and 0.601 (met1 to met5).
 
 ``make final-equiv`` proves the final routed netlist (``6_final.odb``,
 with the clock tree, repair buffers, scan chains and fill) equal to the RTL

@@ -102,9 +102,10 @@ Open items and known weaknesses:
   revisions. The project's own equivalence proofs of the final netlists
   against the RTL (`make final-equiv`, and the ECO's equivalence step)
   decide every point, with scan held off (run 034).
-- Sign-off's DRC does not check metal density. The kit's density deck,
-  run by `make density`, measures the whole layout only (no windows, no
-  minimum metal density). The SRAMs are black boxes in DRC and LVS.
+- The kit's density deck, which sign-off's drc check runs
+  (`[decks] density = true`), measures the clear area of each layer over the
+  whole layout only (no windows, no minimum metal density). The SRAMs are
+  black boxes in DRC and LVS.
 - The equivalence checker's search is randomized: on one job it either
   proves the pair within minutes or runs out of any budget (run 035). The
   base revision's steps are guided by the synthesis run's inner stages,
@@ -137,8 +138,7 @@ It took about five to six minutes on this machine (runs 036, 039 and 042).
 rebuilds every level from a clean checkout to GDS, the ECO included, runs the
 sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
-netlist, the final netlist's equivalence with the RTL, the kit's metal
-density deck on both GDS, clock insertion delay and skew at the port
+netlist, the final netlist's equivalence with the RTL, clock insertion delay and skew at the port
 registers, the floorplan and scan targets) and builds the hand-off views. It
 took 90 to 95 minutes on 8 threads (runs 037 and 038). Right after the base
 sign-off it runs `make loop-timing`, which times the update loops and the
