@@ -1,0 +1,72 @@
+Run 044: guidance for the ECO netlist's equivalence proof
+=========================================================
+
+The ECO step proves the ECO netlist (the routed base netlist with the patch)
+equal to the patched RTL. It ran without hints, and its search is
+randomized: run 035 answered in two of three tries, run 040's views step in
+the third of three, and run 041 in none of four tries of 600 s. Each failed
+try left the same 24 (once 12) compare points undecided, tap 2's projection
+registers, with 22 bits of tap 0's psum_i listed as registers without a
+partner (run 041's first try)::
+
+    diagnosis: not decided (budget-exhausted): _5140_[0]:data (8914 gates over 49 inputs and registers), ...
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 24 compare points are not decided: _5140_[0]@1, ...
+
+Those cones are multipliers that the patch does not touch. The base
+revision's proofs, which take the base synthesis's inner stages as hints,
+settle such cones through the stages' ladder in under a minute. The ECO
+netlist keeps the base netlist's cells and names outside the patch, so the
+same stages describe all of it but the patched cones.
+
+Tries
+-----
+
+The job of run 040's ECO step (the same reference and netlist, 4 threads,
+600 s) was run again with three kinds of hints, from run 040's build. The
+machine was loaded throughout (three proofs and a DRC run at first, then
+layout runs beside the later tries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hints
+     - Tries and outcome
+     - What the ladder left to the search
+   * - base synthesis stages
+     - 4 EQUIVALENT, in 331, 244, 273 and 291 s
+     - 22 points
+   * - ECO synthesis stages
+     - 1 stopped at 600 s with no answer
+     - 96 points
+   * - both, as written
+     - 1 EQUIVALENT in 257 s; the ECO ladder was refused (both name their
+       middle netlists cells, adders and mapped), so only the base ladder ran
+     - 22 points
+   * - both, the ECO ladder's names changed
+     - 1 EQUIVALENT in 260 s
+     - not reported
+
+With the base stages the report reads::
+
+    hints: data only. With them: ladder: budget-exhausted: 22 compare points are not decided:
+      u_tap0.u_shadow.u_macro.csb0, u_tap0.u_count.u_macro.csb0, u_tap1.u_shadow.u_macro.csb0, ...
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, ...
+
+The 22 points are the patched logic: the shadow and count SRAMs' chip
+selects, which the new write enable drives, and the loops' forwarding flags
+that follow it. The search decides them in every try, and every unchanged
+point is settled by the ladder, so the outcome no longer rests on where the
+random search starts.
+
+Change
+------
+
+``tools/eco.mk`` passes the base synthesis's stages of the ECO's own build
+(``build/eco/flow_base/synth/stages``, the same files as the base flow's)
+as the ECO proof's hints. The second ladder brought no gain, so it was not
+added. The proof keeps its four tries of 600 s. The views step no longer
+reruns the ECO, so the ECO netlist is proved once in ``make signoff``.
+
+Not checked here: tries on an unloaded machine, and the step inside a
+clean ``make signoff``, whose tries the records of the following sign-off
+runs give.
