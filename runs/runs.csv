@@ -41,4 +41,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 040,sign-off (make signoff --record),0.851,0.000,0.128,2803,0,2595911,b46de29,uplink stages in bands by their pins: 13 of 13 steps passed; base and ECO SIGNOFF PASS with figures recorded (setup +0.851 / +0.710 ns; ECO 238 added 0 moved); floorplan check holds the uplink registers (fails on 122 of 132 in run 038's placement)
 041,sign-off (make signoff),0.851,0.000,0.128,2803,0,2595911,913df63,make signoff against run 040's record: base DEF identical to run 040 and base SIGNOFF PASS with record 19 of 19; signoff-eco FAILED: ECO equivalence search gave no answer in 4 tries on the netlist run 040 proved; ECO sign-off run by hand on the same build: SIGNOFF PASS with record 20 of 20
 042,CI (make test),,,,,,,e3ab678,.ci/run with an empty HOME after the uplink bands: 5 of 5 steps passed in 279 s, beside run 041
-044,equivalence (ECO netlist),,,,,,bf4cccf,"ECO proof with the base synthesis stages as hints: 4 of 4 first tries EQUIVALENT in 244 to 331 s on a loaded machine (22 patched points left to the search); ECO stages alone: no answer in 600 s (96 points)"
+044,equivalence (ECO netlist),,,,,,,bf4cccf,"ECO proof with the base synthesis stages as hints: 4 of 4 first tries EQUIVALENT in 244 to 331 s on a loaded machine (22 patched points left to the search); ECO stages alone: no answer in 600 s (96 points)"
