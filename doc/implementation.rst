@@ -66,7 +66,11 @@ the rest to the north band (``STACK_SHARES``), with at least 60 um for each
 channel. Positions are then snapped to the site grid and to row boundaries.
 The east strip holds only the output buffer, so it gives width to the
 channels between columns, which carry the update engines and loops (see
-Placement below).
+Placement below). The tap 1 to tap 0 channel takes 90 um more of it
+(``UPLINK_CHANNEL_EXTRA``), because beside the shadow tables that channel
+carries the uplink as well as the update engines' wires between the south
+and north halves of the die. Since run 043 the tap 0 column therefore starts
+at x = 2,243.42 um, the channel is 406.6 um wide and the east strip 68.5 um.
 
 .. list-table:: SRAM lower-left corners in run 019 (um)
    :header-rows: 1
@@ -175,9 +179,10 @@ Pins
 
 Pins are placed by edge in ``flow/pins.tcl``, on met3 on the west and east
 edges and on met2 on the south and north edges. The uplink pins stay in line
-with the channel between the tap 1 and tap 0 columns, 10 um inside its
+with the channel between the tap 1 and tap 0 columns, 20 um inside its
 edges, so each bit runs straight from its south pin through its two register
-stages to its north pin.
+stages to its north pin. With 10 um the legalizer once put the first stage of
+an end bit just outside the channel (``runs/043_uplink_congestion.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +198,10 @@ stages to its north pin.
      - tx_out_*, tx_out_ready
    * - south
      - met2
-     - ul_in_* (66), between x = 1,846.7 and 2,142.9 um
+     - ul_in_* (66), between x = 1,856.8 and 2,223.4 um
    * - north
      - met2
-     - ul_out_* (66), between x = 1,846.7 and 2,142.9 um
+     - ul_out_* (66), between x = 1,856.8 and 2,223.4 um
 
 Power grid
 ----------
@@ -284,7 +289,11 @@ small and serve the observation FIFO's write side and the register port's
 front end. After the tree is built the constraints are read again
 with the tree marked as built (``flow/post_cts.tcl``), so the port budgets
 count from the mean arrival of each clock at its registers, and only then is
-timing repaired at the slow and fast corners, with a hold margin of 0.15 ns.
+timing repaired at the slow and fast corners, with a hold margin of 0.15 ns
+and a setup margin of 0.95 ns. The repair's estimate after global routing
+reads about 0.1 ns above sign-off's, and with no setup margin it stopped
+as soon as no endpoint failed by that estimate (+0.643 ns at sign-off in
+run 043, against +1.231 ns with the margin in run 043g).
 
 Routing
 -------
@@ -305,11 +314,24 @@ by timing only.
 
 Global routing still leaves tracks over the adjusted capacity, all of them
 on gcell edges with free tracks: 425 in run 019, 4,617 in run 022, whose
-constraints time the resets in the layout mode, and 5,080 in run 024, the
-signed-off layout. The placer's seed alone moves
-the figure between about 400 and 1,900 tracks
+constraints time the resets in the layout mode, 5,080 in run 024, the
+signed-off layout, and 2,803 in run 040. In run 040 most of it sat beside
+the shadow tables in the tap 1 to tap 0 channel, on met2, where about 930
+wires crossed a row of about 720 tracks. The wider channel of run 043 took
+the figure to 999, and to 879 with the setup margin of run 043g
+(``runs/043_uplink_congestion.rst``). The placer's seed
+alone moves the figure between about 400 and 1,900 tracks
 (``runs/010_channel_density_limit.rst``). Detailed routing has ended with no
 violation and no antenna fault in every run since run 015.
+
+.. figure:: uplink_congestion.png
+
+   Gcells over capacity at global route from the tap 1 column to the east
+   edge, in run 040 (left) and run 043g (right). SRAMs are grey, the uplink
+   registers black, and the channel beside the shadow tables is outlined in
+   blue. A gcell short of one track is yellow, of two orange, of three or
+   more red. The picture is drawn by ``flow/congestion_map.py`` from each
+   run's global route DEF and congestion report.
 
 Repair after routing
 --------------------

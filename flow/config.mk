@@ -42,6 +42,10 @@ export MACRO_PLACE_HALO = 10 10
 # and north band, and of the spare width for each channel between columns
 export STACK_SHARES = 0.30 0.15 0.35 0.20
 export CHANNEL_WIDTH_SHARE = 0.40
+# The tap 1 to tap 0 channel takes 90 um more from the east strip, because
+# beside the shadow tables it carries the uplink and the update engines' wires
+# north and south, and the east strip holds only the output buffer.
+export UPLINK_CHANNEL_EXTRA = 90
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT = 1.5
 export SKIP_REPAIR_TIE_FANOUT = 0
@@ -69,7 +73,9 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# The repair's estimate reads about 0.1 ns above sign-off's, and with no
+# setup margin it stopped short on the update engines (run 043)
+export SETUP_SLACK_MARGIN = 0.95
 
 # Routing
 export MIN_ROUTING_LAYER = met1

@@ -77,14 +77,15 @@ proc floorplan_plan {} {
 
   # West to east: west strip, tap 2, channel, tap 1, uplink channel, tap 0,
   # east strip. Each channel between columns takes CHANNEL_WIDTH_SHARE of the
-  # width left by the strip and the columns, and the east strip the rest.
+  # width left by the strip and the columns, and the east strip the rest. The
+  # uplink channel takes UPLINK_CHANNEL_EXTRA microns more from the east strip.
   set west_strip 550.0
   set spare [expr {$width - $west_strip - 3 * $macro_width}]
   set channel [expr {max(60.0, $::env(CHANNEL_WIDTH_SHARE) * $spare)}]
   set columns [dict create \
     2 [expr {$x0 + $west_strip}] \
     1 [expr {$x0 + $west_strip + $macro_width + $channel}] \
-    0 [expr {$x0 + $west_strip + 2 * ($macro_width + $channel)}]]
+    0 [expr {$x0 + $west_strip + 2 * ($macro_width + $channel) + $::env(UPLINK_CHANNEL_EXTRA)}]]
 
   # South to north: tap engine band, live, channel, shadow, loop channel, count,
   # north band. STACK_SHARES splits the height left by the SRAMs between the

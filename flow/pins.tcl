@@ -9,7 +9,9 @@ set south_pins [get_ports {ul_in_*}]
 set north_pins [get_ports {ul_out_*}]
 
 lassign [column_gap 1 0] channel_west channel_east
-set margin 10.0
+# A register legalized beside an end pin can sit a cell width further out, and
+# must stay inside the channel, so the pins keep 20 um from its edges.
+set margin 20.0
 set channel [format "%.2f-%.2f" [expr {$channel_west + $margin}] [expr {$channel_east - $margin}]]
 
 set_io_pin_constraint -pin_names $west_pins -region left:*

@@ -181,9 +181,10 @@ set boxes [dict create \
 # its south pin to its first stage, across the die to its second stage and
 # on to its north pin.
 set uplink_band 30.0
+set pin_margin 20.0
 lassign [column_gap 1 0] channel_west channel_east
-dict set boxes uplink_south [list [list [expr {$channel_west + 10.0}] $core_y0 [expr {$channel_east - 10.0}] [expr {$core_y0 + $uplink_band}]]]
-dict set boxes uplink_north [list [list [expr {$channel_west + 10.0}] [expr {$core_y1 - $uplink_band}] [expr {$channel_east - 10.0}] $core_y1]]
+dict set boxes uplink_south [list [list [expr {$channel_west + $pin_margin}] $core_y0 [expr {$channel_east - $pin_margin}] [expr {$core_y0 + $uplink_band}]]]
+dict set boxes uplink_north [list [list [expr {$channel_west + $pin_margin}] [expr {$core_y1 - $uplink_band}] [expr {$channel_east - $pin_margin}] $core_y1]]
 
 # Regions and groups. They serve global placement only and are taken away
 # before repair and legalization (flow/release_regions.tcl), so that the

@@ -1,12 +1,12 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 001,global route,-0.116,-0.116,0.158,6043,,2553343,c000d74,hand-over flow
 002,global route,0.164,0.000,0.152,3659,,2567136,8e1b8b0,hand-over flow on a newer netlist
-003,global route failed,,,,,,2609341,uncommitted,regions per unit kept through legalization
-004,global route failed,,,,48476,,2569218,uncommitted,regions per unit for global placement only
-005,global route failed,,,,60433,,2607770,uncommitted,one region per tap over its column
-006,global route failed,,,,41562,,2602375,uncommitted,005 with read logic grouped with its tap
-007,global route failed,,,,31831,,2589047,uncommitted,006 with a 310 um loop channel
-008,global route failed,,,,28313,,2546786,uncommitted,region for the west strip only
+003,global route failed,,,,,,2609341,scratch,regions per unit kept through legalization
+004,global route failed,,,,48476,,2569218,scratch,regions per unit for global placement only
+005,global route failed,,,,60433,,2607770,scratch,one region per tap over its column
+006,global route failed,,,,41562,,2602375,scratch,005 with read logic grouped with its tap
+007,global route failed,,,,31831,,2589047,scratch,006 with a 310 um loop channel
+008,global route failed,,,,28313,,2546786,scratch,region for the west strip only
 009,global route failed,,,,19126,,2595682,ed6010f,each tap in the channel west of its column (PLACEMENT_REGIONS=west tap2 tap1 tap0)
 010,global route,,,,2356,,2571258,ed6010f,30% density limit over middle and loop channels (CHANNEL_WIDTH_SHARE=0.30)
 011,global route,,,,3659,,2567136,8e1b8b0,routability-driven global placement
@@ -15,11 +15,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 014,global route,,,,1119,,2586347,ed6010f,010 with placement seed 2
 015,finish,0.790,0.000,0.143,408,0,2570252,f0680aa,010 with CHANNEL_WIDTH_SHARE=0.40
 016,global route,,,,1915,,2558373,f0680aa,015 with placement seed 2
-017,global route,,,,4652,,2572717,uncommitted,015 with the limit over all four bands
-018,global route,,,,4877,,2563360,uncommitted,017 with placement seed 2
+017,global route,,,,4652,,2572717,scratch,015 with the limit over all four bands
+018,global route,,,,4877,,2563360,scratch,017 with placement seed 2
 019,sign-off groups,0.601,0.000,0.069,425,0,2565372,502946e,015 on the netlist of commit 4f4d4c7 with the final GDS layers
 020,sign-off groups (electrical failed),0.410,0.000,0.113,4617,0,2569220,502946e,019 after constraint commit 811f8f0
-021,global route,,,,2927,,2562718,uncommitted,020 with a region for each tap engine under its column
+021,global route,,,,2927,,2562718,scratch,020 with a region for each tap engine under its column
 022,sign-off groups,0.410,0.000,0.113,4617,0,2582636,b847755,020 with the repair stage on the routed database
 023,synthesis,,,,,,2314419,bff97ed,NUM_TAPS 3 (58253 cells); a copy with NUM_TAPS 2 gave 45003 cells and 1614086 um2
 024,sign-off,0.410,0.000,0.113,5080,0,2582636,b63d2b5,full sign-off of the layout rebuilt from an empty build folder: SIGNOFF PASS
@@ -41,3 +41,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 040,sign-off (make signoff --record),0.851,0.000,0.128,2803,0,2595911,b46de29,uplink stages in bands by their pins: 13 of 13 steps passed; base and ECO SIGNOFF PASS with figures recorded (setup +0.851 / +0.710 ns; ECO 238 added 0 moved); floorplan check holds the uplink registers (fails on 122 of 132 in run 038's placement)
 041,sign-off (make signoff),0.851,0.000,0.128,2803,0,2595911,913df63,make signoff against run 040's record: base DEF identical to run 040 and base SIGNOFF PASS with record 19 of 19; signoff-eco FAILED: ECO equivalence search gave no answer in 4 tries on the netlist run 040 proved; ECO sign-off run by hand on the same build: SIGNOFF PASS with record 20 of 20
 042,CI (make test),,,,,,,e3ab678,.ci/run with an empty HOME after the uplink bands: 5 of 5 steps passed in 279 s, beside run 041
+043a,global route,0.030,0.000,0.118,1968,,2572396,scratch,run 040 without the uplink bands (diagnosis): the overflow moves to the tap 2 to tap 1 channel beside the shadow tables
+043b,global route,-0.447,-4.645,0.146,4849,,2584527,scratch,30% density limit in both column channels beside the shadow tables: tap 2 update engine across its column's north band
+043c,finish,0.037,0.000,0.118,1830,0,2576457,scratch,30% density limit in the uplink channel beside the shadow tables: channel clear but setup lost on the aligner
+043d,global route,-0.192,-0.246,0.140,2773,,2591901,scratch,50% density limit in the uplink channel beside the shadow tables
+043e,finish,0.321,0.000,0.126,904,0,2570755,scratch,uplink channel 90 um wider from the east strip (UPLINK_CHANNEL_EXTRA=90); floorplan check failed on one south register 0.9 um outside the channel
+043f,global route,0.243,0.000,0.131,3407,,2586761,scratch,uplink channel 30 um wider from the east strip
+043,sign-off groups,0.643,0.000,0.125,999,0,2566841,scratch,uplink channel 90 um wider from the east strip with the uplink pins and bands 20 um inside it: overflow 999 (2803 in run 040) with 332 in the uplink channel; slack electrical and clocks PASS; floorplan check PASS
+043g,sign-off groups,1.231,0.000,0.126,879,0,,scratch,"run 043 with SETUP_SLACK_MARGIN 0.95 for the repair after the tree and after global route: overflow 879; sign-off slack, electrical and clocks PASS; floorplan check PASS"
