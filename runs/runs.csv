@@ -28,19 +28,19 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 027,sign-off (equiv clocks record failed),0.410,0.000,0.071,39,0,2584580,6c5ce98,full sign-off of run 026: SIGNOFF FAIL
 028,sign-off (make signoff; eco and views failed),0.421,0.000,0.134,1968,0,2574038,62fe889,make signoff from a clean checkout: base revision SIGNOFF PASS with the record check; 8 of 10 steps passed (ECO equivalence step and ECO views failed)
 029,sign-off groups (goals without bench figures),0.360,0.000,0.134,9,0,2576151,98bdac4,ECO made again on the base rebuilt at 14e0a90; new flops placed among their clock leaves' sinks before legalization: clocks pass
-030,sign-off (equiv record open),0.360,0.000,0.134,,0,,98bdac4,full sign-off of the ECO of run 029: SIGNOFF OPEN, 28 groups passed
+030,sign-off (equiv record open),0.360,0.000,0.134,,0,,98bdac4,"full sign-off of the ECO of run 029: SIGNOFF OPEN, 28 groups passed"
 031,sign-off (record written),0.360,0.000,0.134,,0,,a91ccd6,ECO sign-off against the ECO netlist (equiv 0 undecided) with --record: 30 groups passed; the pending rows were removed
 032,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,87d2320,make signoff from a clean checkout: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO setup +0.360 ns
 033,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,19725c7,make signoff at the final commit: 10 of 10 steps passed; base and ECO revisions SIGNOFF PASS with their record checks; ECO bench with the bound THRESHOLD edge check
 034,checks on run 033's build,,,,,,,509fd25,final netlist EQUIVALENT to the RTL; kit density deck clean on both GDS; ECO bench checks THRESHOLD against the reference model's 400 cases
 035,CI (make test),,,,,,,509fd25,placed-equiv INCONCLUSIVE after 2400 s on the netlist of run 033; same job passes in 2 min on a second try; synthesis stages as hints give 28 to 50 s
-036,CI (make test),,,,,,,56c1128,make test with an empty HOME: 5 of 5 steps passed in 368 s; placed-equiv guided by the synthesis stages, first try EQUIVALENT
+036,CI (make test),,,,,,,56c1128,"make test with an empty HOME: 5 of 5 steps passed in 368 s; placed-equiv guided by the synthesis stages, first try EQUIVALENT"
 037,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,56c1128,make signoff from a clean checkout: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; final netlists EQUIVALENT at the first try; density deck clean on both GDS
 038,sign-off (make signoff),0.421,0.000,0.134,1968,0,2574038,99a3be9,make signoff from a clean checkout on a replaced machine: 12 of 12 steps passed; base and ECO SIGNOFF PASS with record checks; every figure equal to run 037; ECO views proof needed its second try
 039,CI (make test),,,,,,,99a3be9,.ci/run with an empty HOME on the replaced machine: 5 of 5 steps passed in 378 s
 040,sign-off (make signoff --record),0.851,0.000,0.128,2803,0,2595911,b46de29,uplink stages in bands by their pins: 13 of 13 steps passed; base and ECO SIGNOFF PASS with figures recorded (setup +0.851 / +0.710 ns; ECO 238 added 0 moved); floorplan check holds the uplink registers (fails on 122 of 132 in run 038's placement)
 041,sign-off (make signoff),0.851,0.000,0.128,2803,0,2595911,913df63,make signoff against run 040's record: base DEF identical to run 040 and base SIGNOFF PASS with record 19 of 19; signoff-eco FAILED: ECO equivalence search gave no answer in 4 tries on the netlist run 040 proved; ECO sign-off run by hand on the same build: SIGNOFF PASS with record 20 of 20
-042,CI (make test),,,,,,,e3ab678,.ci/run with an empty HOME after the uplink bands: 5 of 5 steps passed in 279 s, beside run 041
+042,CI (make test),,,,,,,e3ab678,".ci/run with an empty HOME after the uplink bands: 5 of 5 steps passed in 279 s, beside run 041"
 043a,global route,0.030,0.000,0.118,1968,,2572396,scratch,run 040 without the uplink bands (diagnosis): the overflow moves to the tap 2 to tap 1 channel beside the shadow tables
 043b,global route,-0.447,-4.645,0.146,4849,,2584527,scratch,30% density limit in both column channels beside the shadow tables: tap 2 update engine across its column's north band
 043c,finish,0.037,0.000,0.118,1830,0,2576457,scratch,30% density limit in the uplink channel beside the shadow tables: channel clear but setup lost on the aligner
