@@ -14,7 +14,7 @@ CONFIG := signoff/marshwort_dpd.toml
 RESULTS := build/flow/results/sky130hd/marshwort_dpd/base
 
 .PHONY: views eco-rtl eco bench bench-fourstate xcheck loop-proof scan-shift netlist-xcheck synth floorplan place cts grt route finish \
-	placed-def placed-equiv final-equiv port-clocks loop-timing check-floorplan function-checks early test signoff signoff-base signoff-eco handoff
+	placed-def placed-equiv final-equiv port-clocks loop-timing check-floorplan check-final-floorplan function-checks early test signoff signoff-base signoff-eco handoff
 
 # Simulation and proofs
 bench:
@@ -46,6 +46,14 @@ synth floorplan place cts grt route finish placed-def:
 
 check-floorplan: placed-def
 	python3 flow/check_floorplan.py build/flow/3_place.def build/flow/reports/sky130hd/marshwort_dpd/base/utilization.rpt flow/config.mk
+
+# The same targets on the final layouts of both revisions, since repair after
+# routing and the ECO legalize cells again
+check-final-floorplan: finish
+	test -f build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.def || { echo "no ECO layout: run make eco"; exit 1; }
+	python3 flow/check_floorplan.py $(RESULTS)/6_final.def build/flow/reports/sky130hd/marshwort_dpd/base/utilization.rpt flow/config.mk
+	python3 flow/check_floorplan.py build/eco/layout/results/sky130hd/marshwort_dpd/eco/6_final.def \
+		build/flow/reports/sky130hd/marshwort_dpd/base/utilization.rpt flow/config.mk
 
 # Sign-off groups that need only the sources
 function-checks:
@@ -138,7 +146,7 @@ handoff:
 # sign-off command on both revisions and the project's own checks. Every step
 # runs, and the last line counts them.
 SIGNOFF_STEPS = signoff-base loop-timing signoff-eco loop-proof eco-rtl bench-fourstate xcheck scan-shift netlist-xcheck final-equiv \
-	port-clocks check-floorplan views
+	port-clocks check-floorplan check-final-floorplan views
 
 # SIGNOFF_ARGS=--record writes the figures of both revisions to runs/signoff.csv,
 # after a change that moves them; without it the record check compares.

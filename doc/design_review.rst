@@ -8,7 +8,8 @@ The first review covered the architecture (findings A1 to A15). The second
 covered the refined specification with its formats and update rule (S1 to
 S12). The third covered the revision that the second review caused (R1 on).
 A later reading of the plan, after the design was built, gave the cases C1
-to C6, and the late change had its own review (E1 to E6).
+to C6, and the late change had its own review (E1 to E6). The wider uplink
+channel of run 043 was reviewed in the same way (F1 to F6).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
@@ -321,3 +322,53 @@ the ECO's patches apply to a copy (see the ECO notes).
      - low
      - The compare is exact on the 12-bit error (a negative component uses the complement and a strict compare) and the interface gives the boundary examples.
      - bench run threshold (ECO revision)
+
+Floorplan change
+----------------
+
+The review of run 043's change (the tap 1 to tap 0 channel 90 um wider from
+the east strip, the uplink pins and bands 20 um inside it, and a 0.95 ns
+setup margin for the repair) had the requirements, the plan and the run's
+record. It found no fault in the east strip's room and timing, the uplink
+pins, the outline and utilization, the keep-outs and channel minimums, or
+the grid over the moved column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 90 um came from run 040's crossing (928 wires against 720 tracks). In run 043 the widest cut carries 1,005 wires against about 930 tracks, so the channel is still short there, and one placement seed cannot tell the change from the spread that run 010 shows.
+     - medium
+     - None in the floorplan for now. The change's purpose is stated as less overflow, not room for any change, and the late change is made on the new layout as the test of the room it needs. Other seeds were not run.
+     - make signoff, ECO step (runs 045 and 046); listed in the README
+   * - F2
+     - The plan said the legalizer kept the uplink registers in their bands, but run 040 had them up to 15 um outside, and repair after routing and the ECO legalize again, unchecked.
+     - low
+     - The sentence is corrected, and the floorplan check also runs on both revisions' final layouts.
+     - make check-final-floorplan (a make signoff step)
+   * - F3
+     - The record said the overflow never reached the real tracks, but an edge over by 6 on met2 carries 15 or 16 wires on its 15 tracks.
+     - low
+     - Corrected. Run 043g's per-layer maxima (4, 4, 1, 1 over on met1 to met4) are given, which stay within the real tracks.
+     - runs/043_uplink_congestion.rst
+   * - F4
+     - The 0.95 ns margin was said to follow from an estimate gap of 0.1 ns that rests on one run, and another estimate reads the other way.
+     - low
+     - The margin is stated as chosen, with both estimates' figures.
+     - doc/implementation.rst, run 043g
+   * - F5
+     - The floorplan tables gave run 019's positions and sizes (tap 0 at x = 2,153.26 um, east strip 158.2 um) next to run 043's pins, and put the output buffer both in the east strip and in the south band.
+     - low
+     - The netlist, SRAM and strip tables give the current layout (run 045), and the output buffer is in the south band under tap 0.
+     - doc/implementation.rst
+   * - F6
+     - The routing budget across a column used 690 um where the band and channel heights add to 662.6 um.
+     - low
+     - Corrected to about 663 um and 1,680 tracks.
+     - doc/implementation.rst

@@ -23,19 +23,19 @@ met5 straps, where the supply pins are.
    :header-rows: 1
 
    * - Item
-     - Netlist of run 019
+     - Netlist of runs 040 to 045
    * - cells after synthesis
-     - 58,152 (9,126 flops)
+     - 58,348 (9,126 flops)
    * - standard cells with scan flops
-     - 655,173 um2
+     - 655,442 um2
    * - nine SRAMs (479.78 x 397.5 um each)
      - 1,716,413 um2
    * - core at 46%
-     - 5,159,163 um2
+     - 5,160,016 um2
    * - core width x height
-     - 2,781.16 x 1,855.04 um
+     - 2,781.62 x 1,855.04 um
    * - die width x height
-     - 2,801.40 x 1,876.80 um
+     - 2,801.86 x 1,876.80 um (5.259 mm2, against the 5.30 mm2 of the outline goal)
    * - utilization at floorplan (``flow/report_utilization.tcl``)
      - 45.97%
 
@@ -64,7 +64,8 @@ east strip. Vertically, 30% of the height left over by the three SRAMs goes
 to the south band, 15% to the middle channel, 35% to the loop channel and
 the rest to the north band (``STACK_SHARES``), with at least 60 um for each
 channel. Positions are then snapped to the site grid and to row boundaries.
-The east strip holds only the output buffer, so it gives width to the
+The east strip carries only the wires to the east pins (the output buffer
+sits in the south band under tap 0), so it gives width to the
 channels between columns, which carry the update engines and loops (see
 Placement below). The tap 1 to tap 0 channel takes 90 um more of it
 (``UPLINK_CHANNEL_EXTRA``), because beside the shadow tables that channel
@@ -72,7 +73,7 @@ carries the uplink as well as the update engines' wires between the south
 and north halves of the die. Since run 043 the tap 0 column therefore starts
 at x = 2,243.42 um, the channel is 406.6 um wide and the east strip 68.5 um.
 
-.. list-table:: SRAM lower-left corners in run 019 (um)
+.. list-table:: SRAM lower-left corners in run 045 (um)
    :header-rows: 1
 
    * - Table
@@ -83,23 +84,24 @@ at x = 2,243.42 um, the channel is 406.6 um wide and the east strip 68.5 um.
    * - count
      - R0
      - (560.28, 1335.52)
-     - (1356.54, 1335.52)
-     - (2153.26, 1335.52)
+     - (1357.00, 1335.52)
+     - (2243.42, 1335.52)
    * - shadow
      - MX
      - (560.28, 707.20)
-     - (1356.54, 707.20)
-     - (2153.26, 707.20)
+     - (1357.00, 707.20)
+     - (2243.42, 707.20)
    * - live
      - MX
      - (560.28, 209.44)
-     - (1356.54, 209.44)
-     - (2153.26, 209.44)
+     - (1357.00, 209.44)
+     - (2243.42, 209.44)
 
-The contents below are where the placer put most of each unit's cells in
-run 019.
+The sizes below are those of run 045, and the contents are where the placer
+put most of each unit's cells in run 019, before the uplink bands and the
+wider uplink channel.
 
-.. list-table:: Strips and channels in run 019
+.. list-table:: Strips and channels
    :header-rows: 1
 
    * - Region
@@ -109,13 +111,13 @@ run 019.
      - 550.2 wide
      - input stage, observation FIFO and part of the aligner, tap 2's loop and half of its update engine, west pins
    * - tap 2 to tap 1 channel
-     - 316.5 wide
+     - 316.9 wide
      - index unit, estimator, register file, half of the aligner, parts of the update engines
    * - tap 1 to tap 0 channel
-     - 316.9 wide
+     - 406.6 wide
      - uplink, the three tap engines, the loops of taps 1 and 0, most of their update engines
    * - east strip
-     - 158.2 wide
+     - 68.5 wide
      - east pins
    * - south band
      - 198.6 high
@@ -143,10 +145,11 @@ east of it. The netlist gives each tap about 200 nets from the west strip
 of which 160 are its secant sums, so about 850 nets cross the tap 2 column
 and about 500 the tap 1 column. ``flow/placement_regions.tcl`` prints these
 counts at every run. Across a column they can use the south band, the middle
-and loop channels and the north band, about 690 um together. With the route
-adjustments below, a 6.9 um gcell carries about 8.4 met1 and 9.1 met3
-tracks, which is 17.5 a gcell and about 1,750 across a column. The through
-traffic takes half of that at tap 2, so the channels over a column cannot
+and loop channels and the north band, about 663 um together in run 019
+(198.6 + 100.3 + 230.8 + 132.9 um). With the route adjustments below, a
+6.9 um gcell carries about 8.4 met1 and 9.1 met3 tracks, which is 17.5 a
+gcell and about 1,680 across a column. The through traffic takes about half
+of that (51%) at tap 2, so the channels over a column cannot
 also hold a large block of logic, whose own nets then cross the column too.
 
 Placement therefore limits the cell density over each column's middle and
@@ -172,7 +175,10 @@ the pins to the registers crossed the die. With the bands (run 040) every
 first stage lies within 40 um of the south edge and every second stage
 within 45 um of the north edge, and the stage-to-stage wire crosses the die
 inside the block. The regions are released with the blockages after global
-placement, and the legalizer kept the registers in their bands.
+placement, and the legalizer can move a register out of its 30 um band
+(up to 15 um in run 040), so the floorplan check holds each stage within
+60 um of its edge, on the placed layout and on the final layouts of both
+revisions (``make check-floorplan`` and ``make check-final-floorplan``).
 
 Pins
 ----
@@ -290,10 +296,11 @@ front end. After the tree is built the constraints are read again
 with the tree marked as built (``flow/post_cts.tcl``), so the port budgets
 count from the mean arrival of each clock at its registers, and only then is
 timing repaired at the slow and fast corners, with a hold margin of 0.15 ns
-and a setup margin of 0.95 ns. The repair's estimate after global routing
-reads about 0.1 ns above sign-off's, and with no setup margin it stopped
-as soon as no endpoint failed by that estimate (+0.643 ns at sign-off in
-run 043, against +1.231 ns with the margin in run 043g).
+and a setup margin of 0.95 ns. With no setup margin the repair stopped as
+soon as no endpoint failed by its own estimate, which in run 043 ended at
++0.741 ns after global routing where sign-off read +0.643 ns. The margin was
+chosen, not derived, to keep sign-off above run 040's +0.851 ns with that
+gap, and gave +1.231 ns in run 043g.
 
 Routing
 -------
@@ -312,14 +319,16 @@ floorplan, because the routability-driven placer reads them as well and
 then inflates every cell. Placement aims at a density of 0.5 and is driven
 by timing only.
 
-Global routing still leaves tracks over the adjusted capacity, all of them
-on gcell edges with free tracks: 425 in run 019, 4,617 in run 022, whose
+Global routing still leaves tracks over the adjusted capacity, that is,
+inside the share kept free for pin access: 425 in run 019, 4,617 in run 022, whose
 constraints time the resets in the layout mode, 5,080 in run 024, the
 signed-off layout, and 2,803 in run 040. In run 040 most of it sat beside
 the shadow tables in the tap 1 to tap 0 channel, on met2, where about 930
 wires crossed a row of about 720 tracks. The wider channel of run 043 took
 the figure to 999, and to 879 with the setup margin of run 043g
-(``runs/043_uplink_congestion.rst``). The placer's seed
+(``runs/043_uplink_congestion.rst``). In run 043g no edge goes over by more
+than 4 tracks on met1 and met2 and 1 on met3 and met4, so a met2 edge of 15
+tracks with 35% reserved carries at most 14 wires. The placer's seed
 alone moves the figure between about 400 and 1,900 tracks
 (``runs/010_channel_density_limit.rst``). Detailed routing has ended with no
 violation and no antenna fault in every run since run 015.

@@ -44,7 +44,7 @@ export STACK_SHARES = 0.30 0.15 0.35 0.20
 export CHANNEL_WIDTH_SHARE = 0.40
 # The tap 1 to tap 0 channel takes 90 um more from the east strip, because
 # beside the shadow tables it carries the uplink and the update engines' wires
-# north and south, and the east strip holds only the output buffer.
+# north and south, and the east strip carries only the east pins' wires.
 export UPLINK_CHANNEL_EXTRA = 90
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT = 1.5
@@ -73,8 +73,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# The repair's estimate reads about 0.1 ns above sign-off's, and with no
-# setup margin it stopped short on the update engines (run 043)
+# With no setup margin the repair stopped as soon as its own estimate, about
+# 0.1 ns above sign-off's, had no failing endpoint (run 043)
 export SETUP_SLACK_MARGIN = 0.95
 
 # Routing

@@ -26,10 +26,11 @@ met2 as the layer that overflows::
     met4            431606        101806           23.59%             0 /  1 /  141
 
 The router reports the tightest area at (1973.4, 1035.0) to (2001.0,
-1062.6) um, and 1.0% of the die above 100%. It also reports that every
-edge over capacity still has free tracks, so the overflow eats into
-the pin-access reservation (35% of met2, 10% of met4) and never into the
-real tracks. It is still a real local shortage. Beside the shadow tables the
+1062.6) um, and 1.0% of the die above 100%. The overflow eats into the
+pin-access reservation (35% of met2, 10% of met4), and at its worst into
+the real tracks: a 6.9 um gcell edge has 15 met2 tracks, of which the router
+counts 9 or 10 after the reservation, so an edge over by 6 carries 15 or 16
+wires. It is a real local shortage. Beside the shadow tables the
 SRAMs block met1 to met4 on both sides, so every wire between the south and
 north halves of the channel has to pass through the 317 um between the
 columns. A horizontal cut across the channel at y = 1,045 um counts, from the
@@ -268,8 +269,10 @@ channel. The repair after the clock tree and after global route keeps
 its estimate ended at +0.741 ns, and sign-off then read +0.643 ns, so the
 repair stopped with no endpoint failing by its estimate and left the rest
 to the placer's draw. Run 043g asks it for 0.95 ns, enough to leave
-sign-off at least run 040's +0.851 ns with the estimate's gap of about
-0.1 ns. Nothing else changed against run 043. ``make finish THREADS=8``
+sign-off at least run 040's +0.851 ns with that gap of about 0.1 ns. The
+figure was chosen, not derived: the gap rests on this one run, and the
+flow's timing report after global route, a different estimate, read 0.10
+to 0.13 ns below sign-off in runs 040 and 043g. Nothing else changed against run 043. ``make finish THREADS=8``
 took about five minutes, as before::
 
     slow  setup wns    1.104 tns      0.000  hold wns    0.438 tns      0.000   (after global route)
@@ -308,7 +311,9 @@ took about five minutes, as before::
      - +0.643 / +0.125 ns
      - +1.231 / +0.126 ns
 
-The floorplan check passed on run 043g's placement. Its final DEF has the
+In run 043g the router's final summary gives at most 4 tracks over on met1
+(horizontal) and met2 (vertical) and 1 on met3 and met4, so no edge goes
+past its real tracks. The floorplan check passed on run 043g's placement. Its final DEF has the
 MD5 sum 819f329e76ba44ce8703f7567b63aca7. The picture in
 ``doc/uplink_congestion.png`` shows run 040 and run 043g. Hold at sign-off
 is 2 ps below run 040's, within the record check's band.
