@@ -269,18 +269,19 @@ The routed figures are in the next section.
 Routed timing
 -------------
 
-These figures are from run 040, timed on its final netlist with the
-parasitics that sign-off extracted from its final layout, one corner per
-OpenSTA session. ``make loop-timing`` runs ``flow/loop_timing.tcl`` in
-functional mode with propagated clocks and the SDC's derate (5%, and 10% on
-the SRAM's own delays), at ss_100C_1v60 for setup and at ff_n40C_1v95 for
-hold, and ``flow/loop_timing_table.py`` turns the reports into the tables
-below. The step reads what the sign-off command leaves in
-``build/signoff/marshwort_dpd`` (the SPEF of each corner and
-``report.json``), so ``make signoff`` runs it right after signoff-base. It
-fails when a SPEF is missing or belongs to another layout, when a report
-line or section is missing or not understood, and when its worst slacks
-differ from sign-off's by more than 5 ps. For run 040 they agree to 0.1 ps:
+These figures are from run 045, a clean ``make signoff`` of the current
+design, timed on its final netlist with the parasitics that sign-off
+extracted from its final layout, one corner per OpenSTA session.
+``make loop-timing`` runs ``flow/loop_timing.tcl`` in functional mode with
+propagated clocks and the SDC's derate (5%, and 10% on the SRAM's own
+delays), at ss_100C_1v60 for setup and at ff_n40C_1v95 for hold, and
+``flow/loop_timing_table.py`` turns the reports into the tables below. The
+step reads what the sign-off command leaves in ``build/signoff/marshwort_dpd``
+(the SPEF of each corner and ``report.json``), so ``make signoff`` runs it
+right after signoff-base. It fails when a SPEF is missing or belongs to
+another layout, when a report line or section is missing or not understood,
+and when its worst slacks differ from sign-off's by more than 5 ps. For run
+045 they agree to 0.1 ps:
 
 .. list-table:: Worst slacks against sign-off (ns)
    :header-rows: 1
@@ -291,20 +292,20 @@ differ from sign-off's by more than 5 ps. For run 040 they agree to 0.1 ps:
      - Sign-off
    * - ss_100C_1v60
      - setup
-     - +0.8515
-     - +0.8515
+     - +1.2313
+     - +1.2313
    * - ss_100C_1v60
      - hold
-     - +0.4970
-     - +0.4970
+     - +0.5034
+     - +0.5034
    * - ff_n40C_1v95
      - setup
-     - +4.8188
-     - +4.8188
+     - +4.8783
+     - +4.8783
    * - ff_n40C_1v95
      - hold
-     - +0.1279
-     - +0.1279
+     - +0.1259
+     - +0.1259
 
 A loop path starts at any register of ``u_loop``. Its write endpoints are
 din0, addr0, csb0 and web0 of the same tap's shadow and count SRAMs. wmask0
@@ -325,57 +326,65 @@ register endpoints do not involve the SRAM model.
      - End
    * - ``u_tap0``
      - shadow and count port 0
-     - +1.251
-     - 14.708
-     - 15.958
+     - +1.608
+     - 14.973
+     - 16.582
      - ``u_tap0.u_update.u_loop.forward_match_1``
-     - ``u_tap0.u_shadow.u_macro/din0[2]``
+     - ``u_tap0.u_shadow.u_macro/din0[7]``
    * - ``u_tap0``
      - loop registers
-     - +1.206
-     - 14.470
-     - 15.676
-     - ``u_tap0.u_update.u_loop.wait_step_q[1]``
-     - ``u_tap0.u_update.u_loop.hist2_sum_q[10]``
+     - +1.546
+     - 14.612
+     - 16.158
+     - ``u_tap0.u_update.u_loop.hist1_count[3]``
+     - ``u_tap0.u_update.u_loop.hist2_sum_q[12]``
    * - ``u_tap1``
      - shadow and count port 0
-     - +1.223
-     - 14.894
-     - 16.117
+     - +1.527
+     - 15.034
+     - 16.561
      - ``u_tap1.u_update.u_loop.forward_match_1``
-     - ``u_tap1.u_shadow.u_macro/din0[17]``
+     - ``u_tap1.u_shadow.u_macro/din0[3]``
    * - ``u_tap1``
      - loop registers
-     - +1.265
-     - 14.363
-     - 15.628
-     - ``u_tap1.u_update.u_loop.wait_step_q[1]``
+     - +1.623
+     - 14.543
+     - 16.166
+     - ``u_tap1.u_update.u_loop.wait_step_q[0]``
      - ``u_tap1.u_update.u_loop.hist2_sum_q[9]``
    * - ``g_tap2.u_tap2``
      - shadow and count port 0
-     - +1.071
-     - 14.920
-     - 15.991
+     - +1.326
+     - 15.018
+     - 16.345
      - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
-     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[24]``
+     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[23]``
    * - ``g_tap2.u_tap2``
      - loop registers
-     - +1.177
-     - 14.403
-     - 15.581
+     - +1.440
+     - 14.754
+     - 16.194
      - ``g_tap2.u_tap2.u_update.u_loop.wait_step_i[0]``
-     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[2]``
+     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[0]``
 
-In every tap the worst write path starts at forward_match_1 and passes
-through full adders, so in the netlist the forward select picks the adder's
-operands rather than one of two finished sums. After its buffer tree the
-path runs through the carry-save stage and the 22-bit add, the one-hot shift
-select and the saturation, the port-0 select in the tap and the wire to
-din0. The loop registers are clocked through the engine's clock gate. In
-these checks their clock arrives 0.21 ns to 0.38 ns after the SRAM's clk0,
-derate included, and that time is lost from the cycle.
+In every tap the worst write path starts at forward_match_1 and ends at a
+din0 pin of the shadow SRAM. After a buffer tree of two to five inverters,
+forward_match_1 chooses between the SRAM's gain and weight and the last
+write's, ahead of the first full adder, so in the netlist the forward select
+picks the adder's operands rather than one of two finished sums. The path
+then runs through the carry-save stage and the 22-bit add, the one-hot shift
+select and the saturation, the distance-2 select (forward_match_2 and
+hist2_sum), the port-0 select in the tap and the wire to din0.
 
-.. list-table:: Worst write path of each tap, run 040, ss_100C_1v60 (ns)
+The loop registers are clocked through the engine's clock gate. In these
+checks their clock arrives 0.30 ns to 0.51 ns after the SRAM's clk0, derate
+included. The reconvergence pessimism gives back 0.07 ns to 0.23 ns of it,
+and the rest is lost from the cycle. Tap 2 is the worst of the three mainly
+for this reason. Its logic is within 0.05 ns of tap 0's, but its clk0
+arrives earliest of the three and, unlike tap 0's, shares only the top of
+the tree with the loop's clock.
+
+.. list-table:: Worst write path of each tap, run 045, ss_100C_1v60 (ns)
    :header-rows: 1
 
    * - Stage
@@ -383,39 +392,46 @@ derate included, and that time is lost from the cycle.
      - ``u_tap1``
      - ``g_tap2.u_tap2``
    * - Launch clock at forward_match_1
-     - 3.359
-     - 3.416
-     - 3.428
+     - 3.954
+     - 3.958
+     - 3.956
    * - Clock to Q
-     - 0.910
-     - 0.791
-     - 0.740
+     - 0.788
+     - 0.949
+     - 0.692
    * - Logic and wires to din0
-     - 10.439 (34 cells)
-     - 10.687 (38 cells)
-     - 10.752 (35 cells)
+     - 10.231 (33 cells)
+     - 10.127 (32 cells)
+     - 10.370 (30 cells)
    * - Capture clock at clk0, less the period
-     - 2.984
-     - 3.208
-     - 3.053
-   * - Uncertainty and setup, less reconvergence pessimism
-     - 0.359
-     - 0.424
-     - 0.394
+     - 3.527
+     - 3.659
+     - 3.443
+   * - Reconvergence pessimism removed
+     - 0.225
+     - 0.072
+     - 0.072
+   * - Uncertainty and setup
+     - 0.503
+     - 0.503
+     - 0.503
    * - Slack
-     - +1.251
-     - +1.223
-     - +1.071
+     - +1.608
+     - +1.527
+     - +1.326
 
 The worst register path of every tap ends at hist2_sum, the distance-2
-result finished a cycle early. It starts at the wait stage's step T and
-runs through two adds in series, B = G_live + T and then the three-operand
-add from the last write, followed by the shift select and the saturation.
+result finished a cycle early. In taps 1 and 2 it starts at the wait
+stage's step T and runs through two adds in series, B = G_live + T and then
+the three-operand add with the last write's gain, followed by the shift
+select and the saturation. In tap 0 it starts at the last write's count,
+whose weight n selects the shifted gain, and synthesis has merged
+B = G_live + T into the same carry-save stage.
 
 The loop is not among the ten worst setup endpoints of the block. Its worst
-path (+1.071 ns in ``g_tap2.u_tap2``) is 0.22 ns better than the block's
-worst, and all ten are wide arithmetic in the update and tap engines, each
-with one cycle for a multiply and its sum or for a long carry chain.
+path (+1.326 ns in ``g_tap2.u_tap2``) is 0.095 ns better than the block's
+worst (+1.231 ns) and 0.044 ns better than the tenth. All ten are
+one-cycle multiplies.
 
 .. list-table:: Worst setup endpoints of the block at ss_100C_1v60 (ns)
    :header-rows: 1
@@ -425,52 +441,52 @@ with one cycle for a multiply and its sum or for a long carry chain.
      - Start
      - End
    * - 1
-     - +0.851
-     - ``g_tap2.u_tap2.u_update.term_num_q[2]``
-     - ``g_tap2.u_tap2.u_update.secant_num_q[31]``
+     - +1.231
+     - ``u_aligner.upd_ref0_i[0]``
+     - ``u_estimator.corr_ii[19]``
    * - 2
-     - +0.867
-     - ``g_tap2.u_tap2.u_engine.product_qi[0]``
-     - ``g_tap2.u_tap2.u_engine.psum_q[25]``
+     - +1.239
+     - ``g_tap2.u_tap2.u_update.project_i[2]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[26]``
    * - 3
-     - +0.934
-     - ``u_tap1.u_update.project_i[2]``
-     - ``u_tap1.u_update.read_product_q[27]``
+     - +1.256
+     - ``u_tap0.u_update.project_slope_i[0]``
+     - ``u_tap0.u_update.read_product_q[14]``
    * - 4
-     - +0.946
-     - ``g_tap2.u_tap2.u_update.term_num_q[2]``
-     - ``g_tap2.u_tap2.u_update.secant_num_q[30]``
+     - +1.257
+     - ``u_aligner.upd_ref0_i[0]``
+     - ``u_estimator.corr_ii[23]``
    * - 5
-     - +0.962
-     - ``u_tap0.u_update.delta_projection_i[1]``
-     - ``u_tap0.u_update.term_num_i[25]``
+     - +1.261
+     - ``g_tap2.u_tap2.u_update.project_i[2]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[24]``
    * - 6
-     - +0.980
-     - ``u_tap0.u_update.accept_ref_i[2]``
-     - ``u_tap0.u_update.project_q[3]``
+     - +1.261
+     - ``g_tap2.u_tap2.u_update.project_i[2]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[25]``
    * - 7
-     - +0.982
-     - ``g_tap2.u_tap2.u_update.project_q[0]``
-     - ``g_tap2.u_tap2.u_update.read_product_i[27]``
+     - +1.261
+     - ``g_tap2.u_tap2.u_update.project_i[2]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[28]``
    * - 8
-     - +0.983
-     - ``u_tap0.u_update.delta_projection_i[1]``
-     - ``u_tap0.u_update.term_num_i[28]``
+     - +1.270
+     - ``u_aligner.upd_ref0_i[0]``
+     - ``u_estimator.corr_ii[24]``
    * - 9
-     - +0.988
-     - ``u_tap0.u_update.delta_projection_i[1]``
-     - ``u_tap0.u_update.term_num_i[27]``
+     - +1.277
+     - ``u_tap0.u_update.project_i[1]``
+     - ``u_tap0.u_update.read_product_q[26]``
    * - 10
-     - +0.988
-     - ``g_tap2.u_tap2.u_engine.product_ii[0]``
-     - ``g_tap2.u_tap2.u_engine.psum_i[26]``
+     - +1.282
+     - ``g_tap2.u_tap2.u_update.project_i[2]``
+     - ``g_tap2.u_tap2.u_update.read_product_i[27]``
 
-Ranks 1 and 4 are the secant sum NUM_q of tap 2, where the 48-bit
-saturating add of the new term ends in a ripple of full adders. Ranks 2 and
-10 are tap 2's partial sum (E5), the sum of two of its 26-bit products. Ranks 3 and 7 are the step product s * q at A+1 in taps 1 and 2.
-Ranks 5, 8 and 9 are tap 0's secant term dG * conj(dq), and rank 6 is tap
-0's projection e * conj(r) with its shift and saturation at A. Every path
-of the list is between registers, so none of them rests on the SRAM model.
+Ranks 1, 4 and 8 are the estimator's correlation product corr_ii, the
+12-bit reference sample from the aligner (upd_ref0_i) times the 13-bit
+interpolated feedback. Ranks 2, 5, 6, 7 and 10 are tap 2's step product
+s * q at A+1 (read_product_i), and ranks 3 and 9 are the same product in
+tap 0 (read_product_q). Every path of the list is between registers, so none
+of them rests on the SRAM model.
 
 .. list-table:: Worst hold endpoints of the block at ff_n40C_1v95 (ns)
    :header-rows: 1
@@ -480,38 +496,40 @@ of the list is between registers, so none of them rests on the SRAM model.
      - Start
      - End
    * - 1
-     - +0.128
-     - ``obs_i[9]``
-     - ``u_aligner.u_fifo.in_i[9]``
+     - +0.126
+     - ``u_estimator.u_divider.remainder[16]``
+     - ``u_tap1.u_update.secant_num_q[25]/SCD``
    * - 2
-     - +0.133
-     - ``u_aligner.upd_ref2_q[11]``
-     - ``g_tap2.u_tap2.u_update.accept_ref_q[11]``
+     - +0.128
+     - ``u_uplink.stage_north_i0[5]``
+     - ``u_tap1.u_update.secant_terms[9]/SCD``
    * - 3
-     - +0.133
-     - ``obs_q[1]``
-     - ``u_aligner.u_fifo.in_q[1]``
+     - +0.129
+     - ``u_uplink.stage_north_q1[6]``
+     - ``u_tap0.u_update.secant_terms[13]/SCD``
    * - 4
-     - +0.136
-     - ``u_aligner.u_fifo.overflow_last``
-     - ``u_estimator.corr_qq[1]/SCD``
+     - +0.133
+     - ``u_uplink.stage_north_q0[13]``
+     - ``u_tap0.u_update.secant_terms[2]/SCD``
    * - 5
-     - +0.136
-     - ``obs_i[4]``
-     - ``u_aligner.u_fifo.in_i[4]``
+     - +0.133
+     - ``u_output.store_i[2][2]``
+     - ``u_output.store_i[6][4]/SCD``
 
-No loop path is among the five worst hold endpoints. Ranks 1, 3 and 5 are
-observation inputs into the FIFO's input registers, whose minimum input
-delay of zero is counted from the mean obs_clk arrival. Rank 2 is the
-aligner's reference sample into tap 2's accept register, and rank 4 is a
-scan hop into an estimator register's scan input, which is timed in
-functional mode as well. All five sit just under the 0.15 ns margin to
-which the layout's hold repair works.
+No loop path is among the five worst hold endpoints. All five are scan hops,
+a register's Q wired straight to the next register's scan input (SCD), which
+are timed in functional mode as well. Ranks 1 to 4 end at the secant sums
+and term counts of taps 1 and 0, whose clock comes through the update
+engine's clock gate and arrives 0.19 ns to 0.22 ns after the launching
+register's. Rank 5 is a hop inside the output buffer. All five sit just
+under the 0.15 ns margin to which the layout's hold repair works.
 
-The flow's final netlist leaves out the 146 antenna diodes that the
-extracted layout holds, so their pin load is missing on those nets, and
-the worst slacks still agree with sign-off's. The ECO revision, the
-typical corner and the scan shift mode were not timed by this step.
+The flow's final netlist leaves out the 154 antenna diodes that the
+extracted layout holds. Each corner's log reports them as SPEF instances
+that are not found (for example ``instance ANTENNA_92:DIODE not found``),
+so their pin load is missing on those nets, and the worst slacks still
+agree with sign-off's. The ECO revision, the typical corner and the scan
+shift mode were not timed by this step.
 
 Unit testbench
 --------------
