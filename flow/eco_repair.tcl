@@ -23,6 +23,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# In the late change, port nets and the cells on them stay as the base layout
+# has them, so both revisions keep the same pins, antenna figures and port
+# timing. The repair otherwise pads hold on ports that already meet it.
+if {[info exists ::env(HOLD_PORT_NETS)] && $::env(HOLD_PORT_NETS)} {
+  set port_cells 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_cells
+    }
+  }
+  puts "eco: $port_cells cells on port nets held"
+}
+
 # Nets whose loads miss the slew limit on their routed wires. Such a net has
 # been routed round a crowded channel, far longer than its pins are apart,
 # and would be routed round it again, so a repeater is put at the far corner
