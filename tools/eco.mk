@@ -123,7 +123,7 @@ ifeq ($(ECO_ROUTE),detailed)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	for corner in slow fast; do cp $(ECO_RESULTS)/eco_$$corner.spef $(ECO_RESULTS)/5_3_fillcell_$$corner.spef || exit 1; done
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl > $(ECO_LAYOUT)/eco_repair.log 2>&1 \
+	HOLD_PORT_NETS=1 $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl > $(ECO_LAYOUT)/eco_repair.log 2>&1 \
 		|| (tail -30 $(ECO_LAYOUT)/eco_repair.log; exit 1)
 	grep -E "^eco:|RSZ-00(34|36|38|39)|violations = " $(ECO_LAYOUT)/eco_repair.log | tail -8
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
