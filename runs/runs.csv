@@ -50,3 +50,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 043,sign-off groups,0.643,0.000,0.125,999,0,2566841,scratch,uplink channel 90 um wider from the east strip with the uplink pins and bands 20 um inside it: overflow 999 (2803 in run 040) with 332 in the uplink channel; slack electrical and clocks PASS; floorplan check PASS
 043g,sign-off groups,1.231,0.000,0.126,879,0,,scratch,"run 043 with SETUP_SLACK_MARGIN 0.95 for the repair after the tree and after global route: overflow 879; sign-off slack, electrical and clocks PASS; floorplan check PASS"
 044,equivalence (ECO netlist),,,,,,,bf4cccf,"ECO proof with the base synthesis stages as hints: 4 of 4 first tries EQUIVALENT in 244 to 331 s on a loaded machine (22 patched points left to the search); ECO stages alone: no answer in 600 s (96 points)"
+045,sign-off (make signoff --record),1.231,0.000,0.126,879,0,2581156,245ff6c,"closure changes (wider uplink channel, repair margin, guided ECO proof, density in sign-off, outline goal, loop timing, views): 12 of 13 steps passed; base and ECO SIGNOFF PASS with figures recorded (setup +1.231 / +1.095 ns; ECO 254 added 0 moved); both proofs at the first try; views FAILED on the LEF comparison (ECO padded hold on three uplink outputs)"
+047,CI (make test),,,,,,,245ff6c,".ci/run with an empty HOME beside run 045: 5 of 5 steps passed in 363 s"
