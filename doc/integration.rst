@@ -66,8 +66,10 @@ timed with a ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each
 output, so a chip net with a weaker driver or a larger load must be
 re-timed at the top.
 
-The uplink pins lie in line with the north-south channel between two tap
-columns, so the chip's uplink bus should cross the block at that channel.
+The uplink pins lie on the stretch from x = 1,856.8 to 2,223.4 um, 20 um
+inside the north-south channel between the tap 1 and tap 0 columns
+(x = 1,836.78 to 2,243.42 um), so the chip's uplink bus should cross the
+block there.
 Each bit passes two registers on core_clk, the first by the south pins and
 the second by the north pins (since run 040; the floorplan check holds each
 stage within 60 um of its edge).
@@ -102,7 +104,7 @@ clock pins run at 50 ns.
 
 Each clock has its own tree inside the block, built from its pin, so every
 register sees the edge well after the pin does. ``make port-clocks`` measured
-this insertion delay on run 040's base layout, from the clock pin to the
+this insertion delay on run 045's base layout, from the clock pin to the
 clock pin of every register of that clock (late arrival with the 5% derate,
 in ns):
 
@@ -117,36 +119,38 @@ in ns):
      - ff mean
      - ff max
    * - core_clk
-     - 3.101
-     - 3.298
-     - 3.531
-     - 1.160
-     - 1.230
-     - 1.280
+     - 3.594
+     - 3.817
+     - 3.979
+     - 1.323
+     - 1.418
+     - 1.471
    * - obs_clk
-     - 0.936
-     - 0.946
-     - 0.952
-     - 0.372
-     - 0.377
-     - 0.381
+     - 0.795
+     - 0.807
+     - 0.817
+     - 0.316
+     - 0.321
+     - 0.325
    * - reg_clk
-     - 0.692
-     - 0.710
-     - 0.719
-     - 0.270
-     - 0.288
-     - 0.294
+     - 0.755
+     - 0.767
+     - 0.772
+     - 0.301
+     - 0.307
+     - 0.311
 
-The ECO revision's figures are within 10 ps of these (core_clk reaches
-3.541 ns at ss). Within one port group the registers spread by 0.167 ns at
-most (tx_in at ss), and the implementation notes give every group.
+The same report on the ECO revision as released is within 6 ps of these,
+except for the latest core_clk register, which the edge reaches at 4.013 ns
+(ss) and 1.485 ns (ff). Within one port group the registers spread by
+0.167 ns at most (tx_in at ss, 0.173 ns in the ECO revision), and the
+implementation notes give every group.
 
 The chip's tree must treat each clock pin of the block as a sink that
 already carries the mean insertion delay. The edge has to reach core_clk
-about 3.30 ns (ss) or 1.23 ns (ff) before it reaches the chip's own
+about 3.82 ns (ss) or 1.42 ns (ff) before it reaches the chip's own
 registers that exchange data with the block, and obs_clk and reg_clk
-0.95 and 0.71 ns (ss) before theirs, so that both ends of each port path are
+0.81 and 0.77 ns (ss) before theirs, so that both ends of each port path are
 clocked together. The timing models carry this delay as min and max
 clock-tree-path arcs on each clock pin, for a tree builder that balances
 against them. A chip that balances to the clock pin instead fails hold on
@@ -165,7 +169,8 @@ the register with its arrival at ss. For example, the 5.3 ns input budget of
 tx_in means that data launched by a chip register clocked in balance with
 the block's registers must be valid at the tx_in pins within 5.3 ns of that
 edge, and ``-min 0.0`` means it must not change before the edge. The
-reference registers chosen on run 040's layouts at ss are:
+reference registers chosen at ss on run 045's base layout and on the ECO
+revision as released are:
 
 .. list-table::
    :header-rows: 1
@@ -174,22 +179,24 @@ reference registers chosen on run 040's layouts at ss are:
      - Base revision
      - ECO revision
    * - core_clk
-     - ``g_tap2.u_tap2.u_update.term_den[2]$_DFF_PP0_/CLK`` (3.298 ns)
-     - ``g_tap2.u_tap2.u_engine.product_qq[1]$_DFF_P_/CLK`` (3.300 ns)
+     - ``u_estimator.side[11]$_DFF_PP0_/CLK`` (3.816 ns)
+     - ``u_output.round_i[11]$_DFF_P_/CLK`` (3.822 ns)
    * - obs_clk
-     - ``u_aligner.u_fifo.memory[2][3]$_DFFE_PP_/CLK`` (0.946 ns)
+     - ``u_aligner.u_fifo.memory[14][13]$_DFFE_PP_/CLK`` (0.807 ns)
      - the same
    * - reg_clk
-     - ``u_regs.u_front.held_wdata[16]$_DFFE_PP_/CLK`` (0.710 ns)
+     - ``u_regs.u_front.held_wdata[19]$_DFFE_PP_/CLK`` (0.768 ns)
      - the same
 
 The block's own SDC picks the register again in every session, from that
-session's parasitics. With sign-off's own extraction in run 040 it chose
-``u_tap0.u_update.term_num_q[10]`` for core_clk, and at the ff corner it can
+session's parasitics. With sign-off's own extraction in run 045 it chose
+``u_aligner.history[49][17]`` for core_clk and
+``u_regs.u_front.held_wdata[15]`` for reg_clk, and at the ff corner it can
 choose another register too. On the base layout at ff with the min
 extraction, the hand-off SDC's worst port slacks (ports only) differed from
-the block SDC's by 6.7 ps at most on core_clk ports, 1.5 ps on obs_clk ports
-and 0.2 ps on reg_clk ports (functional mode, one run on run 040's views).
+the block SDC's by 29.1 ps at most on core_clk ports, 0.3 ps on obs_clk
+ports and 1.4 ps on reg_clk ports (functional mode, one OpenSTA run on run
+045's base views).
 At ss with the max extraction, where the hand-off SDC was resolved, they are
 equal.
 
@@ -296,11 +303,11 @@ them, because the block's static IR-drop figure was taken with a source at
 each. Each SRAM draws its own supply from the met4 ring that the met5
 straps cross.
 
-With every strap end as an ideal source and each SRAM at 5 mW, run 040's
-sign-off read a drop of 0.43% of VDD on VDD and 0.39% on VSS, about a
-seventh of the specification's 3% per rail. Drops at the two levels add, so
-the chip's grid from its bumps to the strap ends may drop at most 2.57% on
-VDD and 2.61% on VSS if the total is held to 3%. A chip that feeds fewer
+With every strap end as an ideal source and each SRAM at 5 mW, run 045's
+sign-off read a drop of 0.38% of VDD on VDD and 0.35% on VSS, about an
+eighth of the specification's 3% per rail. Drops at the two levels add, so
+the chip's grid from its bumps to the strap ends may drop at most 2.62% on
+VDD and 2.65% on VSS if the total is held to 3%. A chip that feeds fewer
 strap ends, one edge only for example, raises the block's own drop. That
 case has not been analysed.
 
@@ -326,49 +333,50 @@ north edges). Both revisions have the same pins.
    * - tx_in_i, tx_in_q, tx_in_valid, tx_in_ready
      - west
      - met3
-     - 65.62 to 185.30
+     - 19.38 to 657.22
    * - core_clk
      - west
      - met3
-     - 797.30
+     - 810.90
    * - scan_en
      - west
      - met3
-     - 937.38
+     - 1,110.10
    * - reg_clk, reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
      - west
      - met3
-     - 1,420.18 to 1,626.90
+     - 1,316.82 to 1,836.34
    * - obs_clk, obs_valid, obs_i, obs_q
      - west
      - met3
-     - 1,768.34 to 1,874.42
+     - 1,802.34 to 1,874.42
    * - test_mode, reg_rst_n, core_rst_n, obs_rst_n
      - west
      - met3
-     - 1,837.70 to 1,863.54
+     - 1,839.06 to 1,866.26
    * - scan_in[7:0], scan_out[7:0]
      - west
      - met3
-     - 45.22 to 1,841.78, among the groups above
+     - 49.30 to 1,841.78, among the groups above
    * - tx_out_i, tx_out_q, tx_out_ready, tx_out_valid
      - east
      - met3
-     - 35.70 to 105.06
+     - 8.50 to 47.94
    * - ul_in_*
      - south
      - met2
-     - 1,849.43 to 2,134.63
+     - 1,859.55 to 2,209.15
    * - ul_out_*
      - north
      - met2
-     - 1,858.63 to 2,141.99
+     - 1,869.67 to 2,221.11
    * - VDD, VSS
      - west and east
      - met5
      - 36.48 to 1,862.08, one strap every 27.2 um
 
-Exact pin shapes are in the LEF.
+East of the tap 0 column, the strip that holds the output buffer beside the
+tx_out pins is 68.5 um wide. Exact pin shapes are in the LEF.
 
 Instances for the floorplan
 ---------------------------
@@ -415,11 +423,14 @@ part of the hand-off.
 The flow extracts the routed stage with the kit's max and min rules only.
 For the tt model the views step extracts the same stage with the kit's
 nominal rules, in the same way (``flow/extract_typical.tcl``). Done with the
-max rules once on run 040's base layout, that extraction gave the flow's max
-SPEF again, except for the last digit of some values and the numbering of
-some inner nodes on 14,894 of its 5.0 million lines. The flow's own final
-SPEF, which the platform's extraction rules make with less capacitance on
-long nets, is not handed off.
+max rules once on run 045's base layout, that extraction gave every net the
+same total capacitance as the flow's max SPEF, apart from the last digit on
+three nets. It differed on 12,144 of the 4.9 million lines, in 1,464 nets.
+In 218 of them the wire was cut into different pieces, which moved one
+net's total resistance by 1.1% and every other's by 0.34% at most, and in
+the rest the coupling capacitance was shared differently between the nodes.
+The flow's own final SPEF, which the platform's extraction rules make with
+less capacitance on long nets, is not handed off.
 
 Each timing model is written in a session of its own with only that
 corner's libraries and parasitics loaded (``flow/write_views.tcl``), because
@@ -447,17 +458,22 @@ hand-off SDC printed. The LEFs of the two revisions are compared by
 ``flow/compare_lef.py``, which fails on any difference in pins, outline or
 obstructions.
 
-On run 040's layouts (``make handoff`` with the VIEWS_* folders pointing
-at that build), both revisions' views were written in 5 minutes on 4
-threads. Both hand-off SDCs of each revision gave the same slacks as the
-block SDC on all 36 buses and 9 clock pairs, and OpenSTA printed no warning
-while reading them. The two LEFs matched in 314
-pins, the outline and 8 obstruction shapes. The same step checks that each
-comparison fails on a doctored copy. With tx_in_valid's pin moved to met2
-the LEF comparison failed on that pin, and with the tx_in input budget
-raised from 5.3 to 5.4 ns the slack comparison failed on tx_in_i, tx_in_q,
-tx_in_valid and tx_out_ready, 0.1 ns each. No chip-level timing, LVS or
-IR-drop analysis has been run against these views.
+The ECO revision as released was made again on run 045's base layout after
+that run, with a repair that keeps the port nets and their cells as the
+base layout has them. The views step on that build wrote both revisions'
+views in about three minutes on 4 threads, and its base views are identical
+to run 045's. Both hand-off SDCs of each revision gave the same slacks as
+the block SDC on all 36 buses and 9 clock pairs, and OpenSTA printed no
+warning while reading them. The two LEFs matched in 314 pins, the outline
+and 8 obstruction shapes. In run 045 itself they differed in the antenna
+diffusion area of ul_out_i1[0], one of three uplink outputs where the ECO's
+repair had put a hold buffer between the port's own buffer and the pin.
+The same step checks that each comparison fails on a doctored copy. With
+tx_in_valid's pin moved to met2 the LEF comparison failed on that pin, and
+with the tx_in input budget raised from 5.3 to 5.4 ns the slack comparison
+failed on tx_in_i, tx_in_q, tx_in_valid and tx_out_ready, 0.1 ns each. No
+chip-level timing, LVS or IR-drop analysis has been run against these
+views.
 
 Choosing a revision
 -------------------
@@ -469,8 +485,10 @@ UPDATE_CONTROL (see the ECO notes). Its reset value 0 turns the check off,
 so the ECO revision behaves as the base revision until software writes the
 field. The ECO revision is the one to take once the radio customer has
 approved the change after PA characterization, and the base revision
-otherwise. Both are signed off (run 040), with setup slacks of +0.851 ns
-(base) and +0.710 ns (ECO) and hold slack of +0.128 ns in both.
+otherwise. The base revision's sign-off in run 045 gave a setup slack of
++1.231 ns at ss and a hold slack of +0.126 ns at ff. The sign-off figures of
+the ECO revision are in the table of targets and results in the README and
+in the Release 1.0 notes.
 
 Take all the views of one revision from its own folder. The netlists,
 parasitics and models differ between the revisions, and so do the hand-off

@@ -25,11 +25,11 @@ with no item. The ECO proof answered at its first try, as did the proof of
 the base final netlist.
 
 The views step failed. The two revisions' LEFs differ in one attribute of
-three uplink outputs: the ECO's repair after routing had padded hold on
-ul_out_i1[0], ul_out_i1[4] and one more output that already met it, with a
-hold buffer between the port's own buffer and the pin (``hold40381`` to
-``hold40383``, none of them in the base layout). The pin's antenna diffusion
-area then reads 0.3406 in place of 0.4455 um2, so a chip built with the base
+one uplink output. The ECO's repair after routing had padded hold on three
+uplink outputs that already met it (``hold40381`` to ``hold40383``, none of
+them in the base layout), and on ul_out_i1[0] the new buffer sat between the
+port's own buffer and the pin. That pin's antenna diffusion area then reads
+0.3406 in place of 0.4455 um2, so a chip built with the base
 LEF would have seen more protection on that pin than the ECO gives it. The
 ECO's repair now holds every port net and the cells on it
 (``HOLD_PORT_NETS`` in ``flow/eco_repair.tcl``, set by the ECO alone), so
@@ -79,8 +79,10 @@ Coverage (99.6% of lines, 98.3% of branches), mutants (29 of 30 and 19 of
 figures and the synthesized cell count (58,348) are unchanged from run 040.
 The routed loop timing step agreed with sign-off to 0.1 ps, and its tables
 are in ``doc/update_loop.rst``. The port register report gave core_clk
-3.62 to 3.86 ns at ss (3.10 to 3.53 ns in run 040) and 1.34 to 1.43 ns at
-ff, with the largest spread in a port group 0.167 ns (tx_in, ss).
+3.59 to 3.98 ns at ss over all its registers (3.10 to 3.53 ns in run 040),
+3.62 to 3.86 ns at its port registers, and 1.34 to 1.43 ns at the port
+registers at ff, with the largest spread in a port group 0.167 ns (tx_in,
+ss). Why the tree got about 0.5 ns longer was not examined.
 
 Not checked in this run: the record check (run 046 runs against this
 record), the views of a passing LEF comparison, and the floorplan check of
