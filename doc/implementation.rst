@@ -420,27 +420,29 @@ from its register in a scratch copy of the base database
 on it and names that port. It does not judge the figures against a limit:
 the port budgets and the skew at the port registers are sign-off's checks.
 
-On run 040's base layout (uplink stages in their bands) it read, at ss::
+On run 045's base layout (the wider uplink channel of run 043) it read, at
+ss::
 
     group   dir    clock      regs  late min late mean late max  early min  spread   offset
-    obs     input  obs_clk      25    0.936    0.938    0.942    0.846    0.007   -0.008
-    reg     output reg_clk      33    0.710    0.715    0.719    0.642    0.009    0.005
-    reg     input  reg_clk      42    0.701    0.706    0.711    0.634    0.010   -0.004
-    tx_in   input  core_clk     25    3.139    3.153    3.307    2.840    0.167   -0.144
-    tx_in   output core_clk      1    3.139    3.139    3.139    2.840    0.000   -0.158
-    tx_out  output core_clk     29    3.248    3.262    3.273    2.939    0.025   -0.035
-    tx_out  input  core_clk     42    3.248    3.265    3.273    2.939    0.025   -0.032
-    ul_in   input  core_clk     66    3.260    3.275    3.285    2.949    0.025   -0.023
-    ul_out  output core_clk     66    3.272    3.321    3.343    2.961    0.070    0.024
+    obs     input  obs_clk      25    0.797    0.802    0.808    0.721    0.011   -0.005
+    reg     output reg_clk      33    0.770    0.771    0.772    0.696    0.002    0.003
+    reg     input  reg_clk      42    0.755    0.765    0.771    0.683    0.016   -0.002
+    tx_in   input  core_clk     25    3.696    3.732    3.863    3.344    0.167   -0.084
+    tx_in   output core_clk      1    3.734    3.734    3.734    3.378    0.000   -0.082
+    tx_out  output core_clk     29    3.617    3.720    3.730    3.273    0.113   -0.097
+    tx_out  input  core_clk     42    3.617    3.721    3.730    3.273    0.113   -0.096
+    ul_in   input  core_clk     66    3.627    3.642    3.650    3.282    0.023   -0.175
+    ul_out  output core_clk     66    3.669    3.779    3.828    3.320    0.159   -0.038
 
-and over every register, core_clk 3.101 to 3.531 ns (8,624 clock pins, the
-SRAMs' included), obs_clk 0.936 to 0.952 ns and reg_clk 0.692 to 0.719 ns.
-At ff the insertion is 1.16 to 1.28 ns on core_clk and the largest group
-spread 0.039 ns (tx_in). The ECO revision's figures differ by 10 ps at
-most. The faulty copy failed with ``FAIL input port tx_in_valid reaches no
-register``. On run 038's layout, before the bands, the uplink groups had
-spreads of 0.200 and 0.201 ns at ss and core_clk spanned 3.235 to 3.491
-ns. The bands gather each uplink stage's registers in one place, so their
-spread fell, while the spread over every core_clk register widened to 0.430
-ns (the tree now also reaches the two edge bands); sign-off's port skew rose
-from 0.152 to 0.229 ns and its clock checks pass.
+and over every register, core_clk 3.594 to 3.979 ns (8,624 clock pins, the
+SRAMs' included), obs_clk 0.795 to 0.817 ns and reg_clk 0.755 to 0.772 ns.
+At ff the port registers of core_clk see 1.334 to 1.432 ns and the largest
+group spread is 0.046 ns (tx_in). In the ECO revision of run 045 core_clk's
+latest register is at 4.013 ns and the largest group spread 0.173 ns
+(tx_in); the other figures are within 6 ps of the base's. The faulty copy
+failed with ``FAIL input port tx_in_valid reaches no register``. In run 040,
+before the wider channel, core_clk spanned 3.101 to 3.531 ns over every
+register and the largest group spread was also 0.167 ns (tx_in). On run
+038's layout, before the uplink bands, the uplink groups had spreads of
+0.200 and 0.201 ns at ss. Sign-off's port skew was 0.152 ns in run 038,
+0.229 ns in run 040 and 0.181 ns in run 045, and its clock checks pass.
