@@ -67,6 +67,47 @@ as the ECO proof's hints. The second ladder brought no gain, so it was not
 added. The proof keeps its four tries of 600 s. The views step no longer
 reruns the ECO, so the ECO netlist is proved once in ``make signoff``.
 
-Not checked here: tries on an unloaded machine, and the step inside a
-clean ``make signoff``, whose tries the records of the following sign-off
-runs give.
+Later tries
+-----------
+
+The guided proof was then run on two more ECO netlists: run 045's, and the
+one made after the ECO's repair learned to hold the port nets (run 045's
+record), which differs from it by a few hold buffers and is the netlist of
+run 046.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Where
+     - Outcome
+   * - run 045
+     - run 045's ECO step (first try)
+     - EQUIVALENT in 189 s
+   * - run 046
+     - ``make -f tools/eco.mk eco`` on run 045's base, alone
+     - try 1 no answer at 600 s (838 points), try 2 EQUIVALENT in about 210 s
+   * - run 046
+     - beside that build's views step and a second proof
+     - no answer at 600 s (344 points)
+   * - run 045
+     - the same, at the same time
+     - no answer at 600 s (513 points)
+   * - run 046
+     - one try of 2,400 s at low priority, beside run 046
+     - no answer (81 points)
+   * - run 046
+     - run 046's ECO step (first try)
+     - EQUIVALENT
+
+In every try the ladder settled all but the same 22 patched points. What
+happens next is random: in 9 of 13 tries the search decided them within
+331 s, and in the other four it grew to hundreds of undecided points,
+among them the loops' shadow write data, and did not come back, even in
+2,400 s. So the hints remove the multipliers from the search, but they do
+not make the ECO proof answer at its first try every time. Both clean
+``make signoff`` runs since the change (045 and 046) answered at the first
+try, and the step keeps its four tries. This stays an open item: a proof of
+the patched cones that does not depend on the search, such as the split
+that proves the unchanged logic against the base final netlist and the
+patched cones alone against the patched RTL, was not built.
