@@ -14,12 +14,14 @@ EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print("
 .PHONY: placed-equiv
 
 # eqcheck's search is randomized, and on the same job it sometimes stays on
-# a path that runs out of any budget (see doc/implementation.rst, run 035):
-# a try that gives no answer (exit 2) is repeated with a new search, up to
-# EQUIV_TRIES tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
-# certificate, passes; a difference (exit 1) or a refusal stops at once, and
-# the last try's status is the step's.
-EQUIV_TRIES ?= 4
+# a path that runs out of any budget (see doc/implementation.rst, run 035, and
+# runs 044 and 048): the tries of a round run side by side, each on its own
+# path (tools/equiv_tries.sh), and a round whose tries all end without an
+# answer (exit 2) is followed by the next, up to EQUIV_ROUNDS rounds of
+# EQUIV_PARALLEL tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
+# certificate, passes; a difference (exit 1) or a refusal stops at once.
+EQUIV_PARALLEL ?= 3
+EQUIV_ROUNDS ?= 2
 EQUIV_BUDGET_S ?= 600
 
 # The synthesis run's inner stages (synth.tcl writes them with -stages) guide
@@ -48,8 +50,4 @@ placed-equiv:
 		$(EQUIV_ROOT)/tools/placed_equiv.yaml > $(EQUIV_DIR)/job.yaml
 	$(if $(EQUIV_HINTS),test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }; \
 		cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages; echo "hints: ['in/stages']" >> $(EQUIV_DIR)/job.yaml)
-	cd $$(realpath $(EQUIV_DIR)) && for try in $$(seq 1 $(EQUIV_TRIES)); do \
-		eqcheck --config job.yaml > eqcheck_$$try.log 2>&1; status=$$?; \
-		echo "try $$try of $(EQUIV_TRIES), exit $$status: $$(tail -n 1 eqcheck_$$try.log | cut -c1-400)"; \
-		[ $$status -eq 2 ] || break; \
-	done; cp eqcheck_$$try.log eqcheck.log; exit $$status
+	bash $(EQUIV_ROOT)/tools/equiv_tries.sh $(EQUIV_DIR) $(EQUIV_PARALLEL) $(EQUIV_ROUNDS)
