@@ -111,3 +111,76 @@ try, and the step keeps its four tries. This stays an open item: a proof of
 the patched cones that does not depend on the search, such as the split
 that proves the unchanged logic against the base final netlist and the
 patched cones alone against the patched RTL, was not built.
+
+Tries in the session after run 046
+----------------------------------
+
+Run 046's ECO job (its reference, netlist and base stages, from its build)
+was run again, alone on the machine at first and beside each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Tries
+     - Outcome
+   * - as in the step (4 threads, 600 s), three side by side
+     - 3
+     - no answer (742, 810 and 798 points undecided)
+   * - 1 thread, 1,500 s, two side by side
+     - 2
+     - EQUIVALENT in 557 s; no answer at 1,492 s
+   * - 8 threads, 900 s
+     - 1
+     - no answer (275 points)
+
+With the earlier tries, run 046's netlist answered in 3 of 11 tries (its
+own run's first try among them), and the guided proof in 10 of 19 tries on
+the three ECO netlists. More threads or a longer budget did not change the
+outcome: a try that has not answered by about 560 s does not answer.
+
+What the reports show
+~~~~~~~~~~~~~~~~~~~~~
+
+Every try that gave no answer, and none that answered, reports the same 22
+registers of the reference without a partner::
+
+    diagnosis: registers without partner (none found): golden _4966_[0], golden _4966_[1] ... and 18 more
+
+``_4966_`` and ``_4967_`` are tap 0's ``psum_i`` and ``psum_q`` registers in
+the reference; bits 10 to 0 have no partner. The output buffer rounds with
+``(value + 2048) >> 12``, and 2048 has no bits below bit 11, so those bits
+never carry into a bit that is kept: no output shows them. The synthesis
+removed them (the netlist has ``psum_i[11]`` to ``[28]`` in tap 0 and all 29
+bits in taps 1 and 2), while the reference, which is written unoptimised,
+keeps them. In the tries that fail, the undecided points then spread from
+the 22 patched points to the shadow SRAMs' write data (``din0``) and the
+loops' history gains, the data that the patched write enable guards.
+The checker's report of what stays open, on the job with both ladders, proved 37,182 of 37,302
+goals and listed the same 22 registers and, as not decided, 60 bits of
+shadow write data and the next state of the six history gain words.
+
+Other jobs tried
+~~~~~~~~~~~~~~~~
+
+* A split into two proofs through the ECO synthesis netlist: the patched
+  RTL against the ECO synthesis netlist, with the ECO synthesis's own
+  stages, was EQUIVALENT in 24.5 s; the ECO final netlist against the ECO
+  synthesis netlist (gate to gate, no hints) gave no answer at 600 s, with
+  93 points of tap 2's projection registers (``project_i``, 7,077 gates
+  over 49 inputs) undecided. The two synthesis runs map tap 2's projection
+  multiplier differently, and only the RTL's ladders link the two, so
+  neither half closes the other's gap.
+* The split that proves the unchanged logic against the base final netlist
+  and the patched cones alone against the patched RTL needs cut points or a
+  proof of chosen points; the checker's job keys, as its ``--help`` lists
+  them, have neither, and it was not built.
+* ``search: moved`` was refused ("the registers are not those of the
+  golden moved over like gates").
+* ``mode: replace`` (one way, the candidate from its first frame), the mode
+  that the synthesis tool's reference help shows, with 2 threads, beside
+  the two runs: no answer after about 1,080 s, when it was stopped.
+
+The step now runs three tries side by side in each of two rounds (run
+048's record). That shortens the wait and raises the odds, but the ECO
+proof still rests on where the search starts, and this item stays open.
