@@ -102,9 +102,11 @@ revisions.
 Open and not checked
 --------------------
 
-``signoff/pending`` is empty. Closure still needs a second clean ``make
-signoff`` in a row that passes every step (run 045 failed its views step,
-since mended). The README lists the open items and known
+``signoff/pending`` is empty. After the release, two clean ``make
+signoff`` runs of commit de4b7ad (runs 048 and 049), which changes only how
+the equivalence steps run their tries, passed every step and rebuilt this
+release's final layouts byte for byte; run 048's ECO proof answered only in
+its second round of tries. The README lists the open items and known
 weaknesses: the equivalence checker's randomized search on the ECO's
 patched points, the one placement seed behind the wider uplink channel, the
 review case E2 bound check that only the project's own bench runs hold, the

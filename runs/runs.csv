@@ -54,3 +54,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 047,CI (make test),,,,,,,245ff6c,".ci/run with an empty HOME beside run 045: 5 of 5 steps passed in 363 s"
 046,sign-off (make signoff --release),1.231,0.000,0.126,879,0,2581156,3298cc6,"release run: 14 of 14 steps passed; base and ECO SIGNOFF PASS under the release bars with record checks against run 045; base DEF identical to run 045; ECO 254 added 0 moved, setup +1.095 ns; both proofs at the first try; views with matching LEFs"
 048,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,de4b7ad,"clean checkout, against run 045's record: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 2 (the three tries of round 1 gave no answer, two of three in round 2 answered in about 270 s); base final proof in round 1 (29 s)"
+049,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,de4b7ad,"second clean checkout, against run 045's record, beside run 048 until 15:45: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to runs 046 and 048; ECO proof answered in round 1 (207 s); base final proof in round 1"

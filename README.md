@@ -35,6 +35,13 @@ figures equal those of run 045, which recorded them in
 the kit's typical-only timing view and the specification's 5 mW per macro,
 so they are estimates.
 
+Two later clean checkouts of commit de4b7ad, which changes only how the
+equivalence steps run their tries, passed all 14 steps of `make signoff
+THREADS=8` against the same record: run 048 (14:05 to 15:45) and run 049
+(14:40 to 16:20), side by side. Both rebuilt the base and ECO final
+layouts of run 046 byte for byte, so the figures below stand for them too.
+Their ECO proofs did not both answer at the first try (see the open items).
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +1.231 ns | run 046 |
@@ -87,9 +94,11 @@ step.
 
 Open items and known weaknesses:
 
-- Closure is not complete: run 045 failed its views step (since mended) and
-  run 046 passed every step, so two clean `make signoff` runs in a row that
-  pass every step are still to be shown.
+- Closure: runs 048 and 049, two clean `make signoff` runs of one commit,
+  each passed every step with SIGNOFF PASS for both revisions. But the
+  ECO's equivalence step passed in run 048 only in its second round of
+  tries, so a clean run still passes that step by the search's chance
+  (next item).
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 29 ps on core_clk ports
@@ -113,14 +122,21 @@ Open items and known weaknesses:
   (`[decks] density = true`), measures the clear area of each layer over the
   whole layout only (no windows, no minimum metal density). The SRAMs are
   black boxes in DRC and LVS.
-- The equivalence checker's search is randomized. The ECO's proof now takes
-  the base synthesis's stages as hints, whose ladder settles every unchanged
-  point, but the search on the 22 patched points (the shadow and count
-  SRAMs' chip selects and what follows them) still runs out of its 600 s in
-  some tries: 9 of 13 tries answered, the first try of both clean `make signoff` runs since among them, and four ran out, one of them even with 2,400 s (run 044). Every equivalence step repeats a try
-  without an answer, up to four tries of 600 s, and only a checked
-  certificate passes ([tools/README.rst](tools/README.rst)), so `make
-  signoff` passes this step only when one of its tries answers.
+- The equivalence checker's search is randomized, and the ECO's proof
+  does not answer at every try. Its hints (the base synthesis's stages)
+  settle every unchanged point and leave the 22 patched points (the shadow
+  and count SRAMs' chip selects and what follows them) to the search. The
+  guided proof answered in 10 of 19 single tries (run 044's record, the
+  first tries of runs 045 and 046 among them); run 049 answered in its
+  first round of three tries side by side, while in run 048 the first
+  round gave no answer and the second answered. Every failing try
+  lists 22 registers of the reference without a partner: tap 0's rounding
+  bits 10 to 0 of the I and Q sums, which no output shows and which the
+  synthesis removed; the undecided points then spread to the shadow write
+  data. More threads, a longer budget, a mode of one way and a split
+  through the ECO synthesis netlist did not cure it (run 044's record). The
+  step now runs three tries side by side in each of two rounds, and only a
+  checked certificate passes ([tools/README.rst](tools/README.rst)).
 - The wider uplink channel was judged on one placement seed, and the
   widest crossing in it still carries more wires than its tracks
   (review F1 in [doc/design_review.rst](doc/design_review.rst)).
