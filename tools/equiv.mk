@@ -20,9 +20,15 @@ EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print("
 # answer (exit 2) is followed by the next, up to EQUIV_ROUNDS rounds of
 # EQUIV_PARALLEL tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
 # certificate, passes; a difference (exit 1) or a refusal stops at once.
+# A try either answers within minutes or not at all: every ECO try at 4
+# threads that answered did so in 179 to 331 s, on a loaded machine too,
+# and none that had not answered by 450 s answered later, at budgets of up
+# to 2,400 s (runs 044 and 050; one try at 1 thread answered at 557 s). So a
+# round ends at 450 s, and three rounds fit in about the time of two rounds
+# of 600 s, with three chances in place of two.
 EQUIV_PARALLEL ?= 3
-EQUIV_ROUNDS ?= 2
-EQUIV_BUDGET_S ?= 600
+EQUIV_ROUNDS ?= 3
+EQUIV_BUDGET_S ?= 450
 
 # The synthesis run's inner stages (synth.tcl writes them with -stages) guide
 # the search from the RTL to the netlist; the checker believes nothing in them.
