@@ -55,3 +55,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 046,sign-off (make signoff --release),1.231,0.000,0.126,879,0,2581156,3298cc6,"release run: 14 of 14 steps passed; base and ECO SIGNOFF PASS under the release bars with record checks against run 045; base DEF identical to run 045; ECO 254 added 0 moved, setup +1.095 ns; both proofs at the first try; views with matching LEFs"
 048,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,de4b7ad,"clean checkout, against run 045's record: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 2 (the three tries of round 1 gave no answer, two of three in round 2 answered in about 270 s); base final proof in round 1 (29 s)"
 049,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,de4b7ad,"second clean checkout, against run 045's record, beside run 048 until 15:45: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to runs 046 and 048; ECO proof answered in round 1 (207 s); base final proof in round 1"
+050,equivalence (ECO netlist),,,,,,,7ddae61,"run 046's ECO job by hand: 6 of 9 plain tries answered (167 to 228 s); reference without tap 0's unread sum bits 4 of 6; spare-unread key and paired registers refused or undecided; like-built proof synthesis 0 of 3; kept certificate 215 MB; tries part at the search's random candidate relations"
+051a,global route,1.071,,0.150,2175,,,50e21a9,"floorplan before the wider uplink channel, repair margin 0.95 ns, placement seed 1"
+051b,global route,1.225,,0.150,1515,,,50e21a9,"floorplan before the wider uplink channel, repair margin 0.95 ns, placement seed 2"
+051c,global route,1.160,,0.150,1576,,,50e21a9,"floorplan before the wider uplink channel, repair margin 0.95 ns, placement seed 3"
+051d,global route,-0.447,,0.150,3955,,,7ddae61,"signed-off floorplan, placement seed 2: tap 2's update logic spread into the north-west corner; worst path in tap 2's update loop"
+051e,global route,1.154,,0.150,1161,,,7ddae61,"signed-off floorplan, placement seed 3"

@@ -125,21 +125,31 @@ Open items and known weaknesses:
 - The equivalence checker's search is randomized, and the ECO's proof
   does not answer at every try. Its hints (the base synthesis's stages)
   settle every unchanged point and leave the 22 patched points (the shadow
-  and count SRAMs' chip selects and what follows them) to the search. The
-  guided proof answered in 10 of 19 single tries (run 044's record, the
-  first tries of runs 045 and 046 among them); run 049 answered in its
-  first round of three tries side by side, while in run 048 the first
-  round gave no answer and the second answered. Every failing try
-  lists 22 registers of the reference without a partner: tap 0's rounding
-  bits 10 to 0 of the I and Q sums, which no output shows and which the
-  synthesis removed; the undecided points then spread to the shadow write
-  data. More threads, a longer budget, a mode of one way and a split
-  through the ECO synthesis netlist did not cure it (run 044's record). The
-  step now runs three tries side by side in each of two rounds, and only a
-  checked certificate passes ([tools/README.rst](tools/README.rst)).
+  and count SRAMs' chip selects and what follows them) to the search. On
+  run 046's netlist it answered in 9 of 20 single tries (runs 044 and 050),
+  every answer at 4 threads within 331 s, and no try that had not answered
+  by 450 s answered later. Run 050 found where the tries part: in the
+  candidate relations that the search draws from a random simulation (5 or
+  9 kept in tries that answered, 99 in one that did not), which no key of
+  the job seeds or steers. Tap 0's 22 unread sum bits, which every failing
+  try names, are not the cause: a reference without them still failed in 2
+  of 6 tries. The checker's key for registers that nothing shows, registers
+  paired one to one, a proof synthesis built like the base one, and a kept
+  certificate (215 MB) did not serve either (run 050's record). Since
+  commit 69b69e7 the step runs up to three rounds of three tries side by
+  side, each ending at 450 s, and only a checked certificate passes
+  ([tools/README.rst](tools/README.rst)); it still passes by the search's
+  chance.
 - The wider uplink channel was judged on one placement seed, and the
   widest crossing in it still carries more wires than its tracks
-  (review F1 in [doc/design_review.rst](doc/design_review.rst)).
+  (review F1 in [doc/design_review.rst](doc/design_review.rst)). Run 051
+  took the floorplans before and after that change to global route at
+  three placement seeds: the change lowered the overflow at seeds 1 and 3
+  and raised it at seed 2, from 1,515 to 3,955 tracks, where setup also
+  fails by 0.447 ns in tap 2's update loop, which the placer spread into
+  the north-west corner ([runs/051_channel_seeds.rst](runs/051_channel_seeds.rst)).
+  The signed-off layout is seed 1's; a floorplan that holds at every seed
+  was not tried.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
