@@ -20,15 +20,17 @@ EQUIV_RTL := $(addprefix $(EQUIV_ROOT)/,$(shell python3 -c 'import json; print("
 # answer (exit 2) is followed by the next, up to EQUIV_ROUNDS rounds of
 # EQUIV_PARALLEL tries of EQUIV_BUDGET_S seconds each. Only exit 0, a checked
 # certificate, passes; a difference (exit 1) or a refusal stops at once.
-# A try either answers within minutes or not at all: every ECO try at 4
-# threads that answered did so in 179 to 331 s, on a loaded machine too,
-# and none that had not answered by 450 s answered later, at budgets of up
-# to 2,400 s (runs 044 and 050; one try at 1 thread answered at 557 s). So a
-# round ends at 450 s, and three rounds fit in about the time of two rounds
-# of 600 s, with three chances in place of two.
+# How long an answering try takes depends on the machine. On the machine of
+# runs 044 to 050 every ECO try at 4 threads that answered did so in 167 to
+# 331 s, and none that had not answered by 450 s answered later. On the
+# machine of runs 052 and 053 the checker's ladder takes 107 to 110 s in
+# place of 50 s, all 18 tries of 450 s of those runs ended without an answer,
+# and two tries of 1,500 s of the same job answered in 577 and 594 s
+# (runs/052_eco_proof_budget.rst). So a try may take 1,500 s, about two and
+# a half times the slowest answer measured, and two rounds are allowed.
 EQUIV_PARALLEL ?= 3
-EQUIV_ROUNDS ?= 3
-EQUIV_BUDGET_S ?= 450
+EQUIV_ROUNDS ?= 2
+EQUIV_BUDGET_S ?= 1500
 
 # The synthesis run's inner stages (synth.tcl writes them with -stages) guide
 # the search from the RTL to the netlist; the checker believes nothing in them.
