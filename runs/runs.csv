@@ -64,3 +64,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 052,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,e7dd0ad,"clean checkout on a new machine, against run 045's record, beside run 053: base SIGNOFF PASS, record 19 of 19, loop timing passed; both final DEFs identical to run 046; ECO proof no answer in 3 rounds of 3 tries of 450 s (1,162 to 3,504 points undecided), ECO step FAILED; stopped by hand in final-equiv"
 053,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,e7dd0ad,"second clean checkout, beside run 052: base SIGNOFF PASS, record 19 of 19, loop timing passed; both final DEFs identical to run 046; ECO proof no answer in 9 tries of 450 s (1,052 to 4,739 points undecided), ECO step FAILED; stopped by hand at loop-proof"
 054,equivalence (ECO netlist),,,,,,,e7dd0ad,"run 052's ECO job with a 1,500 s budget, two tries side by side: both EQUIVALENT, in 594 and 577 s wall (1,475 and 1,378 s CPU); ladder 107.5 and 110.0 s against 50.3 s on the earlier machine"
+055,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,44a2a89,"clean checkout on the replacing machine, against run 045's record, beside run 056: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 1 (432 s, two of three tries); base final proof in round 1 (60 to 62 s)"
+056,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,44a2a89,"second clean checkout, beside run 055: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 1 (467 s, one of three tries); base final proof in round 1 (44 s)"

@@ -41,6 +41,14 @@ THREADS=8` against the same record: run 048 (14:05 to 15:45) and run 049
 (14:40 to 16:20), side by side. Both rebuilt the base and ECO final
 layouts of run 046 byte for byte, so the figures below stand for them too.
 Their ECO proofs did not both answer at the first try (see the open items).
+On the machine that replaced theirs, two clean checkouts of commit 44a2a89,
+which gives each equivalence try 1,500 s in place of 450 s after two clean
+runs of the earlier commit failed their ECO proofs there (runs 052 and 053,
+[runs/052_eco_proof_budget.rst](runs/052_eco_proof_budget.rst)), passed all
+14 steps of `make signoff THREADS=8` against the same record: run 055 (21:27
+to 00:11) and run 056 (21:29 to 00:13), side by side. Both rebuilt the
+base and ECO final layouts of run 046 byte for byte, and both ECO proofs
+answered in the first round (432 and 467 s).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -95,10 +103,11 @@ step.
 Open items and known weaknesses:
 
 - Closure: runs 048 and 049, two clean `make signoff` runs of one commit,
-  each passed every step with SIGNOFF PASS for both revisions. But the
-  ECO's equivalence step passed in run 048 only in its second round of
-  tries, so a clean run still passes that step by the search's chance
-  (next item).
+  each passed every step with SIGNOFF PASS for both revisions, and so did
+  runs 055 and 056 on the replacing machine. But the ECO's equivalence step
+  passed in run 048 only in its second round of tries, and in runs 052 and
+  053 not at all, so a clean run still passes that step by the search's
+  chance and the machine's speed (next item).
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 29 ps on core_clk ports
@@ -136,10 +145,17 @@ Open items and known weaknesses:
   of 6 tries. The checker's key for registers that nothing shows, registers
   paired one to one, a proof synthesis built like the base one, and a kept
   certificate (215 MB) did not serve either (run 050's record). Since
-  commit 69b69e7 the step runs up to three rounds of three tries side by
-  side, each ending at 450 s, and only a checked certificate passes
-  ([tools/README.rst](tools/README.rst)); it still passes by the search's
-  chance.
+  commit 69b69e7 the step ran up to three rounds of three tries side by
+  side, each ending at 450 s. On the replacing machine, where the checker's
+  ladder takes 107 to 110 s against 50 s before, all 18 tries of 450 s of
+  two clean runs failed (runs 052 and 053), and two tries of 1,500 s
+  answered in 577 and 594 s (run 054), each after keeping 128 of 512
+  candidate relations, so the count kept does not by itself tell an answer
+  from a failure. Since commit 44a2a89 a try may take
+  1,500 s, in up to two rounds of three, and only a checked certificate
+  passes ([tools/README.rst](tools/README.rst)); runs 055 and 056 answered
+  in their first round, at 432 and 467 s. The step still passes by the
+  search's chance, with a budget measured on two machines only.
 - The wider uplink channel was judged on one placement seed, and the
   widest crossing in it still carries more wires than its tracks
   (review F1 in [doc/design_review.rst](doc/design_review.rst)). Run 051
@@ -173,7 +189,9 @@ sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, clock insertion delay and skew at the port
 registers, the floorplan and scan targets) and builds the hand-off views. It
-took 90 to 100 minutes on 8 threads (runs 037, 038, 045 and 046). Right after the base
+took 90 to 100 minutes on 8 threads (runs 037, 038, 045 and 046), and
+2 h 45 min with two runs side by side on the replacing machine (runs 055
+and 056). Right after the base
 sign-off it runs `make loop-timing`, which times the update loops and the
 block's worst paths on the parasitics that sign-off extracted (about a
 minute and a half).
