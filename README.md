@@ -180,7 +180,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-It took about five to six minutes on this machine (runs 036, 039, 042 and 047).
+It took about five to six minutes on the earlier machine (runs 036, 039, 042 and 047),
+and eight on the replacing one (`.ci/run` with an empty HOME at commit
+96b398c, 5 of 5 steps passed).
 
     make signoff
 
