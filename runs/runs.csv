@@ -66,3 +66,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 054,equivalence (ECO netlist),,,,,,,e7dd0ad,"run 052's ECO job with a 1,500 s budget, two tries side by side: both EQUIVALENT, in 594 and 577 s wall (1,475 and 1,378 s CPU); ladder 107.5 and 110.0 s against 50.3 s on the earlier machine"
 055,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,44a2a89,"clean checkout on the replacing machine, against run 045's record, beside run 056: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 1 (432 s, two of three tries); base final proof in round 1 (60 to 62 s)"
 056,sign-off (make signoff),1.231,0.000,0.126,879,0,2581156,44a2a89,"second clean checkout, beside run 055: 14 of 14 steps passed; base and ECO SIGNOFF PASS, records 19 of 19 and 20 of 20; both final DEFs identical to run 046; ECO proof answered in round 1 (467 s, one of three tries); base final proof in round 1 (44 s)"
+057,equivalence (ECO netlist),,,,,,,44a2a89,"run 055's ECO job by hand: guidance (new registers in the base register record, an ECO synthesis built like the base with 152 of 154 operators as recorded, both sets of stages, a certificate's guessed file) left 22 to 97 points to the search or none answered at 600 s; kept certificate checked in 13 s but 168 to 200 MB; 18 of 18 plain tries at 1,500 s EQUIVALENT in 348 to 620 s"

@@ -154,8 +154,21 @@ Open items and known weaknesses:
   from a failure. Since commit 44a2a89 a try may take
   1,500 s, in up to two rounds of three, and only a checked certificate
   passes ([tools/README.rst](tools/README.rst)); runs 055 and 056 answered
-  in their first round, at 432 and 467 s. The step still passes by the
-  search's chance, with a budget measured on two machines only.
+  in their first round, at 432 and 467 s. Run 057
+  ([runs/057_eco_proof_guidance.rst](runs/057_eco_proof_guidance.rst))
+  tried guidance that would let the ladder settle every point: the new
+  registers' lines added to the base register record pair every register
+  and still leave the 22 points; an ECO synthesis built like the base one
+  (152 of 154 operators as recorded) leaves tap 2's projection (97
+  points), whose mapped cells still differ from the routed netlist's; with
+  both sets of stages the checker follows one chain. A kept certificate is
+  checked in 13 s without any search, but takes 168 to 200 MB for this
+  netlist. No synthesis of the patched RTL that the tools offer leads to
+  the routed netlist at every point, so the 22 patched points stay with the
+  search. On this machine every try of the step's job with 1,500 s has
+  answered: 18 of 18 in run 057 (348 to 620 s, up to six side by side) and
+  5 in runs 054 to 056. The step still passes by the search's draw, which
+  no key of the job fixes.
 - The wider uplink channel was judged on one placement seed, and the
   widest crossing in it still carries more wires than its tracks
   (review F1 in [doc/design_review.rst](doc/design_review.rst)). Run 051
