@@ -345,8 +345,8 @@ the grid over the moved column.
    * - F1
      - The 90 um came from run 040's crossing (928 wires against 720 tracks). In run 043 the widest cut carries 1,005 wires against about 930 tracks, so the channel is still short there, and one placement seed cannot tell the change from the spread that run 010 shows.
      - medium
-     - None in the floorplan for now. The change's purpose is stated as less overflow, not room for any change, and the late change is made on the new layout as the test of the room it needs. Run 051 then took both floorplans to global route at three seeds: the change lowered the overflow at seeds 1 and 3 and raised it at seed 2 (1,515 to 3,955 tracks, setup -0.447 ns in tap 2's update loop), a mean of 1,755 before and 1,998 after. The case is confirmed and stays open: the signed-off layout is seed 1's, and no floorplan that holds at every seed was tried.
-     - make signoff, ECO step (runs 045 and 046); run 051 (three seeds); listed in the README
+     - None in the floorplan for now. The change's purpose is stated as less overflow, not room for any change, and the late change is made on the new layout as the test of the room it needs. Run 051 then took both floorplans to global route at three seeds: the change lowered the overflow at seeds 1 and 3 and raised it at seed 2 (1,515 to 3,955 tracks, setup -0.447 ns in tap 2's update loop), a mean of 1,755 before and 1,998 after. Run 058 added seeds 4 and 5: over five seeds the overflow averages 2,136 tracks before and 2,243 after, setup at global route holds at every seed before and fails at seed 2 after, and routability-driven placement given the router's adjustments undoes its own swelling and changes nothing. The case is confirmed and stays open: the signed-off layout is seed 1's, the best draw of its floorplan, and no floorplan that holds at every seed was tried.
+     - make signoff, ECO step (runs 045 and 046); runs 051 and 058 (five seeds); listed in the README
    * - F2
      - The plan said the legalizer kept the uplink registers in their bands, but run 040 had them up to 15 um outside, and repair after routing and the ECO legalize again, unchecked.
      - low

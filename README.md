@@ -177,8 +177,12 @@ Open items and known weaknesses:
   and raised it at seed 2, from 1,515 to 3,955 tracks, where setup also
   fails by 0.447 ns in tap 2's update loop, which the placer spread into
   the north-west corner ([runs/051_channel_seeds.rst](runs/051_channel_seeds.rst)).
-  The signed-off layout is seed 1's; a floorplan that holds at every seed
-  was not tried.
+  Run 058 added seeds 4 and 5 ([runs/058_channel_seeds_4_5.rst](runs/058_channel_seeds_4_5.rst)):
+  over five seeds the overflow averages 2,136 tracks before the change and
+  2,243 after it, and routability-driven placement given the router's
+  adjustments undid its own swelling and changed nothing. The signed-off
+  layout is seed 1's, the best of the five draws of its floorplan; a
+  floorplan that holds at every seed was not tried.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
