@@ -372,3 +372,43 @@ the grid over the moved column.
      - low
      - Corrected to about 663 um and 1,680 tracks.
      - doc/implementation.rst
+
+Candidate for F1
+----------------
+
+Run 059 measured a west strip of 250 um in place of 550 um, the width going
+to the channels between columns and the east strip. Two reviews of the plan
+with that change, each with only the requirements and the changed plan,
+found no fault in the strip's area and west pin count, the channel rules,
+the west ports' budgets or the clock and power plans. The change is not
+applied, so the fixes below are what applying it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's 1.5 mm from the index unit to tap 0 is short of its own geometry: the west strip's edge is 1,684 um from tap 0's column today and 1,924 um with the change, and tap 0's live address pins on the east edge lie about 2.4 to 2.8 mm away. The stage from the bin register to the address has 12.93 ns and holds only wire and drivers, so no path fails.
+     - low
+     - Restate the figure with the change, and keep that stage free of logic.
+     - sign-off setup of run 060 (the candidate's full sign-off)
+   * - G2
+     - Nothing keeps tap 2's update loop out of the narrower strip, which still has room for all of tap 2's update engine next to its own units, and the loop's margin by the plan's estimate is about 0.9 ns. Five seeds without a setup miss do not rule it out.
+     - medium
+     - None yet. Placement regions for units cost wire and overflow in runs 003 to 009. Setup at global route is reported at every seed measured.
+     - runs 059 and 060
+   * - G3
+     - Overflow stays above zero at every seed (159 to 1,487 tracks), the old best (879) lies below the new worst, and the better mean rests on five draws.
+     - medium
+     - The overflow lies within the share kept for pin access (at most 4 tracks over on an edge, on met1 and met3). Seed 1 and seed 3, the worst, were routed with no violation. The gain is stated as a mean over five seeds.
+     - run 059 (routed seeds 1 and 3)
+   * - G4
+     - The uplink pins follow their channel, so they move 120 um west and the block's LEF given to integration changes.
+     - low
+     - A new release with the moved pins, and the views step's LEF comparison.
+     - make views, if applied
