@@ -181,8 +181,13 @@ Open items and known weaknesses:
   over five seeds the overflow averages 2,136 tracks before the change and
   2,243 after it, and routability-driven placement given the router's
   adjustments undid its own swelling and changed nothing. The signed-off
-  layout is seed 1's, the best of the five draws of its floorplan; a
-  floorplan that holds at every seed was not tried.
+  layout is seed 1's, the best of the five draws of its floorplan. Run 059
+  ([runs/059_west_strip.rst](runs/059_west_strip.rst)) narrowed the west
+  strip, which stays mostly empty, from 550 to 250 um: the five-seed mean
+  overflow fell to 831 tracks (worst 1,487), setup held at every seed, and
+  the worst seed routed with no violation. The change was reviewed (G1 to
+  G4 in the design review) and is not applied, since it needs a new
+  sign-off of both revisions and a new release for the moved uplink pins.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
