@@ -185,9 +185,15 @@ Open items and known weaknesses:
   ([runs/059_west_strip.rst](runs/059_west_strip.rst)) narrowed the west
   strip, which stays mostly empty, from 550 to 250 um: the five-seed mean
   overflow fell to 831 tracks (worst 1,487), setup held at every seed, and
-  the worst seed routed with no violation. The change was reviewed (G1 to
-  G4 in the design review) and is not applied, since it needs a new
-  sign-off of both revisions and a new release for the moved uplink pins.
+  the worst seed routed with no violation. A `make signoff` of it from a
+  scratch worktree (run 060,
+  [runs/060_west_strip_signoff.rst](runs/060_west_strip_signoff.rst))
+  passed every check of both revisions but the record, which the shorter
+  wire and the ECO's instance count leave, with setup +1.264 ns and hold
+  +0.085 ns, and 12 of its 14 steps passed. The change
+  was reviewed (G1 to G4 in the design review) and is not applied, since it
+  needs a new record, two clean sign-offs of both revisions and a new
+  release for the moved uplink pins.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
