@@ -9,7 +9,8 @@ covered the refined specification with its formats and update rule (S1 to
 S12). The third covered the revision that the second review caused (R1 on).
 A later reading of the plan, after the design was built, gave the cases C1
 to C6, and the late change had its own review (E1 to E6). The wider uplink
-channel of run 043 was reviewed in the same way (F1 to F6).
+channel of run 043 was reviewed in the same way (F1 to F6), and so was the
+narrower west strip of run 059 (G1 to G4), which release 1.1 applies.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
@@ -345,8 +346,8 @@ the grid over the moved column.
    * - F1
      - The 90 um came from run 040's crossing (928 wires against 720 tracks). In run 043 the widest cut carries 1,005 wires against about 930 tracks, so the channel is still short there, and one placement seed cannot tell the change from the spread that run 010 shows.
      - medium
-     - None in the floorplan for now. The change's purpose is stated as less overflow, not room for any change, and the late change is made on the new layout as the test of the room it needs. Run 051 then took both floorplans to global route at three seeds: the change lowered the overflow at seeds 1 and 3 and raised it at seed 2 (1,515 to 3,955 tracks, setup -0.447 ns in tap 2's update loop), a mean of 1,755 before and 1,998 after. Run 058 added seeds 4 and 5: over five seeds the overflow averages 2,136 tracks before and 2,243 after, setup at global route holds at every seed before and fails at seed 2 after, and routability-driven placement given the router's adjustments undoes its own swelling and changes nothing. The case is confirmed and stays open: the signed-off layout is seed 1's, the best draw of its floorplan, and no floorplan that holds at every seed was tried.
-     - make signoff, ECO step (runs 045 and 046); runs 051 and 058 (five seeds); listed in the README
+     - None in the floorplan for now. The change's purpose is stated as less overflow, not room for any change, and the late change is made on the new layout as the test of the room it needs. Run 051 then took both floorplans to global route at three seeds: the change lowered the overflow at seeds 1 and 3 and raised it at seed 2 (1,515 to 3,955 tracks, setup -0.447 ns in tap 2's update loop), a mean of 1,755 before and 1,998 after. Run 058 added seeds 4 and 5: over five seeds the overflow averages 2,136 tracks before and 2,243 after, setup at global route holds at every seed before and fails at seed 2 after, and routability-driven placement given the router's adjustments undoes its own swelling and changes nothing. The case was confirmed: release 1.0's layout is seed 1's, the best draw of its floorplan. Run 059 then narrowed the west strip from 550 to 250 um, which gives the channels between the columns 120 um each and the east strip 60 um: over the same five seeds the overflow averages 831 tracks (159 to 1,487) and setup at global route holds at every seed (+1.137 ns at worst). Release 1.1 applies that floorplan (rows G1 to G4). At seed 1, the seed of the flow, the overflow is 1,322 tracks, above release 1.0's 879, and now lies in tap 1's loop channel, not in the uplink channel.
+     - make signoff, ECO step (runs 045 and 046); runs 051, 058 and 059 (five seeds each); make signoff of release 1.1 (runs 062 and 063)
    * - F2
      - The plan said the legalizer kept the uplink registers in their bands, but run 040 had them up to 15 um outside, and repair after routing and the ECO legalize again, unchecked.
      - low
@@ -373,15 +374,15 @@ the grid over the moved column.
      - Corrected to about 663 um and 1,680 tracks.
      - doc/implementation.rst
 
-Candidate for F1
-----------------
+The narrower west strip (F1)
+----------------------------
 
 Run 059 measured a west strip of 250 um in place of 550 um, the width going
 to the channels between columns and the east strip. Two reviews of the plan
 with that change, each with only the requirements and the changed plan,
 found no fault in the strip's area and west pin count, the channel rules,
-the west ports' budgets or the clock and power plans. The change is not
-applied, so the fixes below are what applying it takes.
+the west ports' budgets or the clock and power plans. They found the cases
+below. Release 1.1 applies the change, and the fixes are as given.
 
 .. list-table::
    :header-rows: 1
@@ -395,20 +396,20 @@ applied, so the fixes below are what applying it takes.
    * - G1
      - The plan's 1.5 mm from the index unit to tap 0 is short of its own geometry: the west strip's edge is 1,684 um from tap 0's column today and 1,924 um with the change, and tap 0's live address pins on the east edge lie about 2.4 to 2.8 mm away. The stage from the bin register to the address has 12.93 ns and holds only wire and drivers, so no path fails.
      - low
-     - Restate the figure with the change, and keep that stage free of logic.
-     - sign-off setup of run 060 (the candidate's full sign-off)
+     - The figure is restated in the transmit notes: the bin registers sit in the south band under tap 2, and tap 0's live address pins lie 1.9 to 2.4 mm from them by Manhattan distance (2.3 to 2.7 mm before). The stage holds only repeaters, and its worst path to tap 0's address has +8.45 ns at ss in release 1.1's views (+7.72 ns in release 1.0's).
+     - sign-off setup of runs 062 and 063; the address paths timed in run 062's views
    * - G2
      - Nothing keeps tap 2's update loop out of the narrower strip, which still has room for all of tap 2's update engine next to its own units, and the loop's margin by the plan's estimate is about 0.9 ns. Five seeds without a setup miss do not rule it out.
      - medium
-     - None yet. Placement regions for units cost wire and overflow in runs 003 to 009. Setup at global route is reported at every seed measured.
-     - runs 059 and 060
+     - None in the floorplan. Placement regions for units cost wire and overflow in runs 003 to 009. At the five seeds of run 059 the placer put none of tap 2's update engine registers in the strip at four seeds and 7% at seed 4, and setup at global route held at every seed (+1.137 ns at worst). The loop's routed slack is reported by every make signoff (make loop-timing): +1.339 ns for tap 2 in release 1.1. The case stays open: nothing but the placer's draw keeps the loop out of the strip.
+     - runs 059, 062 and 063 (make loop-timing)
    * - G3
      - Overflow stays above zero at every seed (159 to 1,487 tracks), the old best (879) lies below the new worst, and the better mean rests on five draws.
      - medium
-     - The overflow lies within the share kept for pin access (at most 4 tracks over on an edge, on met1 and met3). Seed 1 and seed 3, the worst, were routed with no violation. The gain is stated as a mean over five seeds.
-     - run 059 (routed seeds 1 and 3)
+     - The overflow lies within the share kept for pin access (at most 4 tracks over on an edge, on met1 and met3). Seed 1 and seed 3, the worst, were routed with no violation. The gain is stated as a mean over five seeds. Release 1.1 is seed 1's layout: 1,322 tracks over (at most 4 on an edge, on met1 and met2), above release 1.0's 879, most of it in tap 1's loop channel and none in the uplink channel beside the shadow tables (the implementation notes' congestion picture). The README states the higher figure.
+     - run 059 (routed seeds 1 and 3); runs 062 and 063
    * - G4
      - The uplink pins follow their channel, so they move 120 um west and the block's LEF given to integration changes.
      - low
-     - A new release with the moved pins, and the views step's LEF comparison.
-     - make views, if applied
+     - Release 1.1, whose notes and the integration notes give the moved pins. Since the pin placer places every pin by the cells it connects, 309 of the 314 pins moved along their edges, not only the uplink's: the uplink pins by about 125 um west on average. The views step compares the two revisions' LEFs, which still agree.
+     - make views (runs 062 and 063); doc/release.rst

@@ -3,8 +3,9 @@ Marshwort-DPD implementation
 
 The block is laid out flat on sky130hd with OpenROAD-flow-scripts and the project's
 own hooks in ``flow/``. The floorplan follows the data flow. Samples enter on the
-west edge, the index unit and the feedback side sit in a west strip, three
-tap columns hold the nine SRAMs, and the output leaves on the east edge. The
+west edge, three tap columns hold the nine SRAMs, the index unit and the
+feedback side sit beside the westmost column and in the channel east of it,
+and the output leaves on the east edge. The
 uplink crosses the die from south to north in its own channel. Which tool
 runs each step is listed in ``tools/README.rst``.
 
@@ -57,7 +58,7 @@ channel, and the count table's port 1 faces the north band.
 
 The plan in ``flow/floorplan_util.tcl`` derives every position from the core
 box alone, and ``flow/macro_place.tcl`` finds the SRAMs by their instance
-names and places them. Horizontally, the west strip is 550 um wide, and 40%
+names and places them. Horizontally, the west strip is 250 um wide, and 40%
 of the width left over by the strip and the three columns goes to each of the
 two channels between columns (``CHANNEL_WIDTH_SHARE``), and the rest to the
 east strip. Vertically, 30% of the height left over by the three SRAMs goes
@@ -70,10 +71,21 @@ channels between columns, which carry the update engines and loops (see
 Placement below). The tap 1 to tap 0 channel takes 90 um more of it
 (``UPLINK_CHANNEL_EXTRA``), because beside the shadow tables that channel
 carries the uplink as well as the update engines' wires between the south
-and north halves of the die. Since run 043 the tap 0 column therefore starts
-at x = 2,243.42 um, the channel is 406.6 um wide and the east strip 68.5 um.
+and north halves of the die.
 
-.. list-table:: SRAM lower-left corners in run 045 (um)
+Up to run 060 the west strip was 550 um wide. The placer left most of it
+empty, while the channels between the columns overflowed at global route
+by a different amount at each placement seed (runs 051 and 058: 879 to
+3,955 tracks over five seeds, and a setup miss in tap 2's update loop at
+one of them). Run 059 gave the 300 um to the channels and the east strip:
+over the same five seeds the overflow fell to a mean of 831 tracks (159 to
+1,487, against a mean of 2,243), setup at global route held at every seed,
+and the wire fell by about 8%. Since run 062 the tap 2 column therefore
+starts at x = 259.90 um, the tap 2 to tap 1 channel is 437.0 um wide, the
+uplink channel 527.2 um and the east strip 128.3 um
+(``runs/059_west_strip.rst``, ``runs/062_release_1_1.rst``).
+
+.. list-table:: SRAM lower-left corners in run 062 (um)
    :header-rows: 1
 
    * - Table
@@ -83,23 +95,23 @@ at x = 2,243.42 um, the channel is 406.6 um wide and the east strip 68.5 um.
      - tap 0
    * - count
      - R0
-     - (560.28, 1335.52)
-     - (1357.00, 1335.52)
-     - (2243.42, 1335.52)
+     - (259.90, 1335.52)
+     - (1176.68, 1335.52)
+     - (2183.62, 1335.52)
    * - shadow
      - MX
-     - (560.28, 707.20)
-     - (1357.00, 707.20)
-     - (2243.42, 707.20)
+     - (259.90, 707.20)
+     - (1176.68, 707.20)
+     - (2183.62, 707.20)
    * - live
      - MX
-     - (560.28, 209.44)
-     - (1357.00, 209.44)
-     - (2243.42, 209.44)
+     - (259.90, 209.44)
+     - (1176.68, 209.44)
+     - (2183.62, 209.44)
 
-The sizes below are those of run 045, and the contents are where the placer
-put most of each unit's cells in run 019, before the uplink bands and the
-wider uplink channel.
+The sizes below are those of run 062. The contents are where the placer put
+most of each unit's registers in run 062's placed layout (the synthesized
+netlist is flat, so only registers keep their unit's name).
 
 .. list-table:: Strips and channels
    :header-rows: 1
@@ -108,20 +120,20 @@ wider uplink channel.
      - Size (um)
      - Contents
    * - west strip
-     - 550.2 wide
-     - input stage, observation FIFO and part of the aligner, tap 2's loop and half of its update engine, west pins
+     - 249.8 wide
+     - west pins, about an eighth of the aligner's registers, little else
    * - tap 2 to tap 1 channel
-     - 316.9 wide
-     - index unit, estimator, register file, half of the aligner, parts of the update engines
+     - 437.0 wide
+     - most of the aligner, reference queue, register file, tap 2's update engine, loop port and most of its tap engine, a third of the estimator
    * - tap 1 to tap 0 channel
-     - 406.6 wide
-     - uplink, the three tap engines, the loops of taps 1 and 0, most of their update engines
+     - 527.2 wide
+     - uplink, output buffer, tap 0's tap engine, the update engines of taps 1 and 0, half of the estimator
    * - east strip
-     - 68.5 wide
+     - 128.3 wide
      - east pins
    * - south band
      - 198.6 high
-     - part of the aligner under tap 2, reference queue under tap 1, output buffer under tap 0
+     - index unit, input stage and part of tap 2's tap engine under tap 2, half of tap 1's tap engine under tap 1
    * - middle channel
      - 100.3 high
      - wires across the columns, reads of live port 0 and shadow port 1
@@ -139,8 +151,9 @@ gets its taps every 14 um (``flow/tapcell.tcl``).
 Placement
 ---------
 
-Every column has to let through the nets between the west strip and the taps
-east of it. The netlist gives each tap about 200 nets from the west strip
+Every column has to let through the nets between the west side of the block
+(index unit, feedback side, register file) and the taps east of it. The
+netlist gives each tap about 200 nets from the west side
 (error, reference, bin, slopes, shift and the host bus) and about 230 back,
 of which 160 are its secant sums, so about 850 nets cross the tap 2 column
 and about 500 the tap 1 column. ``flow/placement_regions.tcl`` prints these
@@ -330,13 +343,23 @@ the figure to 999, and to 879 with the setup margin of run 043g
 than 4 tracks on met1 and met2 and 1 on met3 and met4, so a met2 edge of 15
 tracks with 35% reserved carries at most 14 wires. The placer's seed
 alone moves the figure between about 400 and 1,900 tracks
-(``runs/010_channel_density_limit.rst``). Detailed routing has ended with no
-violation and no antenna fault in every run since run 015.
+(``runs/010_channel_density_limit.rst``), and over five seeds of release
+1.0's floorplan between 879 and 3,955 (runs 051 and 058). With the narrower
+west strip of release 1.1 the five seeds give 159 to 1,487 tracks (run
+059). The flow's own seed gives 1,322 in run 062 (879 in release 1.0), on
+1,228 gcell edges, at most 4 tracks over on an edge on met1 and met2 and 1
+on met3 and met4. Of it, 768 tracks lie in tap 1's loop channel, where the
+shadow table's port 0 faces the count table's, and most of the rest at the
+same height in the tap 2 to tap 1 channel west of it. The uplink channel
+beside the shadow tables, where release 1.0 kept most of the 313 tracks
+east of the tap 1 column, is clear. Detailed routing
+has ended with no violation and no antenna fault in every run since run 015.
 
 .. figure:: uplink_congestion.png
 
-   Gcells over capacity at global route from the tap 1 column to the east
-   edge, in run 040 (left) and run 043g (right). SRAMs are grey, the uplink
+   Gcells over capacity at global route from just west of the tap 1 column
+   to the east edge, in release 1.0's layout (run 055, the same as run 046;
+   left) and release 1.1's (run 062; right). SRAMs are grey, the uplink
    registers black, and the channel beside the shadow tables is outlined in
    blue. A gcell short of one track is yellow, of two orange, of three or
    more red. The picture is drawn by ``flow/congestion_map.py`` from each

@@ -66,9 +66,9 @@ timed with a ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each
 output, so a chip net with a weaker driver or a larger load must be
 re-timed at the top.
 
-The uplink pins lie on the stretch from x = 1,856.8 to 2,223.4 um, 20 um
+The uplink pins lie on the stretch from x = 1,676.5 to 2,163.6 um, 20 um
 inside the north-south channel between the tap 1 and tap 0 columns
-(x = 1,836.78 to 2,243.42 um), so the chip's uplink bus should cross the
+(x = 1,656.46 to 2,183.62 um since release 1.1), so the chip's uplink bus should cross the
 block there.
 Each bit passes two registers on core_clk, the first by the south pins and
 the second by the north pins (since run 040; the floorplan check holds each
@@ -104,9 +104,9 @@ clock pins run at 50 ns.
 
 Each clock has its own tree inside the block, built from its pin, so every
 register sees the edge well after the pin does. ``make port-clocks`` measured
-this insertion delay on run 045's base layout, from the clock pin to the
-clock pin of every register of that clock (late arrival with the 5% derate,
-in ns):
+this insertion delay on the base layout of release 1.1 (run 062), from the
+clock pin to the clock pin of every register of that clock (late arrival
+with the 5% derate, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -119,38 +119,39 @@ in ns):
      - ff mean
      - ff max
    * - core_clk
-     - 3.594
-     - 3.817
-     - 3.979
-     - 1.323
-     - 1.418
-     - 1.471
+     - 2.839
+     - 3.140
+     - 3.306
+     - 1.060
+     - 1.165
+     - 1.224
    * - obs_clk
-     - 0.795
-     - 0.807
-     - 0.817
-     - 0.316
-     - 0.321
-     - 0.325
+     - 0.832
+     - 0.839
+     - 0.846
+     - 0.334
+     - 0.339
+     - 0.343
    * - reg_clk
-     - 0.755
-     - 0.767
-     - 0.772
-     - 0.301
-     - 0.307
-     - 0.311
+     - 1.086
+     - 1.132
+     - 1.150
+     - 0.414
+     - 0.435
+     - 0.442
 
-The same report on the ECO revision as released is within 6 ps of these,
-except for the latest core_clk register, which the edge reaches at 4.013 ns
-(ss) and 1.485 ns (ff). Within one port group the registers spread by
-0.167 ns at most (tx_in at ss, 0.173 ns in the ECO revision), and the
-implementation notes give every group.
+The same report on the ECO revision is within 5 ps of these, except for the
+latest core_clk register, which the edge reaches at 3.340 ns (ss) and
+1.225 ns (ff). Within one port group the registers spread by 0.171 ns at
+most (ul_out at ss, in both revisions), and the implementation notes give
+every group. On release 1.0's layout (run 045) core_clk's tree was longer
+(3.594 to 3.979 ns at ss) and reg_clk's shorter (0.755 to 0.772 ns).
 
 The chip's tree must treat each clock pin of the block as a sink that
 already carries the mean insertion delay. The edge has to reach core_clk
-about 3.82 ns (ss) or 1.42 ns (ff) before it reaches the chip's own
+about 3.14 ns (ss) or 1.17 ns (ff) before it reaches the chip's own
 registers that exchange data with the block, and obs_clk and reg_clk
-0.81 and 0.77 ns (ss) before theirs, so that both ends of each port path are
+0.84 and 1.13 ns (ss) before theirs, so that both ends of each port path are
 clocked together. The timing models carry this delay as min and max
 clock-tree-path arcs on each clock pin, for a tree builder that balances
 against them. A chip that balances to the clock pin instead fails hold on
@@ -169,8 +170,8 @@ the register with its arrival at ss. For example, the 5.3 ns input budget of
 tx_in means that data launched by a chip register clocked in balance with
 the block's registers must be valid at the tx_in pins within 5.3 ns of that
 edge, and ``-min 0.0`` means it must not change before the edge. The
-reference registers chosen at ss on run 045's base layout and on the ECO
-revision as released are:
+reference registers chosen at ss on the base and ECO layouts of release
+1.1 (run 062) are:
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +180,28 @@ revision as released are:
      - Base revision
      - ECO revision
    * - core_clk
-     - ``u_estimator.side[11]$_DFF_PP0_/CLK`` (3.816 ns)
-     - ``u_output.round_i[11]$_DFF_P_/CLK`` (3.822 ns)
+     - ``u_tap0.u_update.read_projection_i[10]$_DFF_PP0_/CLK`` (3.139 ns)
+     - ``u_tap0.u_update.u_loop.hist1_shift[1]$_DFF_PP0_/CLK`` (3.144 ns)
    * - obs_clk
-     - ``u_aligner.u_fifo.memory[14][13]$_DFFE_PP_/CLK`` (0.807 ns)
+     - ``u_aligner.u_fifo.memory[2][8]$_DFFE_PP_/CLK`` (0.839 ns)
      - the same
    * - reg_clk
-     - ``u_regs.u_front.held_wdata[19]$_DFFE_PP_/CLK`` (0.768 ns)
+     - ``u_regs.u_front.held_wdata[13]$_DFFE_PP_/CLK`` (1.133 ns)
      - the same
 
 The block's own SDC picks the register again in every session, from that
-session's parasitics. With sign-off's own extraction in run 045 it chose
-``u_aligner.history[49][17]`` for core_clk and
-``u_regs.u_front.held_wdata[15]`` for reg_clk, and at the ff corner it can
+session's parasitics. With sign-off's own extraction of run 062's base
+layout at ss it chose ``u_tap1.u_engine.product_qq[24]`` for core_clk
+(3.218 ns), ``u_aligner.u_fifo.memory[14][0]`` for obs_clk and
+``u_regs.u_front.reg_rdata[17]`` for reg_clk (one OpenSTA run of
+``flow/write_handoff_sdc.tcl`` on that SPEF), and at the ff corner it can
 choose another register too. On the base layout at ff with the min
-extraction, the hand-off SDC's worst port slacks (ports only) differed from
-the block SDC's by 29.1 ps at most on core_clk ports, 0.3 ps on obs_clk
-ports and 1.4 ps on reg_clk ports (functional mode, one OpenSTA run on run
-045's base views).
+extraction, the hand-off SDC's worst port slacks (ports and clock pairs)
+differed from the block SDC's by 5.1 ps at most on reg_clk ports, 1.0 ps
+on obs_clk ports, 4.5 ps on the others and 5.0 ps on the clock pairs
+(functional mode, one OpenSTA
+run of ``flow/port_slacks.tcl`` for each SDC on run 062's base views;
+release 1.0's views differed by up to 29.1 ps on core_clk ports).
 At ss with the max extraction, where the hand-off SDC was resolved, they are
 equal.
 
@@ -333,50 +338,50 @@ north edges). Both revisions have the same pins.
    * - tx_in_i, tx_in_q, tx_in_valid, tx_in_ready
      - west
      - met3
-     - 19.38 to 657.22
+     - 69.70 to 551.14
    * - core_clk
      - west
      - met3
-     - 810.90
+     - 764.66
    * - scan_en
      - west
      - met3
-     - 1,110.10
+     - 1,031.22
    * - reg_clk, reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
      - west
      - met3
-     - 1,316.82 to 1,836.34
+     - 1,296.42 to 1,848.58
    * - obs_clk, obs_valid, obs_i, obs_q
      - west
      - met3
-     - 1,802.34 to 1,874.42
+     - 1,713.94 to 1,870.34
    * - test_mode, reg_rst_n, core_rst_n, obs_rst_n
      - west
      - met3
-     - 1,839.06 to 1,866.26
+     - 1,860.82 to 1,868.98
    * - scan_in[7:0], scan_out[7:0]
      - west
      - met3
-     - 49.30 to 1,841.78, among the groups above
+     - 46.58 to 1,871.70, among the groups above
    * - tx_out_i, tx_out_q, tx_out_ready, tx_out_valid
      - east
      - met3
-     - 8.50 to 47.94
+     - 11.22 to 50.66
    * - ul_in_*
      - south
      - met2
-     - 1,859.55 to 2,209.15
+     - 1,679.23 to 2,139.23
    * - ul_out_*
      - north
      - met2
-     - 1,869.67 to 2,221.11
+     - 1,691.19 to 2,152.11
    * - VDD, VSS
      - west and east
      - met5
      - 36.48 to 1,862.08, one strap every 27.2 um
 
 East of the tap 0 column, the strip that holds the output buffer beside the
-tx_out pins is 68.5 um wide. Exact pin shapes are in the LEF.
+tx_out pins is 128.3 um wide. Exact pin shapes are in the LEF.
 
 Instances for the floorplan
 ---------------------------
@@ -458,16 +463,15 @@ hand-off SDC printed. The LEFs of the two revisions are compared by
 ``flow/compare_lef.py``, which fails on any difference in pins, outline or
 obstructions.
 
-The ECO revision as released was made again on run 045's base layout after
-that run, with a repair that keeps the port nets and their cells as the
-base layout has them. The views step on that build wrote both revisions'
-views in about three minutes on 4 threads, and its base views are identical
-to run 045's. Both hand-off SDCs of each revision gave the same slacks as
-the block SDC on all 36 buses and 9 clock pairs, and OpenSTA printed no
-warning while reading them. The two LEFs matched in 314 pins, the outline
-and 8 obstruction shapes. In run 045 itself they differed in the antenna
-diffusion area of ul_out_i1[0], one of three uplink outputs where the ECO's
-repair had put a hold buffer between the port's own buffer and the pin.
+In release 1.1's release run (run 062) the views step wrote both
+revisions' views from that run's layouts. Both hand-off SDCs of each
+revision gave the same slacks as the block SDC on all 36 buses and 9 clock
+pairs at ss, and OpenSTA printed no warning while reading them. The two
+LEFs matched in 314 pins, the outline and 8 obstruction shapes. (Release
+1.0's views came from an ECO made again on run 045's base layout with a
+repair that keeps the port nets as the base layout has them, since in run
+045 itself the LEFs differed in the antenna diffusion area of three uplink
+outputs; that repair is part of the ECO step since then.)
 The same step checks that each comparison fails on a doctored copy. With
 tx_in_valid's pin moved to met2 the LEF comparison failed on that pin, and
 with the tx_in input budget raised from 5.3 to 5.4 ns the slack comparison

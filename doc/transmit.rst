@@ -81,9 +81,16 @@ with logic behind it. It drives the output register's load enable, the FIFO
 read and the first pop register directly, because a registered ready would
 lose or repeat one sample at every edge where a stall starts or ends.
 
-The 1.5 mm from the west strip to tap 0 is budgeted inside E1 to E2. The
-address for the live table leaves u_index's E1 register and goes to the
-macro's addr1 pins with no logic in between.
+The wire from the index unit to tap 0 is budgeted inside E1 to E2. Since
+run 062 the index unit's bin registers sit in the south band under tap 2
+(x = 670 to 695 um), and tap 0's live address pins lie 1.9 to 2.4 mm from
+them by Manhattan distance (2.3 to 2.7 mm on the earlier floorplan, with the
+registers at x = 385 um); the plan's earlier figure of 1.5 mm was short of
+both. The address for the live table leaves u_index's E1 register and goes
+to the macro's addr1 pins with no logic in between, only repeaters: in run
+061's views at ss the worst of these paths, from ``u_index.smp_bin[7]``
+through ten inverters to tap 0's ``addr1[7]``, has 8.45 ns of slack
+(7.72 ns on the earlier floorplan, in run 055's views).
 
 Bin
 ---

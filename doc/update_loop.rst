@@ -269,8 +269,192 @@ The routed figures are in the next section.
 Routed timing
 -------------
 
-These figures are from run 045, a clean ``make signoff`` of the current
-design, timed on its final netlist with the parasitics that sign-off
+Release 1.1 (run 062)
+~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from run 062, the clean ``make signoff`` of release 1.1
+(the narrower west strip), written by ``make loop-timing`` as described
+under release 1.0 below. Its worst slacks agree with sign-off's to 0.4 ps:
+
+.. list-table:: Worst slacks against sign-off, run 062 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - This script
+     - Sign-off
+   * - ss_100C_1v60
+     - setup
+     - +1.2635
+     - +1.2635
+   * - ss_100C_1v60
+     - hold
+     - +0.4264
+     - +0.4268
+   * - ff_n40C_1v95
+     - setup
+     - +4.9942
+     - +4.9942
+   * - ff_n40C_1v95
+     - hold
+     - +0.0850
+     - +0.0852
+
+.. list-table:: Worst loop paths at ss_100C_1v60, run 062 (ns)
+   :header-rows: 1
+
+   * - Tap
+     - Endpoints
+     - Slack
+     - Start
+     - End
+   * - ``u_tap0``
+     - shadow and count port 0
+     - +1.506
+     - ``u_tap0.u_update.u_loop.forward_match_1``
+     - ``u_tap0.u_shadow.u_macro/din0[20]``
+   * - ``u_tap0``
+     - loop registers
+     - +1.637
+     - ``u_tap0.u_update.u_loop.hist1_count[5]``
+     - ``u_tap0.u_update.u_loop.hist2_sum_q[0]``
+   * - ``u_tap1``
+     - shadow and count port 0
+     - +1.496
+     - ``u_tap1.u_update.u_loop.forward_match_1``
+     - ``u_tap1.u_shadow.u_macro/din0[21]``
+   * - ``u_tap1``
+     - loop registers
+     - +1.714
+     - ``u_tap1.u_update.u_loop.hist1_count[3]``
+     - ``u_tap1.u_update.u_loop.hist2_sum_q[6]``
+   * - ``g_tap2.u_tap2``
+     - shadow and count port 0
+     - +1.339
+     - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
+     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[27]``
+   * - ``g_tap2.u_tap2``
+     - loop registers
+     - +1.613
+     - ``g_tap2.u_tap2.u_update.u_loop.hist1_count[7]``
+     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[12]``
+
+As in release 1.0, every tap's worst write path starts at forward_match_1
+and ends at a din0 pin of its shadow SRAM, and tap 2's is the worst of the
+three. Its slack is 13 ps better than release 1.0's (+1.326 ns); taps 0
+and 1 lost 102 and 31 ps, and their register paths gained 91 and 91 ps.
+
+.. list-table:: Worst setup endpoints of the block at ss_100C_1v60, run 062 (ns)
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Rank
+     - Slack
+     - Start
+     - End
+     - What the path does
+   * - 1
+     - +1.264
+     - ``g_tap2.u_tap2.u_engine.product_qi[0]``
+     - ``g_tap2.u_tap2.u_engine.psum_q[25]``
+     - tap 2's partial sum at E5: three-operand add of the incoming sum and two products
+   * - 2
+     - +1.339
+     - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
+     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[27]``
+     - tap 2's update loop, its write data to the shadow table
+   * - 3
+     - +1.350
+     - ``u_tap1.u_update.u_loop.forward_match_2``
+     - ``u_tap1.u_update.delta_gain_i[13]``
+     - tap 1's secant difference dG = G_live - G, with G the loop's forwarded old gain
+   * - 4
+     - +1.372
+     - ``g_tap2.u_tap2.u_update.delta_projection_q[1]``
+     - ``g_tap2.u_tap2.u_update.term_num_q[21]``
+     - tap 2's secant term dG * conj(dq), two products and a subtraction
+   * - 5
+     - +1.373
+     - ``u_tap1.u_update.u_loop.forward_match_1``
+     - ``u_tap1.u_update.delta_gain_q[12]``
+     - as rank 3, Q part
+   * - 6
+     - +1.381
+     - ``g_tap2.u_tap2.u_engine.psum_q[0]``
+     - ``u_tap1.u_engine.psum_q[28]``
+     - tap 2's partial sum into tap 1's E5 add, across the tap 2 to tap 1 channel
+   * - 7
+     - +1.383
+     - ``u_tap1.u_update.accept_ref_q[2]``
+     - ``u_tap1.u_update.project_i[11]``
+     - tap 1's projection e * conj(r), a complex multiply
+   * - 8
+     - +1.387
+     - ``u_aligner.upd_ref0_q[6]``
+     - ``u_estimator.center_term[15]``
+     - the estimator's centre term, two products of the reference and the interpolated feedback
+   * - 9
+     - +1.395
+     - ``u_tap1.u_update.u_loop.forward_match_2``
+     - ``u_tap1.u_update.delta_gain_i[12]``
+     - as rank 3
+   * - 10
+     - +1.399
+     - ``u_tap0.u_update.accept_err_q[5]``
+     - ``u_tap0.u_update.project_q[4]``
+     - tap 0's projection, as rank 7
+
+The loop's write path is second of the block, 75 ps behind the worst path,
+and the loop's forwarding flags also start ranks 3, 5 and 9, whose ends
+lie outside the loop in the secant difference. Every other path of the list
+is a multiply or a multiply and add between registers. Only rank 2 rests on
+the SRAM model.
+
+.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95, run 062 (ns)
+   :header-rows: 1
+
+   * - Rank
+     - Slack
+     - Start
+     - End
+   * - 1
+     - +0.085
+     - ``tx_in_q[11]``
+     - ``u_input.in_q[11]``
+   * - 2
+     - +0.088
+     - ``tx_in_i[2]``
+     - ``u_input.in_i[2]``
+   * - 3
+     - +0.103
+     - ``tx_in_i[11]``
+     - ``u_input.in_i[11]``
+   * - 4
+     - +0.111
+     - ``tx_in_i[9]``
+     - ``u_input.in_i[9]``
+   * - 5
+     - +0.116
+     - ``tx_in_q[5]``
+     - ``u_input.in_q[5]``
+
+No loop path is among the five worst hold endpoints. All five are the
+transmit input, from its pins to the input stage's registers, with the
+specification's input budget (the data may change at the reference clock
+edge, ``-min 0.0``). In the worst, the data passes two inverters from the
+pin (0.19 ns at ff), while the input register's clock arrives 0.10 ns
+after the reference register's (``u_tap0.u_update.secant_den[14]``, which
+the SDC picks in this session), and with the 50 ps uncertainty and the
+hold time that leaves +0.085 ns. The input registers lie 600 to 1,900 um
+from their pins by Manhattan distance (240 to 1,316 um in release 1.0).
+All five sit under the 0.15 ns margin to which the layout's hold repair
+works, as release 1.0's worst five did.
+
+Release 1.0 (run 045)
+~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from run 045, a clean ``make signoff`` of release 1.0's
+layout, timed on its final netlist with the parasitics that sign-off
 extracted from its final layout, one corner per OpenSTA session.
 ``make loop-timing`` runs ``flow/loop_timing.tcl`` in functional mode with
 propagated clocks and the SDC's derate (5%, and 10% on the SRAM's own
@@ -283,7 +467,7 @@ another layout, when a report line or section is missing or not understood,
 and when its worst slacks differ from sign-off's by more than 5 ps. For run
 045 they agree to 0.1 ps:
 
-.. list-table:: Worst slacks against sign-off (ns)
+.. list-table:: Worst slacks against sign-off, run 045 (ns)
    :header-rows: 1
 
    * - Corner
@@ -314,7 +498,7 @@ is tied high, so it has no path. Its register endpoints are the D pins of
 typical-only view (setup 0.103 ns), so those figures are estimates. The
 register endpoints do not involve the SRAM model.
 
-.. list-table:: Worst loop paths at ss_100C_1v60 (ns)
+.. list-table:: Worst loop paths at ss_100C_1v60, run 045 (ns)
    :header-rows: 1
 
    * - Tap
@@ -433,7 +617,7 @@ path (+1.326 ns in ``g_tap2.u_tap2``) is 0.095 ns better than the block's
 worst (+1.231 ns) and 0.044 ns better than the tenth. All ten are
 one-cycle multiplies.
 
-.. list-table:: Worst setup endpoints of the block at ss_100C_1v60 (ns)
+.. list-table:: Worst setup endpoints of the block at ss_100C_1v60, run 045 (ns)
    :header-rows: 1
 
    * - Rank
@@ -488,7 +672,7 @@ s * q at A+1 (read_product_i), and ranks 3 and 9 are the same product in
 tap 0 (read_product_q). Every path of the list is between registers, so none
 of them rests on the SRAM model.
 
-.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95 (ns)
+.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95, run 045 (ns)
    :header-rows: 1
 
    * - Rank

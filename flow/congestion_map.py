@@ -15,7 +15,7 @@ SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 MACRO_WIDTH = 479.78
 MACRO_HEIGHT = 397.5
 # Window in microns, from just west of the tap 1 column to the east edge of the die
-WINDOW_X = (1300.0, 2801.9)
+WINDOW_X = (1100.0, 2801.9)
 WINDOW_Y = (0.0, 1876.8)
 SCALE = 0.5
 GAP = 16

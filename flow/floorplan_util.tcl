@@ -79,7 +79,9 @@ proc floorplan_plan {} {
   # east strip. Each channel between columns takes CHANNEL_WIDTH_SHARE of the
   # width left by the strip and the columns, and the east strip the rest. The
   # uplink channel takes UPLINK_CHANNEL_EXTRA microns more from the east strip.
-  set west_strip 550.0
+  # The west strip holds the west pins and little logic: at 550 um it stayed
+  # mostly empty while the channels overflowed (runs 051, 058 and 059).
+  set west_strip 250.0
   set spare [expr {$width - $west_strip - 3 * $macro_width}]
   set channel [expr {max(60.0, $::env(CHANNEL_WIDTH_SHARE) * $spare)}]
   set columns [dict create \
