@@ -471,6 +471,17 @@ record check was not judged, since that run wrote the record). Its
 survivors are the same three as before: the divider's negative flag, tap
 0's term_valid reset and tap 1's forward_match_1 reset.
 
+Release 1.0 (runs 045 and 046) took 254 instances, none moved, 20 removed,
+setup +1.095 ns at ss, hold +0.126 ns at ff and clock slew 108.2 ps. For
+release 1.1 the ECO was made again, by the same patches and scripts, on
+the layout with the narrower west strip (run 060, then runs 062 and 063
+from clean checkouts): 22 changed endpoints and 25 new registers as
+before, 155 cells added and 27 removed by the patch, and in all 267
+instances added, none moved, 27 removed, setup +1.036 ns at ss, hold
++0.086 ns at ff and clock slew 123.0 ps at tt, SIGNOFF PASS with 30 groups
+passed. Its proof against the patched RTL answered in the first round of
+tries in each of these runs (333 s in run 060, 520 and 525 s in runs 062 and 063, which ran side by side).
+
 What was not run
 ----------------
 

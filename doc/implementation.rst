@@ -24,7 +24,7 @@ met5 straps, where the supply pins are.
    :header-rows: 1
 
    * - Item
-     - Netlist of runs 040 to 045
+     - Netlist of runs 040 to 063
    * - cells after synthesis
      - 58,348 (9,126 flops)
    * - standard cells with scan flops
@@ -443,29 +443,30 @@ from its register in a scratch copy of the base database
 on it and names that port. It does not judge the figures against a limit:
 the port budgets and the skew at the port registers are sign-off's checks.
 
-On run 045's base layout (the wider uplink channel of run 043) it read, at
+On run 062's base layout (release 1.1, the narrower west strip) it read, at
 ss::
 
     group   dir    clock      regs  late min late mean late max  early min  spread   offset
-    obs     input  obs_clk      25    0.797    0.802    0.808    0.721    0.011   -0.005
-    reg     output reg_clk      33    0.770    0.771    0.772    0.696    0.002    0.003
-    reg     input  reg_clk      42    0.755    0.765    0.771    0.683    0.016   -0.002
-    tx_in   input  core_clk     25    3.696    3.732    3.863    3.344    0.167   -0.084
-    tx_in   output core_clk      1    3.734    3.734    3.734    3.378    0.000   -0.082
-    tx_out  output core_clk     29    3.617    3.720    3.730    3.273    0.113   -0.097
-    tx_out  input  core_clk     42    3.617    3.721    3.730    3.273    0.113   -0.096
-    ul_in   input  core_clk     66    3.627    3.642    3.650    3.282    0.023   -0.175
-    ul_out  output core_clk     66    3.669    3.779    3.828    3.320    0.159   -0.038
+    obs     input  obs_clk      25    0.833    0.836    0.838    0.754    0.005   -0.003
+    reg     output reg_clk      33    1.133    1.144    1.150    1.025    0.018    0.012
+    reg     input  reg_clk      42    1.086    1.122    1.134    0.983    0.048   -0.010
+    tx_in   input  core_clk     25    3.030    3.052    3.100    2.741    0.070   -0.088
+    tx_in   output core_clk      1    3.078    3.078    3.078    2.785    0.000   -0.062
+    tx_out  output core_clk     29    2.928    3.041    3.060    2.649    0.132   -0.098
+    tx_out  input  core_clk     42    2.926    3.012    3.060    2.648    0.134   -0.128
+    ul_in   input  core_clk     66    3.008    3.037    3.060    2.722    0.051   -0.103
+    ul_out  output core_clk     66    2.997    3.068    3.168    2.711    0.171   -0.072
 
-and over every register, core_clk 3.594 to 3.979 ns (8,624 clock pins, the
-SRAMs' included), obs_clk 0.795 to 0.817 ns and reg_clk 0.755 to 0.772 ns.
-At ff the port registers of core_clk see 1.334 to 1.432 ns and the largest
-group spread is 0.046 ns (tx_in). In the ECO revision of run 045 core_clk's
-latest register is at 4.013 ns and the largest group spread 0.173 ns
-(tx_in); the other figures are within 6 ps of the base's. The faulty copy
-failed with ``FAIL input port tx_in_valid reaches no register``. In run 040,
-before the wider channel, core_clk spanned 3.101 to 3.531 ns over every
-register and the largest group spread was also 0.167 ns (tx_in). On run
-038's layout, before the uplink bands, the uplink groups had spreads of
-0.200 and 0.201 ns at ss. Sign-off's port skew was 0.152 ns in run 038,
-0.229 ns in run 040 and 0.181 ns in run 045, and its clock checks pass.
+and over every register, core_clk 2.839 to 3.306 ns (8,624 clock pins, the
+SRAMs' included), obs_clk 0.832 to 0.846 ns and reg_clk 1.086 to 1.150 ns.
+At ff the port registers of core_clk see 1.100 to 1.165 ns and the largest
+group spread is 0.056 ns (tx_out). In the ECO revision core_clk's latest
+register is at 3.340 ns and the largest group spread 0.171 ns (ul_out); the
+other figures are within 5 ps of the base's. The faulty copy failed with
+``FAIL input port tx_in_valid reaches no register``. On release 1.0's
+layout (run 045) core_clk spanned 3.594 to 3.979 ns over every register and
+the largest group spread was 0.167 ns (tx_in); in run 040, before the wider
+channel, 3.101 to 3.531 ns and also 0.167 ns. On run 038's layout, before
+the uplink bands, the uplink groups had spreads of 0.200 and 0.201 ns at
+ss. Sign-off's port skew was 0.152 ns in run 038, 0.229 ns in run 040,
+0.181 ns in run 045 and 0.162 ns in run 062, and its clock checks pass.

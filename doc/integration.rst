@@ -308,11 +308,12 @@ them, because the block's static IR-drop figure was taken with a source at
 each. Each SRAM draws its own supply from the met4 ring that the met5
 straps cross.
 
-With every strap end as an ideal source and each SRAM at 5 mW, run 045's
-sign-off read a drop of 0.38% of VDD on VDD and 0.35% on VSS, about an
-eighth of the specification's 3% per rail. Drops at the two levels add, so
-the chip's grid from its bumps to the strap ends may drop at most 2.62% on
-VDD and 2.65% on VSS if the total is held to 3%. A chip that feeds fewer
+With every strap end as an ideal source and each SRAM at 5 mW, run 062's
+sign-off read a drop of 0.39% of VDD on VDD and 0.37% on VSS, about an
+eighth of the specification's 3% per rail (0.38% and 0.35% in release 1.0).
+Drops at the two levels add, so the chip's grid from its bumps to the strap
+ends may drop at most 2.61% on VDD and 2.63% on VSS if the total is held to
+3%. A chip that feeds fewer
 strap ends, one edge only for example, raises the block's own drop. That
 case has not been analysed.
 
@@ -489,10 +490,10 @@ UPDATE_CONTROL (see the ECO notes). Its reset value 0 turns the check off,
 so the ECO revision behaves as the base revision until software writes the
 field. The ECO revision is the one to take once the radio customer has
 approved the change after PA characterization, and the base revision
-otherwise. The base revision's sign-off in run 045 gave a setup slack of
-+1.231 ns at ss and a hold slack of +0.126 ns at ff. The sign-off figures of
+otherwise. The base revision's sign-off in run 062 gave a setup slack of
++1.264 ns at ss and a hold slack of +0.085 ns at ff. The sign-off figures of
 the ECO revision are in the table of targets and results in the README and
-in the Release 1.0 notes.
+in the release notes.
 
 Take all the views of one revision from its own folder. The netlists,
 parasitics and models differ between the revisions, and so do the hand-off

@@ -100,7 +100,7 @@ depends on tx_out_ready in the same cycle. With tx_out_ready held high the
 block accepts one sample every cycle without a gap. The output buffer holds
 at least L + 3 = 10 samples: L for the pipeline, one for the registered
 tx_in_ready, and one each for the two registers that carry a pop back to the
-credit counter in the west strip. Where the pop is taken (the buffer's read
+credit counter on the west side. Where the pop is taken (the buffer's read
 into the output register, or the transfer on tx_out) adds one to that count.
 The exact derivation is kept with the transmit path's notes.
 

@@ -9,10 +9,12 @@ accepts a sample only when the output buffer is sure to have room for it, so
 a stall at tx_out backs up into the buffer and then into tx_in_ready, never
 into the pipeline.
 
-The path consists of five units. The input stage and the index unit sit in
-the west strip, each tap engine beside its live table, and the output buffer
-in the east strip. The reference queue also sits in the west strip and hands
-the aligner every sample that has left tx_out.
+The path consists of five units. The input stage and the index unit sit on
+the west side, by the tx_in pins, each tap engine beside its live table, and
+the output buffer on the east side, by the tx_out pins. The reference queue
+also sits on the west side and hands the aligner every sample that has left
+tx_out. (Where the placer put each unit in release 1.1 is in the
+implementation notes.)
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +178,7 @@ is empty. Otherwise it goes into the FIFO, and the tx_out register reloads
 from the FIFO head whenever it is free. A sample is popped at the edge where
 tx_out_valid and tx_out_ready are both high. The pop is registered in
 pop_sent and again in pop_return, which is the pulse that reaches the input
-stage and the reference queue in the west strip.
+stage and the reference queue on the west side.
 
 The input stage counts used credits. An accept adds one when it shows up as
 in_valid, and a pop_return takes one away. Because the accept at an edge is
@@ -313,7 +315,8 @@ synthesized alone, then placed alone with buffering and sizing for the
 placed wires. The port delays stand in for the rest of the block:
 
 * smp_* arrive 2.1 ns after the clock (0.6 ns clock to output and 1.5 ns of
-  wire from the west strip to tap 0).
+  wire from the west side to tap 0; the wire is longer than the plan's
+  1.5 mm, see E1 to E2 above).
 * The live read data arrives at 8.0 ns (the falling edge, about 1.0 ns of
   macro delay and 0.3 ns of wire). The macro has a typical view only, so its
   typical delay of at most 0.48 ns is doubled.

@@ -71,3 +71,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 059,global route,1.137,,0.150,1322,,,1239710,"scratch worktree with the west strip at 250 um in place of 550, seeds 1 to 5: overflow 1,322, 159, 1,487, 466 and 722 tracks (mean 831, against 2,243), setup +1.137 ns at worst; 450, 350 and 150 um measured too; seeds 1 and 3 routed with no violation; sign-off slack and electrical passed at seed 1 (setup +1.264, hold +0.085)"
 060,sign-off (make signoff),1.264,0.000,0.085,1322,0,,1239710,"make signoff of the 250 um west strip from a scratch worktree (not committed): base 29 checks passed, record failed on wire (4.72 m against 5.09); ECO remade, proved in round 1 (333 s), 30 passed, record failed on wire and ECO instances (267 against 254), setup +1.036; 12 of 14 steps passed, views included"
 061,sign-off (record),1.264,0.000,0.085,1322,0,799537,9531570,"signoff run --record of both revisions on run 060's build in a worktree of 9531570 (the 250 um west strip): SIGNOFF PASS for both, 17 and 18 figures recorded; ECO setup +1.036, hold +0.086, 267 instances"
+062,sign-off (make signoff --release),1.264,0.000,0.085,1322,0,799537,d25d916,"release 1.1: clean checkout, 14 of 14 steps, SIGNOFF PASS for both revisions under the release bars with the record of run 061 (19 of 19, 20 of 20); base and ECO DEFs equal to run 060; ECO proof round 1 at 520 s; ECO setup +1.036, hold +0.086, 267 instances"
+063,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,d25d916,"second clean checkout beside run 062: 14 of 14 steps, SIGNOFF PASS for both revisions, record 19 of 19 and 20 of 20; same DEFs; ECO proof round 1 at 525 s"

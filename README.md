@@ -13,67 +13,54 @@ tap.
 
 ![Routed layout](doc/layout.png)
 
-The picture is generated from run 045's final DEF by `flow/save_image.tcl`
+The picture is generated from run 060's final DEF, which runs 062 and 063 rebuilt byte for byte, by `flow/save_image.tcl`
 (width 720, supply wiring hidden): the SRAM columns of taps 2, 1 and 0 from
-west to east, the transmit path and the aligner in the west strip, and the
-uplink bus crossing north to south in the channel east of tap 1.
+west to east beside a narrow west strip, the transmit path, the aligner and
+tap 2's update engine in the channel east of tap 2, and the uplink bus
+crossing north to south in the channel east of tap 1.
 
 ## Release
 
-This is release 1.0, at commit 3298cc6. It delivers both revisions:
+This is release 1.1, at commit d25d916. It delivers both revisions:
 the frozen base revision and the late change (THRESHOLD on saturated bins),
-made as an ECO on the base's routed database. What the release holds, the
-figures of its release run and what is open are in
+made as an ECO on the base's routed database. Release 1.1 changes only the
+floorplan (a west strip of 250 um in place of 550 um), so its pins sit
+elsewhere along the same edges as in release 1.0 (commit 3298cc6). What
+the release holds, the figures of its release run and what is open are in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit 3298cc6 with an empty build folder (run 046, 08:20 to 09:51) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check against run 045's figures, and every project check, the hand-off views of both revisions included. The figures below come
-from run 046's reports unless the last column says otherwise, and the base
-figures equal those of run 045, which recorded them in
-[runs/signoff.csv](runs/signoff.csv). Figures that touch the SRAMs rest on
-the kit's typical-only timing view and the specification's 5 mW per macro,
-so they are estimates.
+Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit d25d916 with an empty build folder (run 062, 07:06 to 09:51 on 2026-12-25) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check against run 061's figures, and every project check, the hand-off views of both revisions included. Run 063, a second clean checkout of the same commit, ran `make signoff THREADS=8` beside it (07:06 to 09:51) and passed all 14 steps as well, and both rebuilt the same final layouts byte for byte. The figures below come from run 062's reports unless the last column says otherwise; run 061 recorded them in [runs/signoff.csv](runs/signoff.csv) from run 060's build of the same inputs ([runs/061_west_strip_record.rst](runs/061_west_strip_record.rst)). Figures that touch the SRAMs rest on the kit's typical-only timing view and the specification's 5 mW per macro, so they are estimates.
 
-Two later clean checkouts of commit de4b7ad, which changes only how the
-equivalence steps run their tries, passed all 14 steps of `make signoff
-THREADS=8` against the same record: run 048 (14:05 to 15:45) and run 049
-(14:40 to 16:20), side by side. Both rebuilt the base and ECO final
-layouts of run 046 byte for byte, so the figures below stand for them too.
-Their ECO proofs did not both answer at the first try (see the open items).
-On the machine that replaced theirs, two clean checkouts of commit 44a2a89,
-which gives each equivalence try 1,500 s in place of 450 s after two clean
-runs of the earlier commit failed their ECO proofs there (runs 052 and 053,
-[runs/052_eco_proof_budget.rst](runs/052_eco_proof_budget.rst)), passed all
-14 steps of `make signoff THREADS=8` against the same record: run 055 (21:27
-to 00:11) and run 056 (21:29 to 00:13), side by side. Both rebuilt the
-base and ECO final layouts of run 046 byte for byte, and both ECO proofs
-answered in the first round (432 and 467 s).
+Release 1.0's layout (run 046, with the 550 um west strip) was signed off
+the same way and rebuilt byte for byte by the clean runs 048, 049, 055 and
+056; its figures are in [doc/release.rst](doc/release.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +1.231 ns | run 046 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 046 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.126 ns (ff) | run 046 |
-| Scan shift mode | 20 MHz, every corner | met at every corner | run 046 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.181 ns at most | run 046 |
-| Update loop, routed | one cycle (specification's risk) | worst loop path +1.326 ns (tap 2, to shadow din0), not among the block's ten worst | run 045 (`make loop-timing`) |
-| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 3.62 to 3.86 ns late at ss, 1.34 to 1.43 ns at ff; spread within a port group 0.167 ns at most (tx_in, ss) | run 045 (`make port-clocks`) |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 046 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 046 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.38% VDD, 0.35% VSS, fed at the met5 strap ends | run 046 |
-| Power, workload at tt | none given | 119.2 mW (71.0 mW SRAMs, estimate) | run 046 |
-| Outline | near 3:2, 46% starting utilization; die at most 5.30 mm2 at RTL freeze | 2,781.62 x 1,855.04 um core (1.499:1), die 5.259 mm2, 45.97% at the floorplan | run 046 |
-| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 045 build |
-| Uplink register stages | first by the south pins, second by the north pins (plan) | all 66 first-stage registers within 33 um of the south edge, all 66 second-stage within 36 um of the north edge, in the tap 1 to tap 0 channel, on the placed and final layouts | run 045 (`make check-floorplan`, final DEF by hand) |
-| Global-route overflow | not stated | 879 tracks over the adjusted capacity, none past a gcell edge's real tracks (2,803 before run 043) | run 045 |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 046 |
-| DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear (clear area 0.60 met5 to 0.84 li1, whole layout) | run 046 |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 046 (equivalence checker) |
-| Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 79,518 placed with taps and fill | run 046 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 046 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 046 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 254 added, 0 moved, 20 removed, setup +1.095 ns, hold +0.126 ns, clock slew 108.2 ps; SIGNOFF PASS | run 046 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +1.264 ns | run 062 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 062 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.085 ns (ff, tx_in_q[11] to its input register) | run 062 |
+| Scan shift mode | 20 MHz, every corner | met at every corner (setup +7.765 ns at ss) | run 062 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.162 ns at most | run 062 |
+| Update loop, routed | one cycle (specification's risk) | worst loop path +1.339 ns (tap 2, to shadow din0), second of the block's ten worst | run 062 (`make loop-timing`) |
+| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 2.93 to 3.17 ns late at ss, 1.10 to 1.17 ns at ff; spread within a port group 0.171 ns at most (ul_out, ss) | run 062 (`make port-clocks`) |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 062 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 062 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.39% VDD, 0.37% VSS, fed at the met5 strap ends | run 062 |
+| Power, workload at tt | none given | 117.5 mW (71.0 mW SRAMs, estimate) | run 062 |
+| Outline | near 3:2, 46% starting utilization; die at most 5.30 mm2 at RTL freeze | 2,781.62 x 1,855.04 um core (1.499:1), die 5.259 mm2, 45.97% at the floorplan | run 062 |
+| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 062 build |
+| Uplink register stages | first by the south pins, second by the north pins (plan) | all 66 first-stage registers within 30 um of the south edge, all 66 second-stage within 36 um of the north edge, in the tap 1 to tap 0 channel, on the placed and final layouts | run 062 (`make check-floorplan`, DEFs by hand) |
+| Global-route overflow | not stated | 1,322 tracks over the adjusted capacity (879 in release 1.0, five-seed mean 831 against 2,243), none past a gcell edge's real tracks | run 062; run 059 (seeds) |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 062 |
+| DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear (clear area 0.60 met5 to 0.84 li1, whole layout) | run 062 |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 062 (equivalence checker) |
+| Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 78,868 placed with taps and fill | run 062 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 062 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 062 |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 267 added, 0 moved, 27 removed, setup +1.036 ns, hold +0.086 ns, clock slew 123.0 ps; SIGNOFF PASS | run 062 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -83,12 +70,15 @@ Runs and their records are in [runs/](runs/), with the table in
 The RTL was frozen at commit beee584. Later changes to the frozen revision
 need a reason from a report, a review or a failing test. One has been made
 since: the estimator's side term (eda11fc), after a failing bench check
-(run 025). The layout changed twice after the freeze, with the RTL as it
-was: the uplink's register stages were placed by their pins (b46de29, run
-040), and the channel that the uplink shares with the update engines was
+(run 025). The layout changed three times after the freeze, with the RTL as
+it was: the uplink's register stages were placed by their pins (b46de29, run
+040); the channel that the uplink shares with the update engines was
 made 90 um wider with a setup margin for the repair, which took global-route
 overflow from 2,803 to 879 tracks and setup slack from +0.851 to +1.231 ns
-(run 043). The late change (THRESHOLD on saturated bins) is kept as patches
+(run 043); and the west strip was narrowed from 550 to 250 um (9531570),
+because the placer left it mostly empty while the channels overflowed by
+879 to 3,955 tracks depending on the placement seed (runs 051, 058 and
+059). That change is release 1.1 (runs 061 to 063). The late change (THRESHOLD on saturated bins) is kept as patches
 in [eco/](eco/) and applied to a copy by make, so the frozen revision always
 rebuilds. The ECO is described in [doc/eco.rst](doc/eco.rst). Its sign-off
 compares the layout with the ECO netlist (the routed base netlist with the
@@ -102,15 +92,17 @@ step.
 
 Open items and known weaknesses:
 
-- Closure: runs 048 and 049, two clean `make signoff` runs of one commit,
-  each passed every step with SIGNOFF PASS for both revisions, and so did
-  runs 055 and 056 on the replacing machine. But the ECO's equivalence step
-  passed in run 048 only in its second round of tries, and in runs 052 and
-  053 not at all, so a clean run still passes that step by the search's
-  chance and the machine's speed (next item).
+- Closure: two clean `make signoff` runs of one commit have passed every
+  step with SIGNOFF PASS for both revisions three times: runs 048 and 049,
+  runs 055 and 056 (release 1.0's layout) and runs 062 and 063 (release
+  1.1). But the ECO's equivalence step passed in run 048 only in its second
+  round of tries, and in runs 052 and 053 not at all, so a clean run still
+  passes that step by the search's chance and the machine's speed (the
+  equivalence item below).
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
-  worst port slacks differ by up to 29 ps on core_clk ports
+  worst port slacks differ by up to 5.1 ps (reg_clk ports) on release 1.1's
+  views, and by up to 29 ps on core_clk ports on release 1.0's
   ([doc/integration.rst](doc/integration.rst)).
 - Review case E2 of the late change (the edge at which THRESHOLD applies)
   is checked at the exact accept edge only by a check bound to the RTL's
@@ -122,9 +114,9 @@ Open items and known weaknesses:
   reasons given in [doc/verification.rst](doc/verification.rst) (base
   revision) and [doc/eco.rst](doc/eco.rst) (tap 1's forward_match_1, in the
   ECO revision's draw).
-- The sign-off's rtl check leaves 1,218 of about 28,000 compare points
-  (shadow SRAM data inputs among them) to random simulation, in both
-  revisions. The project's own equivalence proofs of the final netlists
+- The sign-off's rtl check leaves 1,221 of 28,095 compare points (1,223 of
+  28,020 in the ECO revision)
+  (shadow SRAM data inputs among them) to random simulation. The project's own equivalence proofs of the final netlists
   against the RTL (`make final-equiv`, and the ECO's equivalence step)
   decide every point, with scan held off.
 - The kit's density deck, which sign-off's drc check runs
@@ -167,33 +159,22 @@ Open items and known weaknesses:
   the routed netlist at every point, so the 22 patched points stay with the
   search. On this machine every try of the step's job with 1,500 s has
   answered: 18 of 18 in run 057 (348 to 620 s, up to six side by side) and
-  5 in runs 054 to 056. The step still passes by the search's draw, which
-  no key of the job fixes.
-- The wider uplink channel was judged on one placement seed, and the
-  widest crossing in it still carries more wires than its tracks
-  (review F1 in [doc/design_review.rst](doc/design_review.rst)). Run 051
-  took the floorplans before and after that change to global route at
-  three placement seeds: the change lowered the overflow at seeds 1 and 3
-  and raised it at seed 2, from 1,515 to 3,955 tracks, where setup also
-  fails by 0.447 ns in tap 2's update loop, which the placer spread into
-  the north-west corner ([runs/051_channel_seeds.rst](runs/051_channel_seeds.rst)).
-  Run 058 added seeds 4 and 5 ([runs/058_channel_seeds_4_5.rst](runs/058_channel_seeds_4_5.rst)):
-  over five seeds the overflow averages 2,136 tracks before the change and
-  2,243 after it, and routability-driven placement given the router's
-  adjustments undid its own swelling and changed nothing. The signed-off
-  layout is seed 1's, the best of the five draws of its floorplan. Run 059
-  ([runs/059_west_strip.rst](runs/059_west_strip.rst)) narrowed the west
-  strip, which stays mostly empty, from 550 to 250 um: the five-seed mean
-  overflow fell to 831 tracks (worst 1,487), setup held at every seed, and
-  the worst seed routed with no violation. A `make signoff` of it from a
-  scratch worktree (run 060,
-  [runs/060_west_strip_signoff.rst](runs/060_west_strip_signoff.rst))
-  passed every check of both revisions but the record, which the shorter
-  wire and the ECO's instance count leave, with setup +1.264 ns and hold
-  +0.085 ns, and 12 of its 14 steps passed. The change
-  was reviewed (G1 to G4 in the design review) and is not applied, since it
-  needs a new record, two clean sign-offs of both revisions and a new
-  release for the moved uplink pins.
+  5 in runs 054 to 056; on release 1.1's ECO netlist the first try of the first round answered in runs 060, 062 and 063, at 333, 520 and 525 s (runs 062 and 063 side by side, six tries at once). The step
+  still passes by the search's draw, which no key of the job fixes.
+- Floorplan and placement seed (review F1 and G1 to G4 in
+  [doc/design_review.rst](doc/design_review.rst)). Release 1.0's floorplan
+  overflowed at global route by 879 to 3,955 tracks over five placement
+  seeds, with a setup miss in tap 2's update loop at one of them, and its
+  signed-off layout was the best of the five draws (runs 051 and 058).
+  Release 1.1's narrower west strip gives 159 to 1,487 tracks over the
+  same seeds (mean 831 against 2,243) and holds setup at every seed
+  (run 059). At the flow's own seed, though, its overflow is 1,322 tracks,
+  above release 1.0's 879, mostly in tap 1's loop channel, and its worst
+  hold slack is +0.085 ns against +0.126 ns (the transmit input). The ECO
+  takes 267 instances on the new layout against 254 on the old, of the
+  specification's 300. Nothing but the placer's draw keeps tap 2's update
+  loop out of the narrower strip (G2, open): at the five seeds none or up
+  to 7% of its registers landed there, and its routed slack is +1.339 ns.
 - A known weakness of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone the host must correct INTEGER.
@@ -209,8 +190,8 @@ groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
 It took about five to six minutes on the earlier machine (runs 036, 039, 042 and 047),
-and eight on the replacing one (`.ci/run` with an empty HOME at commit
-96b398c, 5 of 5 steps passed).
+and about eight on the replacing one (`.ci/run` with an empty HOME, 5 of 5
+steps passed: commit 96b398c, and commit 9531570 in 8 min 17 s).
 
     make signoff
 
@@ -220,8 +201,8 @@ scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, clock insertion delay and skew at the port
 registers, the floorplan and scan targets) and builds the hand-off views. It
 took 90 to 100 minutes on 8 threads (runs 037, 038, 045 and 046), and
-2 h 45 min with two runs side by side on the replacing machine (runs 055
-and 056). Right after the base
+about 2 h 45 min with two runs side by side on the replacing machine (runs
+055 and 056, 062 and 063). Right after the base
 sign-off it runs `make loop-timing`, which times the update loops and the
 block's worst paths on the parasitics that sign-off extracted (about a
 minute and a half).
