@@ -73,3 +73,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 061,sign-off (record),1.264,0.000,0.085,1322,0,799537,9531570,"signoff run --record of both revisions on run 060's build in a worktree of 9531570 (the 250 um west strip): SIGNOFF PASS for both, 17 and 18 figures recorded; ECO setup +1.036, hold +0.086, 267 instances"
 062,sign-off (make signoff --release),1.264,0.000,0.085,1322,0,799537,d25d916,"release 1.1: clean checkout, 14 of 14 steps, SIGNOFF PASS for both revisions under the release bars with the record of run 061 (19 of 19, 20 of 20); base and ECO DEFs equal to run 060; ECO proof round 1 at 520 s; ECO setup +1.036, hold +0.086, 267 instances"
 063,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,d25d916,"second clean checkout beside run 062: 14 of 14 steps, SIGNOFF PASS for both revisions, record 19 of 19 and 20 of 20; same DEFs; ECO proof round 1 at 525 s"
+064,ECO proof tries,,,,,,,1030054,"six plain tries of run 062's ECO proof job side by side, 1,500 s each: five EQUIVALENT in 524 to 563 s, one no answer (580 points undecided, budget spent at 1,492 s); release 1.1's ECO netlist answered in 8 of 9 tries with runs 060, 062 and 063"

@@ -157,10 +157,16 @@ Open items and known weaknesses:
   checked in 13 s without any search, but takes 168 to 200 MB for this
   netlist. No synthesis of the patched RTL that the tools offer leads to
   the routed netlist at every point, so the 22 patched points stay with the
-  search. On this machine every try of the step's job with 1,500 s has
-  answered: 18 of 18 in run 057 (348 to 620 s, up to six side by side) and
-  5 in runs 054 to 056; on release 1.1's ECO netlist the first try of the first round answered in runs 060, 062 and 063, at 333, 520 and 525 s (runs 062 and 063 side by side, six tries at once). The step
-  still passes by the search's draw, which no key of the job fixes.
+  search. On this machine every try of the step's job with 1,500 s on
+  release 1.0's ECO netlist answered: 18 of 18 in run 057 (348 to 620 s,
+  up to six side by side) and 5 in runs 054 to 056. On release 1.1's ECO
+  netlist the first try of the first round answered in runs 060, 062 and
+  063 (333, 520 and 525 s), and of six plain tries side by side five
+  answered (524 to 563 s) and one did not, with 580 points undecided when
+  its 1,500 s ran out (run 064,
+  [runs/064_eco_proof_tries.rst](runs/064_eco_proof_tries.rst)): 8 of 9.
+  The step still passes by the search's draw, which no key of the job
+  fixes.
 - Floorplan and placement seed (review F1 and G1 to G4 in
   [doc/design_review.rst](doc/design_review.rst)). Release 1.0's floorplan
   overflowed at global route by 879 to 3,955 tracks over five placement
@@ -191,7 +197,8 @@ placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
 It took about five to six minutes on the earlier machine (runs 036, 039, 042 and 047),
 and about eight on the replacing one (`.ci/run` with an empty HOME, 5 of 5
-steps passed: commit 96b398c, and commit 9531570 in 8 min 17 s).
+steps passed: commit 96b398c, commit 9531570 in 8 min 17 s and commit
+1030054 in 7 min 52 s).
 
     make signoff
 
