@@ -115,9 +115,9 @@ source. Compared with it, the equivalence group left 102 registers undecided
 in run 030, all of them products of the update engines' projection
 multipliers and the estimator's side term, because the patch keeps the base
 multipliers and the fresh synthesis builds them differently. The ECO
-netlist's function is covered by the ECO's own equivalence step (the final
-netlist against the patched RTL, a full proof) and by the sign-off's rtl
-group, which compares the final netlist with the patched sources.
+netlist's function is covered by the ECO's own equivalence step (below)
+and by the sign-off's rtl group, which compares the final netlist with the
+patched sources.
 
 The [frozen] exceptions are the base cells that the patch removes and the new
 registers, which join the clock tree. The removed cells carry the names that
@@ -128,6 +128,69 @@ before the layout runs, so the layout script cannot widen it. Sign-off fails
 any entry that matches no change, and the equivalence proof of the final
 netlist covers each removal. The configuration can be read by
 ``signoff validate`` once ``make eco`` has written that file.
+
+Equivalence proof
+-----------------
+
+The ECO netlist is the routed base netlist with a small patch, and the
+patched RTL is the base RTL with a small change, so the proof is split at
+the patch. Every comparison is combinational: each register, clock gate
+and SRAM is cut, its outputs become inputs and its inputs compare points,
+and the two sides are paired by name, which synthesis keeps. A compare
+point is a register's next state, clock and asynchronous reset, a pin of
+a clock gate or SRAM, or an output port. ``eco/eco_equiv.py`` makes three
+comparisons, with scan held off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - What it shows
+     - Release 1.1 (run 065)
+   * - unchanged: ECO final netlist against base final netlist
+     - where the patch changed the netlist
+     - 37,164 points, 22 changed, 100 new (the 25 new registers)
+   * - scope: patched RTL against base RTL
+     - where the change is in the RTL
+     - 37,252 points, the same 22 changed, the same 100 new
+   * - patched: ECO final netlist against patched RTL
+     - the changed and new points are right
+     - 122 points, all equal, with every undefined value of the RTL free
+
+The 22 changed points are the chip selects of the shadow and count SRAMs,
+the loops' ``forward_match_1`` and ``hist1_valid`` (three taps each) and
+bits 25:16 of the register file's read data (THRESHOLD). The step fails on
+any point that is undecided, removed, unpaired or different, and on a
+point that the netlist changes where the RTL does not. Every other point of
+the ECO netlist equals the base final netlist, which the base revision's
+own proof (eqcheck, the same job as ``make final-equiv``) shows equal to
+the base RTL, and the RTL there is unchanged. ``make eco`` runs that proof
+first.
+
+ABC decides each comparison by SAT sweeping and then one SAT call for each
+point left, so the answer does not depend on a random draw, and the whole
+step takes about 12 minutes. A faulty copy of the ECO netlist, with one
+gate of the patch and one gate outside it changed, must fail with both
+kinds of fault, and does (28 points changed outside the RTL change, 31
+points differ from the patched RTL).
+
+The split has limits that a whole proof would not have:
+
+* It takes the base proof point by point. eqcheck proves the base pair
+  with registers free rather than paired one to one, and its one-to-one
+  mode fails on the output FIFO's read past its ten words, which the RTL
+  leaves undefined (run 050). So the composition rests on the base
+  netlist matching the base RTL at each point, with the registers paired
+  by name, which no run has shown as such for the whole netlist.
+* In the scope comparison each undefined value of Yosys's elaboration is
+  taken as 0 in both revisions, and the words that a read past an array's
+  end selects are shared inputs named after their nets. An undefined value
+  inside the change would make the scope comparison too lenient. The
+  patched comparison leaves them free, and passes.
+
+eqcheck's whole proof of the ECO netlist, which this step used until run
+064, answered only in some tries, by its randomized search (runs 041 to
+064). It can still be run by hand (``tools/README.rst``).
 
 Testbench
 ---------
@@ -398,8 +461,8 @@ attempts before it.
      - run 026
    * - final netlist against the patched RTL
      -
-     - EQUIVALENT
-     - ``make eco`` (equivalence checker)
+     - EQUIVALENT (split at the patch since run 065, see Equivalence proof)
+     - ``make eco``
    * - scan shift through eight chains, reset check
      - pass
      - pass

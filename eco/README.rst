@@ -32,6 +32,10 @@ run it are in ``tools/eco.mk``.
      - compares the base database's netlist with the patched synthesis and
        writes the patch commands and the sign-off's frozen exceptions (the
        removed cells and the new registers)
+   * - ``eco_equiv.py``
+     - proves the ECO's final netlist split at the patch: against the base
+       final netlist, the patched RTL against the base RTL, and the changed
+       points against the patched RTL (``doc/eco.rst``, Equivalence proof)
    * - ``eco_place_route.tcl``
      - applies the patch to a copy of the base database, legalizes the new
        cells, puts the new flops on clock leaves, repairs the patch's own
@@ -40,5 +44,6 @@ run it are in ``tools/eco.mk``.
 The patches apply with ``patch -p1`` in the order of their names. Every make
 target of the ECO works on copies under ``build/eco``. After the layout, the
 base flow's repair of the routed database and its finishing steps run on the
-ECO's copy, and the final netlist is proved equal to the patched RTL and
-checked by the scan shift and four-state reset simulations.
+ECO's copy, and the final netlist is proved equal to the patched RTL, split
+at the patch, and checked by the scan shift and four-state reset
+simulations.

@@ -95,10 +95,13 @@ Open items and known weaknesses:
 - Closure: two clean `make signoff` runs of one commit have passed every
   step with SIGNOFF PASS for both revisions three times: runs 048 and 049,
   runs 055 and 056 (release 1.0's layout) and runs 062 and 063 (release
-  1.1). But the ECO's equivalence step passed in run 048 only in its second
-  round of tries, and in runs 052 and 053 not at all, so a clean run still
-  passes that step by the search's chance and the machine's speed (the
-  equivalence item below).
+  1.1), and a fourth clean run of release 1.1 passed too (run 065). In all
+  of these the ECO's equivalence step was eqcheck's whole proof, which
+  passed in run 048 only in its second round of tries and in runs 052 and
+  053 not at all. That step is now the proof split at the patch (the
+  equivalence item below), which has no random part; it has passed on
+  clean builds of the ECO (runs 066 and 067), but no full clean
+  `make signoff` has run with it yet.
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 5.1 ps (reg_clk ports) on release 1.1's
@@ -123,50 +126,24 @@ Open items and known weaknesses:
   (`[decks] density = true`), measures the clear area of each layer over the
   whole layout only (no windows, no minimum metal density). The SRAMs are
   black boxes in DRC and LVS.
-- The equivalence checker's search is randomized, and the ECO's proof
-  does not answer at every try. Its hints (the base synthesis's stages)
-  settle every unchanged point and leave the 22 patched points (the shadow
-  and count SRAMs' chip selects and what follows them) to the search. On
-  run 046's netlist it answered in 9 of 20 single tries (runs 044 and 050),
-  every answer at 4 threads within 331 s, and no try that had not answered
-  by 450 s answered later. Run 050 found where the tries part: in the
-  candidate relations that the search draws from a random simulation (5 or
-  9 kept in tries that answered, 99 in one that did not), which no key of
-  the job seeds or steers. Tap 0's 22 unread sum bits, which every failing
-  try names, are not the cause: a reference without them still failed in 2
-  of 6 tries. The checker's key for registers that nothing shows, registers
-  paired one to one, a proof synthesis built like the base one, and a kept
-  certificate (215 MB) did not serve either (run 050's record). Since
-  commit 69b69e7 the step ran up to three rounds of three tries side by
-  side, each ending at 450 s. On the replacing machine, where the checker's
-  ladder takes 107 to 110 s against 50 s before, all 18 tries of 450 s of
-  two clean runs failed (runs 052 and 053), and two tries of 1,500 s
-  answered in 577 and 594 s (run 054), each after keeping 128 of 512
-  candidate relations, so the count kept does not by itself tell an answer
-  from a failure. Since commit 44a2a89 a try may take
-  1,500 s, in up to two rounds of three, and only a checked certificate
-  passes ([tools/README.rst](tools/README.rst)); runs 055 and 056 answered
-  in their first round, at 432 and 467 s. Run 057
-  ([runs/057_eco_proof_guidance.rst](runs/057_eco_proof_guidance.rst))
-  tried guidance that would let the ladder settle every point: the new
-  registers' lines added to the base register record pair every register
-  and still leave the 22 points; an ECO synthesis built like the base one
-  (152 of 154 operators as recorded) leaves tap 2's projection (97
-  points), whose mapped cells still differ from the routed netlist's; with
-  both sets of stages the checker follows one chain. A kept certificate is
-  checked in 13 s without any search, but takes 168 to 200 MB for this
-  netlist. No synthesis of the patched RTL that the tools offer leads to
-  the routed netlist at every point, so the 22 patched points stay with the
-  search. On this machine every try of the step's job with 1,500 s on
-  release 1.0's ECO netlist answered: 18 of 18 in run 057 (348 to 620 s,
-  up to six side by side) and 5 in runs 054 to 056. On release 1.1's ECO
-  netlist the first try of the first round answered in runs 060, 062 and
-  063 (333, 520 and 525 s), and of six plain tries side by side five
-  answered (524 to 563 s) and one did not, with 580 points undecided when
-  its 1,500 s ran out (run 064,
-  [runs/064_eco_proof_tries.rst](runs/064_eco_proof_tries.rst)): 8 of 9.
-  The step still passes by the search's draw, which no key of the job
-  fixes.
+- ECO equivalence. eqcheck's whole proof of the ECO netlist against the
+  patched RTL is randomized and answered in some tries only (8 of 9 tries on
+  release 1.1's netlist, run 064; 9 of 20 on release 1.0's before, runs 044
+  and 050; its history is in
+  [runs/057_eco_proof_guidance.rst](runs/057_eco_proof_guidance.rst) and
+  [tools/README.rst](tools/README.rst)). Since run 065 the ECO step proves
+  the netlist split at the patch instead ([doc/eco.rst](doc/eco.rst),
+  Equivalence proof): the ECO final netlist equals the base final netlist at
+  every compare point but 22 changed and 100 new ones, the patched RTL
+  differs from the base RTL at exactly those points, and at all 122 the ECO
+  netlist equals the patched RTL. SAT sweeping and one SAT call a point
+  decide it in about 12 minutes, with nothing drawn at random, and a faulty
+  copy fails it. Its weaknesses: it rests on the base final netlist
+  matching the base RTL point by point with registers paired by name,
+  whereas eqcheck proves the base pair with registers free and fails in
+  its one-to-one mode on the output FIFO's undefined read past its end (run
+  050); and the comparison of the two RTL revisions takes Yosys's undefined
+  values as 0 in both.
 - Floorplan and placement seed (review F1 and G1 to G4 in
   [doc/design_review.rst](doc/design_review.rst)). Release 1.0's floorplan
   overflowed at global route by 879 to 3,955 tracks over five placement
