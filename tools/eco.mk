@@ -45,7 +45,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OPENROAD_NUM_THREADS=$(THREADS)
 
 .PHONY: eco-rtl eco-sources eco-bench eco-bench-fourstate eco-loop-proof eco-synth eco-base-synth \
-	eco-start eco-check-start eco-patch eco-layout eco-repair eco-finish eco-equiv eco-scan-shift eco-netlist-xcheck eco
+	eco-start eco-check-start eco-patch eco-layout eco-repair eco-finish eco-equiv eco-equiv-whole eco-scan-shift eco-netlist-xcheck eco
 
 # The copy's design.json is eco/design.json with paths from the copy's root
 eco-sources:
@@ -146,8 +146,42 @@ else
 	@echo "eco-finish: the start was not routed, so there is nothing to finish"
 endif
 
+# The ECO netlist's proof, split at the patch by eco/eco_equiv.py (Yosys and
+# ABC): the ECO netlist against the base final netlist, the patched RTL against
+# the base RTL, and the points that either changes against the patched RTL.
+# eqcheck's whole proof of this pair answered only in some tries, by its
+# randomized search (runs 041 to 064); the split has no random part. It rests
+# on the base final netlist's own proof against the base RTL, which runs first.
+# Then the same split on a copy with one cell of the patch and one cell
+# outside it changed must fail on both.
+ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
+BASE_RTL = $(shell python3 -c 'import json; print(" ".join("$(ECO_ROOT)/" + name for name in json.load(open("$(ECO_ROOT)/design.json"))["files"]))')
+ECO_EQUIV_ARGS = --base-netlist $(ECO_EQUIV_DIR)/base.v --base-rtl $(BASE_RTL) --eco-rtl $(ECO_RTL) \
+	--liberty $(CELL_LIB) --macro-liberty $(SRAM_LIB) --top marshwort_dpd \
+	--constant scan_en=0 --constant test_mode=0 --drop-output scan_out
+
 eco-equiv:
-	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv \
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv_base \
+		EQUIV_RESULTS=$(ECO_BASE_RESULTS) EQUIV_STAGE=6_final placed-equiv
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)
+	echo 'read_db $(ECO_BASE_RESULTS)/6_final.odb; write_verilog $(ECO_EQUIV_DIR)/base.v' > $(ECO_EQUIV_DIR)/write_base.tcl
+	echo 'read_db $(ECO_RESULTS)/$(ECO_STAGE).odb; write_verilog $(ECO_EQUIV_DIR)/eco.v' > $(ECO_EQUIV_DIR)/write_eco.tcl
+	$(PNR_EXE) -exit $(ECO_EQUIV_DIR)/write_base.tcl > $(ECO_EQUIV_DIR)/write_base.log 2>&1
+	$(PNR_EXE) -exit $(ECO_EQUIV_DIR)/write_eco.tcl > $(ECO_EQUIV_DIR)/write_eco.log 2>&1
+	python3 $(ECO_ROOT)/eco/eco_equiv.py $(ECO_EQUIV_ARGS) --eco-netlist $(ECO_EQUIV_DIR)/eco.v \
+		--work $(ECO_EQUIV_DIR)/split --report $(ECO_EQUIV_DIR)/report.json
+	python3 $(ECO_ROOT)/tests/eco_equiv/break_patch.py $(ECO_EQUIV_DIR)/eco.v $(ECO_EQUIV_DIR)/eco_fault.v
+	python3 $(ECO_ROOT)/eco/eco_equiv.py $(ECO_EQUIV_ARGS) --eco-netlist $(ECO_EQUIV_DIR)/eco_fault.v \
+		--reuse-rtl $(ECO_EQUIV_DIR)/split --work $(ECO_EQUIV_DIR)/fault --report $(ECO_EQUIV_DIR)/fault.json \
+		> $(ECO_EQUIV_DIR)/fault.log 2>&1; status=$$?; tail -3 $(ECO_EQUIV_DIR)/fault.log; \
+		[ $$status -eq 1 ] && grep -q "FAIL unchanged: .* changed where the RTL did not change" $(ECO_EQUIV_DIR)/fault.log \
+		&& grep -q "FAIL patched: .* differ from the patched RTL" $(ECO_EQUIV_DIR)/fault.log \
+		|| { echo "eco-equiv: the faulty copy was not caught"; exit 1; }
+
+# eqcheck's whole proof of the same pair, kept for comparison and not part of make eco
+eco-equiv-whole:
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/tools/equiv.mk EQUIV_DIR=$(ECO_BUILD)/equiv_whole \
 		EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=$(ECO_STAGE) EQUIV_RTL="$(ECO_RTL)" SRAM_LIB=$(SRAM_LIB) EQUIV_HINTS=$(BASE_FLOW)/synth/stages placed-equiv
 
 # Scan shift through every chain and the four-state reset check, on the ECO's final netlist
