@@ -163,32 +163,35 @@ bits 25:16 of the register file's read data (THRESHOLD). The step fails on
 any point that is undecided, removed, unpaired or different, and on a
 point that the netlist changes where the RTL does not. Every other point of
 the ECO netlist equals the base final netlist, which the base revision's
-own proof (eqcheck, the same job as ``make final-equiv``) shows equal to
+own proof (the equivalence checker, the same job as ``make final-equiv``) shows equal to
 the base RTL, and the RTL there is unchanged. ``make eco`` runs that proof
 first.
 
 ABC decides each comparison by SAT sweeping and then one SAT call for each
-point left, so the answer does not depend on a random draw, and the whole
-step takes about 12 minutes. A faulty copy of the ECO netlist, with one
+point left, so the answer does not depend on a random draw. The split
+takes about 6 minutes, and the step with the base proof and the faulty
+copy about 15 (run 067). A faulty copy of the ECO netlist, with one
 gate of the patch and one gate outside it changed, must fail with both
 kinds of fault, and does (28 points changed outside the RTL change, 31
 points differ from the patched RTL).
 
 The split has limits that a whole proof would not have:
 
-* It takes the base proof point by point. eqcheck proves the base pair
+* It takes the base proof point by point. The equivalence checker proves the base pair
   with registers free rather than paired one to one, and its one-to-one
   mode fails on the output FIFO's read past its ten words, which the RTL
   leaves undefined (run 050). So the composition rests on the base
   netlist matching the base RTL at each point, with the registers paired
-  by name, which no run has shown as such for the whole netlist.
+  by name, which no run has shown for the whole netlist: the same method
+  showed 27,302 of 28,855 points of that pair equal and left the
+  arithmetic cones and the FIFO's undefined reads open (run 065's record).
 * In the scope comparison each undefined value of Yosys's elaboration is
   taken as 0 in both revisions, and the words that a read past an array's
   end selects are shared inputs named after their nets. An undefined value
   inside the change would make the scope comparison too lenient. The
   patched comparison leaves them free, and passes.
 
-eqcheck's whole proof of the ECO netlist, which this step used until run
+The equivalence checker's whole proof of the ECO netlist, which this step used until run
 064, answered only in some tries, by its randomized search (runs 041 to
 064). It can still be run by hand (``tools/README.rst``).
 

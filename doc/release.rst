@@ -138,7 +138,10 @@ Open and not checked
 
 ``signoff/pending`` is empty. The README lists the open items and known
 weaknesses: the equivalence checker's randomized search on the ECO's
-patched points, the placement seed on which the layout's overflow and the
+patched points (since commit 608f849, after this release's runs, the ECO
+step proves the same netlist split at the patch instead, with no random
+part, and rests on the base netlist's own proof point by point), the
+placement seed on which the layout's overflow and the
 place of tap 2's update loop depend (the overflow at the flow's seed is
 1,322 tracks, above release 1.0's 879, and the worst hold slack +0.085 ns
 against +0.126 ns), the review case E2 bound check that only the project's

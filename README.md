@@ -56,7 +56,7 @@ the same way and rebuilt byte for byte by the clean runs 048, 049, 055 and
 | Global-route overflow | not stated | 1,322 tracks over the adjusted capacity (879 in release 1.0, five-seed mean 831 against 2,243), none past a gcell edge's real tracks | run 062; run 059 (seeds) |
 | Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 062 |
 | DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear (clear area 0.60 met5 to 0.84 li1, whole layout) | run 062 |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off | run 062 (equivalence checker) |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off; the ECO revision split at the patch since commit 608f849 | run 062 (equivalence checker); runs 067 and 068 (split) |
 | Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 78,868 placed with taps and fill | run 062 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 062 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 062 |
@@ -96,11 +96,11 @@ Open items and known weaknesses:
   step with SIGNOFF PASS for both revisions three times: runs 048 and 049,
   runs 055 and 056 (release 1.0's layout) and runs 062 and 063 (release
   1.1), and a fourth clean run of release 1.1 passed too (run 065). In all
-  of these the ECO's equivalence step was eqcheck's whole proof, which
+  of these the ECO's equivalence step was the equivalence checker's whole proof, which
   passed in run 048 only in its second round of tries and in runs 052 and
   053 not at all. That step is now the proof split at the patch (the
   equivalence item below), which has no random part; it has passed on
-  clean builds of the ECO (runs 066 and 067), but no full clean
+  clean builds of the ECO (runs 067 and 068), but no full clean
   `make signoff` has run with it yet.
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
@@ -126,7 +126,7 @@ Open items and known weaknesses:
   (`[decks] density = true`), measures the clear area of each layer over the
   whole layout only (no windows, no minimum metal density). The SRAMs are
   black boxes in DRC and LVS.
-- ECO equivalence. eqcheck's whole proof of the ECO netlist against the
+- ECO equivalence. The equivalence checker's whole proof of the ECO netlist against the
   patched RTL is randomized and answered in some tries only (8 of 9 tries on
   release 1.1's netlist, run 064; 9 of 20 on release 1.0's before, runs 044
   and 050; its history is in
@@ -137,13 +137,15 @@ Open items and known weaknesses:
   every compare point but 22 changed and 100 new ones, the patched RTL
   differs from the base RTL at exactly those points, and at all 122 the ECO
   netlist equals the patched RTL. SAT sweeping and one SAT call a point
-  decide it in about 12 minutes, with nothing drawn at random, and a faulty
+  decide it in about 6 minutes (the step, with the base proof and the faulty copy, in about 15), with nothing drawn at random, and a faulty
   copy fails it. Its weaknesses: it rests on the base final netlist
   matching the base RTL point by point with registers paired by name,
-  whereas eqcheck proves the base pair with registers free and fails in
+  whereas the equivalence checker proves the base pair with registers free and fails in
   its one-to-one mode on the output FIFO's undefined read past its end (run
-  050); and the comparison of the two RTL revisions takes Yosys's undefined
-  values as 0 in both.
+  050), and the same method showed 27,302 of that pair's 28,855 points
+  equal and left its arithmetic cones open (run 065's record); and the
+  comparison of the two RTL revisions takes Yosys's undefined values as 0
+  in both.
 - Floorplan and placement seed (review F1 and G1 to G4 in
   [doc/design_review.rst](doc/design_review.rst)). Release 1.0's floorplan
   overflowed at global route by 879 to 3,955 tracks over five placement
@@ -174,8 +176,9 @@ placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
 It took about five to six minutes on the earlier machine (runs 036, 039, 042 and 047),
 and about eight on the replacing one (`.ci/run` with an empty HOME, 5 of 5
-steps passed: commit 96b398c, commit 9531570 in 8 min 17 s and commit
-1030054 in 7 min 52 s).
+steps passed: commit 96b398c, commit 9531570 in 8 min 17 s, commit
+1030054 in 7 min 52 s and commit 608f849 in 9 min 20 s beside a sign-off
+run).
 
     make signoff
 
