@@ -1,4 +1,4 @@
-Runs 065 to 067: the ECO proof split at the patch
+Runs 065 to 068: the ECO proof split at the patch
 =================================================
 
 The ECO's equivalence step was the equivalence checker's whole proof of the
@@ -93,8 +93,8 @@ outside the patch made an OR) failed as it must::
 run by hand) ran the checker's base final netlist proof (round 1, first try),
 the split (PASS) and the faulty copy (caught) in about 15 minutes.
 
-Runs 066 and 067: clean builds with the split
----------------------------------------------
+Runs 066 to 068: clean builds with the split
+--------------------------------------------
 
 Each run below is a clean worktree of commit 608f849 with an empty build
 folder, at a fixed thread count, beside the others on the 15 cores. Every
@@ -112,7 +112,8 @@ hand run's.
      - Faulty copy
    * - 066
      - ``make signoff THREADS=8`` from 18:09, base sign-off SIGNOFF PASS
-       at 19:10, ECO built and proved by 19:36, the ECO sign-off running when this record was written
+       at 19:10, ECO built and proved by 19:36, the ECO sign-off running
+       when this record was written
      - answered in round 1, 1 min
      - PASS (22 changed, 100 new, 122 equal), 6 min
      - caught, 6 min
@@ -153,14 +154,14 @@ What this does not show
 -----------------------
 
 * The split takes the base final netlist's proof point by point. The
-  equivalence checker proves that pair with registers free, not paired one to one, and its
-  one-to-one mode fails on the output FIFO's undefined read past its end
+  equivalence checker proves that pair with registers free, not paired one
+  to one, and its one-to-one mode fails on the output FIFO's undefined read past its end
   (run 050). A comparison of the base final netlist with the base RTL by
   the same method (an early version of the script, which compared only
   bit 0 of the block's multi-bit ports) was run beside these runs to show
   that premise directly. With 200 conflicts a node, ABC's sweep (10
   minutes) left every one of its 28,855 points either equal (27,302) or
-  open (1,553), none different: the open ones are the arithmetic cones of
+  open (1,553), none shown different: the open ones are the arithmetic cones of
   the feedback aligner, the estimator and the taps' engines and update
   engines, and the 60 points that read past the output FIFO's and the
   reference queue's ends, where the RTL's value is undefined. The same
