@@ -111,9 +111,8 @@ hand run's.
      - Split
      - Faulty copy
    * - 066
-     - ``make signoff THREADS=8`` from 18:09, base sign-off SIGNOFF PASS
-       at 19:10, ECO built and proved by 19:36, the ECO sign-off running
-       when this record was written
+     - ``make signoff THREADS=8``, 18:09 to 20:58, 14 of 14 steps passed, SIGNOFF
+       PASS for both revisions (30 and 31 groups, record checks included)
      - answered in round 1, 1 min
      - PASS (22 changed, 100 new, 122 equal), 6 min
      - caught, 6 min
@@ -165,7 +164,7 @@ What this does not show
   the feedback aligner, the estimator and the taps' engines and update
   engines, and the 60 points that read past the output FIFO's and the
   reference queue's ends, where the RTL's value is undefined. The same
-  sweep at 100,000 conflicts had not ended after 2.5 hours when it
+  sweep at 100,000 conflicts had not ended after 3 hours and 10 minutes when it
   was stopped. It is not part of the step.
 * The scope comparison takes Yosys's undefined values as 0 in both RTL
   revisions. An undefined value inside the change would make it too

@@ -77,4 +77,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 065,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,4d48f4a,"clean checkout of release 1.1 beside the split proof's development: 14 of 14 steps, SIGNOFF PASS for both revisions, DEFs equal to run 060; the whole ECO proof answered in round 1 (second of three tries); on a second clean build of the same commit the split at the patch (22 changed, 100 new, 122 equal) passed and its faulty copy was caught"
 067,ECO (make eco),,,,,,,608f849,"clean checkout, make eco THREADS=4 with the split ECO proof: base final netlist proof round 1, split PASS (22 changed, 100 new, 122 equal points), faulty copy caught, scan shift and reset checks passed; DEFs equal to run 060; split report byte-identical to the hand run's"
 068,ECO (make eco),,,,,,,608f849,"second clean checkout beside runs 066 and 067: the same as run 067, split report byte-identical"
-066,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,608f849,"clean checkout with the split ECO proof, side by side with runs 067 and 068: base sign-off SIGNOFF PASS (30 groups), DEFs equal to run 060, ECO step passed (base proof round 1, split PASS with the same report as runs 067 and 068, faulty copy caught); the ECO sign-off was still running when this row was written"
+066,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,608f849,"clean checkout with the split ECO proof, side by side with runs 067 and 068: base sign-off SIGNOFF PASS (30 groups), DEFs equal to run 060, ECO step passed (base proof round 1, split PASS with the same report as runs 067 and 068, faulty copy caught); ECO sign-off SIGNOFF PASS (31 groups); 14 of 14 steps passed"

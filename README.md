@@ -56,7 +56,7 @@ the same way and rebuilt byte for byte by the clean runs 048, 049, 055 and
 | Global-route overflow | not stated | 1,322 tracks over the adjusted capacity (879 in release 1.0, five-seed mean 831 against 2,243), none past a gcell edge's real tracks | run 062; run 059 (seeds) |
 | Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 062 |
 | DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear (clear area 0.60 met5 to 0.84 li1, whole layout) | run 062 |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off; the ECO revision split at the patch since commit 608f849 | run 062 (equivalence checker); runs 067 and 068 (split) |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off; the ECO revision split at the patch since commit 608f849 | run 062 (equivalence checker); runs 066 to 068 (split) |
 | Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 78,868 placed with taps and fill | run 062 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 062 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 062 |
@@ -99,9 +99,10 @@ Open items and known weaknesses:
   of these the ECO's equivalence step was the equivalence checker's whole proof, which
   passed in run 048 only in its second round of tries and in runs 052 and
   053 not at all. That step is now the proof split at the patch (the
-  equivalence item below), which has no random part; it has passed on
-  clean builds of the ECO (runs 067 and 068), but no full clean
-  `make signoff` has run with it yet.
+  equivalence item below), which has no random part. It passed on three
+  clean builds (runs 066 to 068), and the clean `make signoff` of run 066
+  passed 14 of 14 steps with SIGNOFF PASS for both revisions, but a second
+  clean `make signoff` in a row with it has not run yet.
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 5.1 ps (reg_clk ports) on release 1.1's
