@@ -111,7 +111,7 @@ hand run's.
      - Split
      - Faulty copy
    * - 066
-     - ``make signoff THREADS=8``, 18:09 to 20:58, 14 of 14 steps passed, SIGNOFF
+     - ``make signoff THREADS=8``, 18:09 to 20:53, 14 of 14 steps passed, SIGNOFF
        PASS for both revisions (30 and 31 groups, record checks included)
      - answered in round 1, 1 min
      - PASS (22 changed, 100 new, 122 equal), 6 min
