@@ -107,7 +107,9 @@ port_budget $core_ref output [get_ports {ul_out_valid ul_out_frame ul_out_i0[*] 
 # Resets
 if {$mode ne "func"} {
   # In shift mode the raw resets reach every flop, so they are timed as inputs.
-  # The layout times them the same way, so that hold repair also clears their removal checks.
+  # The layout mode sets the same budgets, but with test_mode at 0 it times
+  # only the paths into the reset synchronizers and the observation reset
+  # gate. The bypass paths are timed in the shift mode at sign-off alone.
   port_budget $core_ref input [get_ports core_rst_n] [expr {0.4 * $core_period}]
   port_budget $obs_ref input [get_ports obs_rst_n] [expr {0.4 * $obs_period}]
   port_budget $reg_ref input [get_ports reg_rst_n] [expr {0.4 * $reg_period}]

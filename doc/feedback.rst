@@ -185,7 +185,10 @@ Capture block
 ~~~~~~~~~~~~~
 
 A capture block is BLOCK_LENGTH samples with ``est_valid`` high, or 64 when
-BLOCK_LENGTH is below 64. Each sample's products are registered on a clock
+BLOCK_LENGTH is below 64. A write of BLOCK_LENGTH at or below the samples
+already in the running block ends that block with its next sample. For
+example, BLOCK_LENGTH 64 written after 300 samples gives a block of 301.
+Each sample's products are registered on a clock
 gate enabled by ``est_valid`` and added one cycle later into accumulators on a
 second gate, which also opens for ``block_start`` to clear them. With
 r = the entry at p, h-1 and h+1 its neighbours, and ``v8 = v >>> 4``:
@@ -225,7 +228,10 @@ Block end
 ~~~~~~~~~
 
 When the last sample of the block is taken, the estimator ignores further
-samples until the next block starts. The aligner goes on issuing updates,
+samples until the next block starts. The block end uses ALIGN_EN, SECANT_EN
+and AUTO_COMMIT as they stand when the block's last sample is taken, for
+every division, the FRACTION step and the commit, so a CONTROL write during
+the block end takes effect at the next one. The aligner goes on issuing updates,
 because the specification applies every error while adaptation runs. The
 estimator first waits 32 cycles, so every update issued before the block end
 has reached the secant sums (the update engines must add a sum within 32

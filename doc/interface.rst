@@ -228,7 +228,8 @@ Fields not listed read 0 and ignore writes.
      - CONTROL
      - RW
      - 0
-     - 0 ADAPT_EN, 1 AUTO_COMMIT, 2 SECANT_EN, 3 ALIGN_EN
+     - 0 ADAPT_EN, 1 AUTO_COMMIT, 2 SECANT_EN, 3 ALIGN_EN. A block end
+       uses bits 1 to 3 as they stand when its last sample is taken.
    * - 0x02
      - COMMAND
      - WO
@@ -246,6 +247,8 @@ Fields not listed read 0 and ignore writes.
      - RW
      - 4096
      - 15:0 paired samples per capture block. A write below 64 stores 64.
+       A write at or below the samples already in the running block ends
+       that block with its next sample.
    * - 0x05
      - UPDATE_CONTROL
      - RW

@@ -90,9 +90,17 @@ module dpd_estimator (
   logic [2:0]  job;
   logic        job_enabled;
 
+  // CONTROL bits taken with the block's last sample. A host write during the
+  // divisions would otherwise split one result between two settings.
+  logic        align_held;
+  logic        secant_held;
+  logic        commit_held;
+
   assign count_last = ((block_length < MIN_BLOCK) ? MIN_BLOCK : block_length) - 16'd1;
   assign accept = est_valid && state == COLLECT;
-  assign block_end = accept && count == count_last;
+  // A BLOCK_LENGTH written below the running count ends the block with its
+  // next sample, so the compare is not an equality.
+  assign block_end = accept && count >= count_last;
   assign secant_clear = block_start;
   assign secant_hold = state == DIVIDE || state == WAIT || state == FINISH;
 
@@ -224,9 +232,9 @@ module dpd_estimator (
       default: terms = secant2_terms;
     endcase
     if (job[2:1] == 2'd0) begin
-      job_enabled = align_en && fi_power != '0;
+      job_enabled = align_held && fi_power != '0;
     end else begin
-      job_enabled = secant_en && divisor != '0 && terms >= MIN_TERMS;
+      job_enabled = secant_held && divisor != '0 && terms >= MIN_TERMS;
     end
   end
 
@@ -258,8 +266,8 @@ module dpd_estimator (
 
   assign threshold = 34'(center >>> 4);
   assign side_strong = center > 33'sd0 && (side > threshold || -side > threshold);
-  assign step_up = align_en && side_strong && !side[33];
-  assign step_down = align_en && side_strong && side[33];
+  assign step_up = align_held && side_strong && !side[33];
+  assign step_down = align_held && side_strong && side[33];
   assign fraction_up = {1'b0, delay_fraction} + FRACTION_STEP;
   assign fraction_down = {1'b0, delay_fraction} - FRACTION_STEP;
 
@@ -269,6 +277,9 @@ module dpd_estimator (
       state <= RESTART;
       count <= '0;
       job <= '0;
+      align_held <= 1'b0;
+      secant_held <= 1'b0;
+      commit_held <= 1'b0;
       block_start <= 1'b0;
       block_done <= 1'b0;
       commit_start <= 1'b0;
@@ -301,6 +312,9 @@ module dpd_estimator (
           end else if (block_end) begin
             state <= SETTLE;
             count <= '0;
+            align_held <= align_en;
+            secant_held <= secant_en;
+            commit_held <= auto_commit;
           end else if (accept) begin
             count <= count + 16'd1;
           end
@@ -343,7 +357,7 @@ module dpd_estimator (
           block_start <= 1'b1;
           block_done <= 1'b1;
           count <= '0;
-          commit_start <= auto_commit;
+          commit_start <= commit_held;
           error_power <= {1'b0, err_power[38:8]};
           block_count <= block_count + 16'd1;
           if (step_up) begin

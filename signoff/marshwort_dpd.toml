@@ -58,7 +58,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 [[crossing]]
 scheme = "reset"
 from = ["u_aligner.u_fifo.write_open"]
-reason = "the FIFO's open flag clears the read side's synchronizers while the write side is in reset"
+reason = "the FIFO's open flag is one data bit of the write state's two-flop synchronizer; it falls with the observation reset, and its synchronized copy holds the read pointers at zero"
 
 [[crossing]]
 scheme = "qualified"
