@@ -172,7 +172,7 @@ Specification
    * - S12
      - Register-map gaps: table select 3, bin wrap at 255, gains not sign-extended, shadow writes during an automatic commit, INTEGER above 61, the uplink during a core reset.
      - low
-     - Each case is stated in the interface document.
+     - Each case is stated in the interface document. The bench does not check ul_out during a core reset or in the four cycles after it.
      - bench run registers
 
 Revision
@@ -304,7 +304,7 @@ the ECO's patches apply to a copy (see the ECO notes).
      - THRESHOLD is taken with the error at the accept edge, as SHIFT_BASE is, and the interface says so.
      - bench run threshold, case flag edges (ECO revision), with the bound check of the flag at every accept edge. A flag formed with THRESHOLD one, four or 24 cycles late fails it. The case writes in a stream checks the same writes from the ports, only to within a write's request and acknowledge.
    * - E3
-     - With THRESHOLD above 0 a saturated bin follows only the large errors, so the shadow word moves towards their mean rather than the mean of all errors (a bin with errors of +350 and -310 at THRESHOLD 320 ends 112 above the live gain, against 10 without the rule). A count of 255 means 255 hits since the last commit.
+     - With THRESHOLD above 0 a saturated bin follows only the large errors, so the shadow word moves towards their mean rather than the mean of all errors (a bin with errors of +350 and -310 at THRESHOLD 320 ends 112 above the live gain, against 3 without the rule). A count of 255 means 255 hits since the last commit.
      - medium
      - None in logic, as the rule is the customer's. The specification states the effect and when the rule acts. The bench drives a saturated bin with errors near +350 and -310 at THRESHOLD 320 and requires the words that the large errors alone give.
      - bench run threshold, case biased errors (ECO revision)

@@ -217,10 +217,10 @@ an end bit just outside the channel (``runs/043_uplink_congestion.rst``).
      - tx_out_*, tx_out_ready
    * - south
      - met2
-     - ul_in_* (66), between x = 1,856.8 and 2,223.4 um
+     - ul_in_* (66), between x = 1,676.5 and 2,163.6 um
    * - north
      - met2
-     - ul_out_* (66), between x = 1,856.8 and 2,223.4 um
+     - ul_out_* (66), between x = 1,676.5 and 2,163.6 um
 
 Power grid
 ----------

@@ -393,6 +393,11 @@ inside the generate block that NUM_TAPS enables, each with ``u_live``,
 ``u_shadow`` and ``u_count`` around one ``u_macro``. The uplink registers
 are ``u_uplink.stage_south_*`` and ``u_uplink.stage_north_*``.
 
+NUM_TAPS is 3 in the delivered block. A build with NUM_TAPS = 2 has no tap
+2. TABLE_SELECT taps 2 and 3 then reach tap 1, SLOPE2 is a read/write
+register that nothing loads or uses, and a pair is still limited to p at
+most 61. Only the three-tap build is laid out and signed off.
+
 Hand-off views
 --------------
 

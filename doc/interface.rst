@@ -177,26 +177,39 @@ has ended init, and it is then performed normally.
 
 A core reset clears every core register and starts init, which rewrites
 every table. While the core is in reset or in init the front end forwards
-no request, so a request raised then waits for its acknowledge. A transfer
-already forwarded when core_rst_n is asserted is ended by the front end,
-which sees the core leave service through a synchronized flag. After init
+no request, so a request raised then waits for its acknowledge. The front
+end sees the core leave service through a synchronized flag, which falls at
+the second reg_clk edge after core_rst_n is asserted. A transfer already
+forwarded by then is ended by the front end. A request that is still
+waiting, from an earlier core reset or init, keeps waiting through a further
+core reset and is performed once after the last init. After init
 the core takes a request only once it has seen the request level low, so a
 request from before the reset is never run afterwards, even when reg_clk
 is stopped during the core reset and resumes only after init.
+
+A core reset also clears ul_out_valid and ul_out_frame, so uplink samples
+that enter while it is asserted, or at the first two core_clk edges after
+its release, are lost. The uplink's data bits pass unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Outcome at the port
-   * - core_rst_n asserted during a transfer, or at most three reg_clk
-       cycles before its reg_req rises
-     - The transfer ends with reg_ack, with reg_rdata 0, or with the value
-       read if the core had acknowledged before the reset. A write it
-       carried leaves no trace, because the reset clears the registers and
-       init rewrites the tables. It is never performed after init.
-   * - reg_req raised later during the core reset or init
-     - The transfer waits and is performed normally after init ends.
+   * - core_rst_n asserted during a transfer whose reg_req was sampled
+       high at or before the first reg_clk edge after the assertion
+     - The transfer ends with reg_ack before init ends, with reg_rdata 0,
+       or with the value read if the core had acknowledged before the
+       reset, and is not performed. A write it carried leaves no trace,
+       because the reset clears the registers and init rewrites the
+       tables.
+   * - reg_req first sampled high at the second reg_clk edge after the
+       assertion
+     - Either outcome. An acknowledge before init ends means the request
+       was not performed.
+   * - any other request raised before init ends, one still waiting from
+       an earlier core reset included
+     - The transfer waits, and is performed once after init ends.
    * - reg_rst_n asserted during a transfer
      - reg_ack falls and reg_rdata reads 0. The transfer is either
        performed once or dropped, and never performed twice. Core
@@ -333,8 +346,8 @@ Each TABLE_DATA access becomes one access on the selected tap's port 0.
 The core issues it only after init has ended and waits for its completion,
 so at most one table access is open at any time. The tap first pauses its
 adaptation and lets the last update's write land, which takes a few
-core_clk cycles, and a commit in progress is finished first, which takes up
-to about 300 core_clk cycles.
+core_clk cycles, and a commit in progress is finished first, which takes
+about 520 core_clk cycles (two a bin).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

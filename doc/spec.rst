@@ -158,9 +158,11 @@ G, count and prev are the values that the previous update of the same bin
 left, even when that update was one or two samples earlier and its write has
 not reached the SRAM yet. G_live is the live word of the bin, which no
 writer changes while adaptation runs. The weight 2^-n roughly follows one
-over the number of hits, and the rounding keeps the shadow word at the mean
-rather than below it, so the word settles at the live gain plus the mean
-step however often the bin is hit. This read-modify-write loop must take one
+over the number of hits, and the rounding keeps the shadow word near the
+mean rather than below it. Once the weight is 2^-n, the word stays within
+about 2^(n-1) of the live gain plus the mean step (64 at counts of 128 or
+more) rather than reaching it. For example, steps of +175 and -155 in turn
+(mean +10) leave a fresh bin's word 3 above the live gain. This read-modify-write loop must take one
 sample per cycle. Every reader of a gain word uses bits 13:0 (I) and 29:16
 (Q) only.
 
@@ -216,7 +218,9 @@ sticky status bit PAIRING_LOST, clears outstanding and discards errors until
 the next capture block starts. Both resets clear outstanding. After a reset of the
 observation side alone, while transmitting, the samples in flight in the
 radio's feedback loop are lost, so the pairing is off by that number until
-the host corrects INTEGER.
+the host corrects INTEGER. A loss of pairing while transmitting leaves the
+pairing off in the same way. After PAIRING_LOST the host pauses transmission
+for longer than the loop's delay, or corrects INTEGER.
 
 Estimator
 ~~~~~~~~~
@@ -246,7 +250,8 @@ them. A commit requested while one is running is dropped, and a host table
 access waiting behind a commit is served before the next commit starts. A pause waits until the last update's write has landed, and the loop
 forgets its forwarding history before it resumes, so it never forwards a
 value that another writer has replaced. The loop's first read after a pause
-is captured at least one edge after the other writer's last write.
+is captured at least one edge after the other writer's last write. An error
+paired while a tap is paused is dropped by that tap.
 
 A core reset starts the init sequence, which writes all nine tables in 256
 cycles. tx_in_ready stays low and the register port accepts no request
@@ -311,7 +316,9 @@ Uplink pass-through
 
 The 66 uplink bits (ul_in_valid, ul_in_frame and four 16-bit words) leave on
 ul_out_* exactly two core_clk cycles after they enter, with no other change.
-The first register stage sits by the south pins and the second by the north
+A core reset clears ul_out_valid and ul_out_frame, so uplink samples that
+enter while it is asserted, or at the first two core_clk edges after its
+release, are lost. The data bits pass unchanged. The first register stage sits by the south pins and the second by the north
 pins.
 
 Size

@@ -6,8 +6,8 @@ Every tap has its own update engine (``dpd_update_engine``, instance
 adaptation runs, it projects the error onto the tap's sample and scales it by
 the tap's slope into a step T. The shadow gain of the sample's bin then moves
 towards the live gain plus T, by a weight 2^-n that shrinks as the bin's
-count grows, so over a capture block the shadow word settles at the live gain
-plus the mean step. The shadow and count tables are read on port 1 and
+count grows, so over a capture block the shadow word settles near the live
+gain plus the mean step, within about half the last move's unit. The shadow and count tables are read on port 1 and
 written on port 0, one update per cycle, so an update often reads a bin whose
 last one or two updates have not reached the SRAM yet. The read-modify-write
 loop (``u_loop``) forwards those values. The engine reads the live gain of

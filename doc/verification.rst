@@ -174,8 +174,8 @@ Requests during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface document requires that a request raised during a core reset
-(more than three reg_clk cycles after core_rst_n falls) or during init waits
-and is performed normally after init. The resets run raises a TABLE_DATA
+(first sampled at or after the third reg_clk edge after core_rst_n falls) or
+during init waits and is performed normally after init. The resets run raises a TABLE_DATA
 write of a random gain in four rounds with reg_rst_n high. In two rounds the
 request rises at a random reg_clk edge from the fifth after core_rst_n falls
 to the last before it rises, in a reset of 8 to 14 reg_clk cycles. In the
@@ -367,9 +367,6 @@ The bench takes the reading given here where the documents leave room.
 
 * SHIFT_BASE 0 gives a step rounded as if SHIFT_BASE were 1 (the
   specification's B = max(1, SHIFT_BASE)).
-* Errors paired while a tap pauses for a host access or a commit may be
-  applied afterwards or dropped. The block drops them (up to 15 pairs at a
-  commit in the tables run). Neither document says which.
 * When the first capture block after a reset starts is not stated. The bench
   accepts BLOCK_SEEN set or clear in STATUS after a reset.
 * The interpolation's previous sample after a reset is not stated, so
@@ -602,3 +599,15 @@ reasoning, and not faults of the RTL against its specification.
   until the host corrects INTEGER. ERROR_POWER shows the offset (the adapt
   run measures it for INTEGER 2 against 0), but the block does not correct
   it by itself.
+* A loss of pairing (PAIRING_LOST) while transmitting leaves the pairing
+  off in the same way, because the samples then in the radio's loop are no
+  longer counted. Every later observation is then paired with the wrong
+  sample, so ERROR_POWER stays high while transmission continues, and with
+  ADAPT_EN on the tables adapt on the wrong errors. Once transmission pauses
+  for longer than the loop's delay, the observations still in flight meet
+  outstanding 0 and are discarded, and the pairing is right again. This
+  follows from the pairing rule and was not run in the bench. A loss needs a radio that breaks its
+  rule of one observation per sample with at most 62 in flight, or an
+  observation clock fast enough to overflow the FIFO. After PAIRING_LOST the
+  host pauses transmission for longer than the loop's delay, or corrects
+  INTEGER.

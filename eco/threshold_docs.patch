@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -250,8 +250,7 @@
+@@ -266,8 +266,7 @@
       - UPDATE_CONTROL
       - RW
       - 12
@@ -10,7 +10,7 @@
     * - 0x06
       - DELAY
       - RW
-@@ -289,6 +288,53 @@
+@@ -305,6 +304,53 @@
       -
       - read 0
  
@@ -77,7 +77,7 @@
 +then follows only the larger errors, and its shadow word moves towards their
 +mean step rather than the mean of all steps. For example, with steps of +175
 +and -155 in turn at THRESHOLD 320 (errors of +350 and -310), the word ends
-+112 above the live gain, against about 10 without the rule. What follows about
++112 above the live gain, against 3 without the rule. What follows about
 +the mean step therefore holds for THRESHOLD 0. The interface document gives
 +the field.
 +

@@ -161,9 +161,11 @@ Open items and known weaknesses:
   specification's 300. Nothing but the placer's draw keeps tap 2's update
   loop out of the narrower strip (G2, open): at the five seeds none or up
   to 7% of its registers landed there, and its routed slack is +1.339 ns.
-- A known weakness of the function, listed in
+- Known weaknesses of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
-  observation side alone the host must correct INTEGER.
+  observation side alone, or a loss of pairing (PAIRING_LOST) while
+  transmitting, the pairing stays off until the host pauses transmission
+  for longer than the loop's delay or corrects INTEGER.
 
 ## Use
 
