@@ -79,7 +79,9 @@
       "+test=adapt",
       "+test=resets",
       "+test=resets +seed=4",
-      "+test=uplink"
+      "+test=uplink",
+      "+test=block_end",
+      "+test=block_end +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,8 +53,9 @@ check described below. Each run prints ``BENCH PASS`` or ``BENCH FAIL`` as
 its last line, with one ``ERROR`` line per failed check before it, and takes
 ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (core and observation clock
 period, 13.333 by default). The register clock is fixed at 40 ns, and the
-observation clock starts at a random phase. All ten runs take about 3 s in
-Verilator, after a build of about 16 s.
+observation clock starts at a random phase. The first ten runs take about
+3 s in Verilator, after a build of about 16 s, and each block_end run about
+1.6 s.
 
 Start state
 -----------
@@ -316,6 +317,17 @@ Runs
      - a walking one and a walking zero through all 66 bits, random words,
        and a core reset
      - uplink pass-through
+   * - block_end
+     - blocks of 64 pairs, each with a CONTROL write timed from 10 cycles
+       before to 80 cycles after its last observation, one cycle later per
+       block. A write of ALIGN_EN and AUTO_COMMIT must give GAIN_PHASE,
+       the FRACTION step and a commit together or none of them, and a
+       write of SECANT_EN with ALIGN_EN on (to 110 cycles) must leave every
+       SLOPE register at its value or at the block's whole slope, all
+       three taps alike. Then BLOCK_LENGTH 64 is written after 300
+       full-scale errors of a block of 4096, and the next pair must end the
+       block with ERROR_POWER 301 x 32768 (0x00968000).
+     - CONTROL and BLOCK_LENGTH written during a block
 
 The adaptation model
 --------------------

@@ -39,7 +39,8 @@
             "plusargs": ["+test=workload", "+test=stalls", "+test=stalls +seed=2", "+test=registers",
                          "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",
                          "+test=resets +seed=4", "+test=uplink",
-                         "+test=threshold", "+test=threshold +seed=5"]},
+                         "+test=threshold", "+test=threshold +seed=5", "+test=block_end",
+                         "+test=block_end +seed=2"]},
   "spec": "build/eco/src/doc/spec.rst",
   "model": "model/marshwort_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],

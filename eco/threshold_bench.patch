@@ -1,6 +1,6 @@
 --- a/tb/marshwort_dpd_tb.sv
 +++ b/tb/marshwort_dpd_tb.sv
-@@ -361,6 +361,34 @@
+@@ -371,6 +371,34 @@
      end
    endtask
  
@@ -35,7 +35,7 @@
    // Table contents as the bench knows them
  
    logic [31:0] live [3][256] = '{default: '{default: '0}};
-@@ -649,6 +677,60 @@
+@@ -659,6 +687,60 @@
      return fraction_step(delay, estimate_side >= 0);
    endfunction
  
@@ -96,7 +96,7 @@
    function automatic void model_pair(logic [23:0] f);
      int integer_delay = (register_model[ADDR_DELAY][5:0] > 6'd61) ? 61 : int'(register_model[ADDR_DELAY][5:0]);
      int fraction = int'(register_model[ADDR_DELAY][15:8]);
-@@ -687,8 +769,10 @@
+@@ -697,8 +779,10 @@
          secant_log.push_back(longint'(field(q, 12, 12)) - field(c, 20, 12));
        end
        update_rule(g, c, live[k][b], register_model[ADDR_SLOPE0 + k], projection(e, r_k), shift_base);
@@ -109,7 +109,7 @@
        touched[k][b] = 1'b1;
      end
    endfunction
-@@ -1076,7 +1160,7 @@
+@@ -1086,7 +1170,7 @@
      register_model[ADDR_TABLE_SELECT] = 0;
      register_model[ADDR_TABLE_DATA] = 0;
      register_model[ADDR_ERROR_POWER] = 0;
@@ -118,7 +118,7 @@
                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FF0F, 32'h0, 32'h0};
    endfunction
  
-@@ -2621,6 +2705,467 @@
+@@ -2631,6 +2715,467 @@
        end
      endtask
  
@@ -583,17 +583,17 @@
 +      end
 +    endtask
 +
-     static task run_uplink();
-       watchdog_ns = 1.0e6;
-       boot();
-@@ -3007,6 +3552,7 @@
+     // Block ends that meet a host write
+ 
+     // The last pair of a block, with a register write requested offset core_clk cycles after
+@@ -3358,6 +3903,7 @@
        "adapt": bench_runs::run_adapt();
        "resets": bench_runs::run_resets();
        "uplink": bench_runs::run_uplink();
 +      "threshold": bench_runs::run_threshold();
+       "block_end": bench_runs::run_block_end();
        default: fail($sformatf("no run named %s", test_name));
      endcase
-     if (max_latency > 0) begin
 --- a/tb/threshold_edge_check.sv
 +++ b/tb/threshold_edge_check.sv
 @@ -0,0 +1,91 @@

@@ -24,6 +24,16 @@ module marshwort_dpd_tb;
   localparam logic [7:0] ADDR_ERROR_POWER = 8'h0D;
   localparam int REGISTER_COUNT = 14;
 
+  // CONTROL write offsets of the block_end run, in core_clk cycles after the block's last
+  // observation. The gain divisions are decided from 32 cycles after the last sample and
+  // tap 0's two 16-cycle divisions later, so each range starts before the last sample and
+  // ends after the divisions that it aims at.
+  localparam int ALIGN_FIRST = -10;
+  localparam int ALIGN_LAST = 80;
+  localparam int SECANT_FIRST = -10;
+  localparam int SECANT_LAST = 110;
+  localparam logic [31:0] SWEEP_SLOPE = 32'h0000_2000;
+
   localparam logic [31:0] ID_VALUE = 32'h4D44_5044;
   localparam logic [31:0] UNITY = 32'h0000_1000;
 
@@ -2621,6 +2631,347 @@ module marshwort_dpd_tb;
       end
     endtask
 
+    // Block ends that meet a host write
+
+    // The last pair of a block, with a register write requested offset core_clk cycles after
+    // its observation leaves. Both are timed from one reg_clk edge and the observation moves
+    // by whole obs_clk cycles, because a reg_clk cycle is three core_clk cycles and moving
+    // the write alone would reach only every third offset.
+    static task last_pair_with_write(logic [23:0] sample, logic [23:0] observation, int offset,
+                                     logic [7:0] address, logic [31:0] data);
+      logic [23:0] one [$];
+      int edges = (offset + 3) / 3;
+      int lead = 0;
+      if (edges < 1) begin
+        edges = 1;
+      end
+      lead = 3 * edges - 1 - offset;
+      one.push_back(sample);
+      send_directed(one);
+      obs_from_list = 1'b1;
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (lead) @(posedge obs_clk);
+          #1;
+          obs_list.push_back(observation);
+        end
+        begin
+          repeat (edges - 1) @(posedge reg_clk);
+          reg_write(address, data);
+        end
+      join
+      wait_obs_idle();
+      model_catch_up();
+    endtask
+
+    // Pairs first to first + count - 1 of two lists, 32 at a time so that outstanding stays small
+    static task send_pair_lists(logic [23:0] samples [$], logic [23:0] observations [$], int first, int count);
+      for (int chunk_first = first; chunk_first < first + count; chunk_first += 32) begin
+        logic [23:0] chunk [$];
+        int chunk_end = (chunk_first + 32 < first + count) ? chunk_first + 32 : first + count;
+        for (int index = chunk_first; index < chunk_end; index++) begin
+          chunk.push_back(samples[index]);
+        end
+        send_directed(chunk);
+        obs_from_list = 1'b1;
+        for (int index = chunk_first; index < chunk_end; index++) begin
+          obs_list.push_back(observations[index]);
+        end
+        wait_obs_idle();
+        model_catch_up();
+      end
+    endtask
+
+    // Send single pairs until a block ends, so that the next pair starts a block
+    static task find_block_start();
+      logic [31:0] status = '0;
+      int polls = 0;
+      reg_write(ADDR_COMMAND, 32'd4);
+      do begin
+        send_pairs(1);
+        reg_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[3] !== 1'b1 && polls < 250);
+      check_count++;
+      if (status[3] !== 1'b1) begin
+        fail("no block ended in 250 single pairs");
+      end
+      reg_write(ADDR_COMMAND, 32'd4);
+    endtask
+
+    // ALIGN_EN and AUTO_COMMIT, set by one write that lands near a block end. That block
+    // must give its whole result (GAIN_PHASE, the FRACTION step and a commit) or none of it.
+    // The commit shows as a swap at tap 2 bin 200, which the traffic never reaches.
+    static task align_write_at(int offset, output bit loaded);
+      int marker_bin = 200;
+      int lean = chance(50) ? 1 : -1;
+      logic [31:0] delay_before = {16'd0, 8'(lean > 0 ? random_range(48, 64) : random_range(48, 128)), 8'd0};
+      logic [31:0] marker = random_gain(3000, 0);
+      logic [31:0] live_before = live[2][marker_bin];
+      logic [31:0] gain_after = '0;
+      logic [31:0] delay_after = '0;
+      logic [31:0] live_after = '0;
+      logic [31:0] gain_model = '0;
+      logic [31:0] delay_model = '0;
+      logic [23:0] last = random_point(1000);
+      bit whole = 1'b0;
+      bit none = 1'b0;
+      set_control(4'd0);
+      reg_write(ADDR_GAIN_PHASE, UNITY);
+      reg_write(ADDR_DELAY, delay_before);
+      if (marker == live_before) begin
+        marker = marker ^ 32'h0000_0001;
+      end
+      table_write(2, TABLE_SHADOW, marker_bin, marker);
+      table_write(2, TABLE_COUNT, marker_bin, count_word(1, 0, 0));
+
+      model_catch_up();
+      estimate_clear();
+      estimate_record = 1'b1;
+      send_pairs(32, lean);
+      send_pairs(31, lean);
+      last_pair_with_write(last, last, offset, ADDR_CONTROL, {28'd0, ALIGN_EN | AUTO_COMMIT});
+      estimate_record = 1'b0;
+
+      // A block end takes at most 171 cycles
+      wait_cycles(200);
+      wait_commit_idle();
+      reg_read(ADDR_GAIN_PHASE, gain_after);
+      reg_read(ADDR_DELAY, delay_after);
+      table_read(2, TABLE_LIVE, marker_bin, live_after);
+      set_control(4'd0);
+      gain_model = estimate_gain_phase(UNITY);
+      delay_model = estimate_delay(delay_before);
+      whole = gain_after === gain_model && delay_after === delay_model && live_after === marker;
+      none = gain_after === UNITY && delay_after === delay_before && live_after === live_before;
+      loaded = whole && !none;
+      $display("ALIGN_EN write %0d cycles after the last observation: GAIN_PHASE %h (model %h), DELAY %h to %h (model %h), commit %0d",
+               offset, gain_after, gain_model, delay_before, delay_after, delay_model, live_after === marker);
+      check_count++;
+      if (estimate_pairs != 64 || gain_model === UNITY) begin
+        fail($sformatf("the model gives %0d pairs and GAIN_PHASE %h for the block, so the check is void", estimate_pairs, gain_model));
+      end
+      check_count++;
+      if (!whole && !none) begin
+        fail($sformatf("a CONTROL write %0d cycles after the last observation gave part of a block end: GAIN_PHASE %h (held %h, model %h), DELAY %h (held %h, model %h), commit %0d",
+                       offset, gain_after, UNITY, gain_model, delay_after, delay_before, delay_model, live_after === marker));
+      end
+      if (live_after === marker) begin
+        commit_model();
+      end
+      register_model[ADDR_GAIN_PHASE] = gain_after;
+      register_model[ADDR_DELAY] = delay_after;
+    endtask
+
+    // A block of samples drawn from the pool. Each is observed at 7/8 or 9/8 of its value,
+    // so that c has a positive I part while the updates of a bin go either way and its
+    // gains do not run into saturation over the sweep.
+    static function void pool_pairs(logic [23:0] pool [$], output logic [23:0] samples [$],
+                                    output logic [23:0] observations [$]);
+      samples.delete();
+      observations.delete();
+      for (int index = 0; index < 64; index++) begin
+        logic [23:0] x = pool[random_range(0, pool.size() - 1)];
+        int scale = chance(50) ? 7 : 9;
+        samples.push_back(x);
+        observations.push_back({12'(field(x, 12, 12) * scale / 8 + random_range(-60, 60)),
+                                12'(field(x, 0, 12) * scale / 8 + random_range(-60, 60))});
+      end
+    endfunction
+
+    // SECANT_EN set by a write that lands near a block end with ALIGN_EN on. Every slope
+    // register keeps its value or takes the block's whole slope, and the three taps agree.
+    // The host commits first, so the block's first hits of the bins in the pool give
+    // secant terms.
+    static task secant_write_at(int offset, logic [23:0] pool [$], output bit loaded);
+      logic [23:0] samples [$];
+      logic [23:0] observations [$];
+      logic [31:0] held [3] = '{default: '0};
+      logic [31:0] model [3] = '{default: '0};
+      logic [31:0] slopes [3] = '{default: '0};
+      logic [31:0] gain_after = '0;
+      logic [31:0] gain_model = '0;
+      int loads = 0;
+      int keeps = 0;
+      commit_tables();
+      reg_write(ADDR_GAIN_PHASE, UNITY);
+      reg_write(ADDR_DELAY, 32'd0);
+      set_control(ADAPT_EN | ALIGN_EN);
+
+      // Slopes of 2.0 from the host, because the loaded ones can be small enough to leave
+      // the shadow words equal to the live ones, and such bins give no secant terms
+      for (int k = 0; k < 3; k++) begin
+        reg_write(ADDR_SLOPE0 + 8'(k), SWEEP_SLOPE);
+        held[k] = SWEEP_SLOPE;
+      end
+
+      pool_pairs(pool, samples, observations);
+      model_catch_up();
+      secant_log.delete();
+      record_terms = 1'b1;
+      estimate_clear();
+      estimate_record = 1'b1;
+      send_pair_lists(samples, observations, 0, 63);
+      last_pair_with_write(samples[63], observations[63], offset, ADDR_CONTROL, {28'd0, ADAPT_EN | ALIGN_EN | SECANT_EN});
+      record_terms = 1'b0;
+      estimate_record = 1'b0;
+
+      wait_cycles(200);
+      set_control(4'd0);
+      for (int k = 0; k < 3; k++) begin
+        reg_read(ADDR_SLOPE0 + 8'(k), slopes[k]);
+        model[k] = secant_slope(k, 0, secant_count(k), held[k]);
+      end
+      reg_read(ADDR_GAIN_PHASE, gain_after);
+      gain_model = estimate_gain_phase(UNITY);
+      $display("SECANT_EN write %0d cycles after the last observation: SLOPE %h %h %h, held %h %h %h, model %h %h %h (%0d %0d %0d terms)",
+               offset, slopes[0], slopes[1], slopes[2], held[0], held[1], held[2], model[0], model[1], model[2],
+               secant_count(0), secant_count(1), secant_count(2));
+      check_count++;
+      if (secant_count(0) < 16) begin
+        fail($sformatf("tap 0 has only %0d secant terms, so the check is void", secant_count(0)));
+      end
+      for (int k = 0; k < 3; k++) begin
+        check_count++;
+        if (slopes[k] !== held[k] && slopes[k] !== model[k]) begin
+          fail($sformatf("SLOPE%0d reads %h after a CONTROL write %0d cycles after the last observation, neither its held %h nor the block's slope %h",
+                         k, slopes[k], offset, held[k], model[k]));
+        end
+        if (model[k] !== held[k]) begin
+          loads += (slopes[k] === model[k]) ? 1 : 0;
+          keeps += (slopes[k] === held[k]) ? 1 : 0;
+        end
+        register_model[ADDR_SLOPE0 + k] = slopes[k];
+      end
+      check_count++;
+      if (loads > 0 && keeps > 0) begin
+        fail($sformatf("a CONTROL write %0d cycles after the last observation loaded %0d slopes and left %0d", offset, loads, keeps));
+      end
+      check_count++;
+      if (gain_after !== gain_model) begin
+        fail($sformatf("GAIN_PHASE %h after a block with ALIGN_EN, model %h", gain_after, gain_model));
+      end
+      loaded = loads > 0;
+      register_model[ADDR_GAIN_PHASE] = gain_after;
+    endtask
+
+    // BLOCK_LENGTH lowered to 64 after 300 pairs of a block of 4096. Every error is
+    // full scale, (-2048, -2048), so each pair adds 2 x 2048^2 >> 8 = 32768 to ERROR_POWER.
+    static task lowered_block_length();
+      logic [31:0] status = '0;
+      logic [31:0] power = '0;
+      int start = 0;
+      logic [23:0] samples [$];
+      logic [23:0] observations [$];
+      for (int index = 0; index < 300; index++) begin
+        samples.push_back({12'h800, 12'h800});
+        observations.push_back({12'h7FF, 12'h7FF});
+      end
+      reg_write(ADDR_DELAY, 32'd0);
+      reg_write(ADDR_GAIN_PHASE, UNITY);
+      reg_write(ADDR_BLOCK_LENGTH, 64);
+      find_block_start();
+      reg_write(ADDR_BLOCK_LENGTH, 4096);
+      reg_read(ADDR_STATUS, status);
+      start = int'(status[31:16]);
+
+      send_pair_lists(samples, observations, 0, 300);
+      reg_write(ADDR_BLOCK_LENGTH, 64);
+      wait_cycles(200);
+      reg_read(ADDR_STATUS, status);
+      check_count++;
+      if (int'(status[31:16]) != start || status[3] !== 1'b0) begin
+        fail($sformatf("STATUS %h after 300 pairs of a block of 4096 and a write of BLOCK_LENGTH 64, BLOCK_COUNT was %0d",
+                       status, start));
+      end
+
+      // The next pair ends the block
+      send_pair_lists(samples, observations, 0, 1);
+      wait_cycles(200);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERROR_POWER, power);
+      $display("BLOCK_LENGTH 64 after 300 pairs: BLOCK_COUNT %0d to %0d, ERROR_POWER %h", start, status[31:16], power);
+      check_count++;
+      if (int'(status[31:16]) != start + 1 || status[3] !== 1'b1) begin
+        fail($sformatf("STATUS %h after the pair that follows a lowered BLOCK_LENGTH, BLOCK_COUNT was %0d", status, start));
+      end
+      check_count++;
+      if (power !== 32'd301 * 32'd32768) begin
+        fail($sformatf("ERROR_POWER %h after a block of 301 full-scale errors, expected %h", power, 32'd301 * 32'd32768));
+      end
+
+      // Then blocks of 64
+      reg_write(ADDR_COMMAND, 32'd4);
+      send_pair_lists(samples, observations, 0, 64);
+      wait_cycles(200);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERROR_POWER, power);
+      check_count++;
+      if (int'(status[31:16]) != start + 2 || power !== 32'd64 * 32'd32768) begin
+        fail($sformatf("STATUS %h and ERROR_POWER %h after the next 64 full-scale pairs, expected BLOCK_COUNT %0d and %h",
+                       status, power, start + 2, 32'd64 * 32'd32768));
+      end
+    endtask
+
+    static task run_block_end();
+      logic [23:0] pool [$];
+      logic [23:0] samples [$];
+      logic [23:0] observations [$];
+      bit used_bins [256] = '{default: '0};
+      bit loaded = 1'b0;
+      int align_loads = 0;
+      int secant_loads = 0;
+      watchdog_ns = 8.0e6;
+      boot();
+      reg_write(ADDR_BLOCK_LENGTH, 64);
+      warm_up();
+      find_block_start();
+
+      // ALIGN_EN and AUTO_COMMIT from a write around the gain divisions
+      for (int offset = ALIGN_FIRST; offset <= ALIGN_LAST; offset++) begin
+        align_write_at(offset, loaded);
+        align_loads += loaded ? 1 : 0;
+      end
+      check_count++;
+      if (align_loads == 0) begin
+        fail("no CONTROL write of the sweep gave a block end with ALIGN_EN, so the sweep starts too late");
+      end
+
+      // SECANT_EN from a write around tap 0's divisions, with every pool point in its own bin
+      for (int attempt = 0; attempt < 400 && pool.size() < 24; attempt++) begin
+        logic [23:0] x = random_point(1000);
+        int b = bin_of(field(x, 0, 12), field(x, 12, 12));
+        if (!used_bins[b]) begin
+          used_bins[b] = 1'b1;
+          pool.push_back(x);
+        end
+      end
+      set_control(4'd0);
+      find_block_start();
+
+      // One block of adaptation, so that the first commit swaps the pool's bins
+      pool_pairs(pool, samples, observations);
+      for (int k = 0; k < 3; k++) begin
+        reg_write(ADDR_SLOPE0 + 8'(k), SWEEP_SLOPE);
+      end
+      set_control(ADAPT_EN);
+      send_pair_lists(samples, observations, 0, 64);
+      wait_cycles(200);
+      for (int offset = SECANT_FIRST; offset <= SECANT_LAST; offset++) begin
+        secant_write_at(offset, pool, loaded);
+        secant_loads += loaded ? 1 : 0;
+      end
+      check_count++;
+      if (secant_loads == 0) begin
+        fail("no CONTROL write of the sweep gave a block end with SECANT_EN, so the sweep starts too late");
+      end
+      set_control(4'd0);
+
+      lowered_block_length();
+      quiet();
+    endtask
+
     static task run_uplink();
       watchdog_ns = 1.0e6;
       boot();
@@ -3007,6 +3358,7 @@ module marshwort_dpd_tb;
       "adapt": bench_runs::run_adapt();
       "resets": bench_runs::run_resets();
       "uplink": bench_runs::run_uplink();
+      "block_end": bench_runs::run_block_end();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (max_latency > 0) begin
