@@ -198,6 +198,12 @@ The equivalence checker's whole proof of the ECO netlist, which this step used u
 Testbench
 ---------
 
+The ECO revision's bench lists twelve runs, the most that sign-off takes:
+the base revision's runs without the second seeds of stalls and block_end,
+whose paths the late change does not touch, and two threshold runs. The
+base revision's sign-off runs those two seeds on the same transmit path and
+estimator.
+
 The patched bench checks the rule from the ports, as the rest of the bench
 does. Its ``threshold`` run (seeds 1 and 5) reads back every shadow and
 count word that the model's updates touched and compares it with the model.
@@ -371,7 +377,8 @@ Each new check failed on a scratch copy, in Verilator, seeds 1 and 5:
     ERROR at 243380.0 ns (core cycle 18253): tap 0 bin 42 ends 0 above the live gain, which does not follow the large errors (0 without the rule)
     ERROR at 271620.0 ns (core cycle 20370): THRESHOLD writes in a stream: shadow word of tap 0 bin 13 is f59c0ed6, model f65c1314
 
-The twelve runs of the patched bench took 2.6 s in Verilator, and 20.7 s
+The twelve runs of the patched bench (its list before the block_end run)
+took 2.6 s in Verilator, and 20.7 s
 with the build, and all of ``make eco-rtl`` (both simulators and the loop
 proof) took 71 s. The new cases were not run on the ECO netlists.
 

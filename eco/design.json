@@ -36,11 +36,10 @@
   ],
   "bench": {"top": "marshwort_dpd_tb", "files": ["build/eco/src/tb/marshwort_dpd_tb.sv", "build/eco/src/tb/threshold_edge_check.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 20, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=stalls", "+test=stalls +seed=2", "+test=registers",
+            "plusargs": ["+test=workload", "+test=stalls", "+test=registers",
                          "+test=tables", "+test=tables +seed=3", "+test=adapt", "+test=resets",
                          "+test=resets +seed=4", "+test=uplink",
-                         "+test=threshold", "+test=threshold +seed=5", "+test=block_end",
-                         "+test=block_end +seed=2"]},
+                         "+test=threshold", "+test=threshold +seed=5", "+test=block_end"]},
   "spec": "build/eco/src/doc/spec.rst",
   "model": "model/marshwort_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
