@@ -66,6 +66,7 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/release_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
 
 # Clock tree
