@@ -64,7 +64,7 @@ $(eval $(call content_stamp,floorplan,$(PROJECT_ROOT)/flow/config.mk $(FLOW_SCRI
 $(eval $(call content_stamp,macros,$(FLOW_SCRIPTS)/macro_place.tcl,2_2_floorplan_macro.odb))
 $(eval $(call content_stamp,tapcell,$(FLOW_SCRIPTS)/tapcell.tcl,2_3_floorplan_tapcell.odb))
 $(eval $(call content_stamp,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/supply_pins.tcl,2_4_floorplan_pdn.odb))
-$(eval $(call content_stamp,place,$(FLOW_SCRIPTS)/placement_regions.tcl $(FLOW_SCRIPTS)/release_regions.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/channel_blockages.tcl $(FLOW_SCRIPTS)/placement_padding.tcl,3_1_place_gp_skip_io.odb))
+$(eval $(call content_stamp,place,$(FLOW_SCRIPTS)/placement_regions.tcl $(FLOW_SCRIPTS)/release_regions.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/channel_blockages.tcl $(FLOW_SCRIPTS)/placement_padding.tcl $(FLOW_SCRIPTS)/port_buffers.tcl,3_1_place_gp_skip_io.odb))
 $(eval $(call content_stamp,cts,$(FLOW_SCRIPTS)/post_cts.tcl,4_1_cts.odb))
 $(eval $(call content_stamp,grt,$(FLOW_SCRIPTS)/global_route_setup.tcl $(FLOW_SCRIPTS)/antenna.tcl,5_1_grt.odb))
 
