@@ -193,6 +193,15 @@ placement, and the legalizer can move a register out of its 30 um band
 60 um of its edge, on the placed layout and on the final layouts of both
 revisions (``make check-floorplan`` and ``make check-final-floorplan``).
 
+Every data port meets a buffer or an inverter first. The flow buffers the
+ports before global placement, but timing-driven placement repairs the
+netlist as it goes and can take such a buffer out, and the repair after
+placement does not always put one back. ``flow/port_buffers.tcl`` runs after
+that repair and adds a buffer at the pin of each data port that is still on
+a logic pin (reg_addr[4] in run 069). The clock ports are left to the clock
+tree, and test_mode is left on the reset muxes, because it is a constant in
+every mode and repair would never size a buffer there.
+
 Pins
 ----
 
