@@ -24,19 +24,19 @@ met5 straps, where the supply pins are.
    :header-rows: 1
 
    * - Item
-     - Netlist of runs 040 to 063
+     - Netlist of release 1.2 (run 069)
    * - cells after synthesis
-     - 58,348 (9,126 flops)
+     - 58,216 (9,129 flops)
    * - standard cells with scan flops
-     - 655,442 um2
+     - 655,450 um2
    * - nine SRAMs (479.78 x 397.5 um each)
      - 1,716,413 um2
    * - core at 46%
-     - 5,160,016 um2
+     - 5,159,163 um2
    * - core width x height
-     - 2,781.62 x 1,855.04 um
+     - 2,781.16 x 1,855.04 um
    * - die width x height
-     - 2,801.86 x 1,876.80 um (5.259 mm2, against the 5.30 mm2 of the outline goal)
+     - 2,801.40 x 1,876.80 um (5.258 mm2, against the 5.30 mm2 of the outline goal)
    * - utilization at floorplan (``flow/report_utilization.tcl``)
      - 45.97%
 
@@ -82,10 +82,10 @@ over the same five seeds the overflow fell to a mean of 831 tracks (159 to
 1,487, against a mean of 2,243), setup at global route held at every seed,
 and the wire fell by about 8%. Since run 062 the tap 2 column therefore
 starts at x = 259.90 um, the tap 2 to tap 1 channel is 437.0 um wide, the
-uplink channel 527.2 um and the east strip 128.3 um
+uplink channel 526.7 um and the east strip 128.3 um
 (``runs/059_west_strip.rst``, ``runs/062_release_1_1.rst``).
 
-.. list-table:: SRAM lower-left corners in run 062 (um)
+.. list-table:: SRAM lower-left corners in run 069 (um)
    :header-rows: 1
 
    * - Table
@@ -97,20 +97,21 @@ uplink channel 527.2 um and the east strip 128.3 um
      - R0
      - (259.90, 1335.52)
      - (1176.68, 1335.52)
-     - (2183.62, 1335.52)
+     - (2183.16, 1335.52)
    * - shadow
      - MX
      - (259.90, 707.20)
      - (1176.68, 707.20)
-     - (2183.62, 707.20)
+     - (2183.16, 707.20)
    * - live
      - MX
      - (259.90, 209.44)
      - (1176.68, 209.44)
-     - (2183.62, 209.44)
+     - (2183.16, 209.44)
 
-The sizes below are those of run 062. The contents are where the placer put
-most of each unit's registers in run 062's placed layout (the synthesized
+The sizes below are those of run 069. The contents are where the placer put
+most of each unit's registers in run 062's placed layout, which was not
+read again for run 069 (the synthesized
 netlist is flat, so only registers keep their unit's name).
 
 .. list-table:: Strips and channels
@@ -126,7 +127,7 @@ netlist is flat, so only registers keep their unit's name).
      - 437.0 wide
      - most of the aligner, reference queue, register file, tap 2's update engine, loop port and most of its tap engine, a third of the estimator
    * - tap 1 to tap 0 channel
-     - 527.2 wide
+     - 526.7 wide
      - uplink, output buffer, tap 0's tap engine, the update engines of taps 1 and 0, half of the estimator
    * - east strip
      - 128.3 wide
@@ -226,10 +227,10 @@ an end bit just outside the channel (``runs/043_uplink_congestion.rst``).
      - tx_out_*, tx_out_ready
    * - south
      - met2
-     - ul_in_* (66), between x = 1,676.5 and 2,163.6 um
+     - ul_in_* (66), between x = 1,676.5 and 2,163.2 um
    * - north
      - met2
-     - ul_out_* (66), between x = 1,676.5 and 2,163.6 um
+     - ul_out_* (66), between x = 1,676.5 and 2,163.2 um
 
 Power grid
 ----------
@@ -355,13 +356,17 @@ alone moves the figure between about 400 and 1,900 tracks
 (``runs/010_channel_density_limit.rst``), and over five seeds of release
 1.0's floorplan between 879 and 3,955 (runs 051 and 058). With the narrower
 west strip of release 1.1 the five seeds give 159 to 1,487 tracks (run
-059). The flow's own seed gives 1,322 in run 062 (879 in release 1.0), on
-1,228 gcell edges, at most 4 tracks over on an edge on met1 and met2 and 1
-on met3 and met4. Of it, 768 tracks lie in tap 1's loop channel, where the
-shadow table's port 0 faces the count table's, and most of the rest at the
-same height in the tap 2 to tap 1 channel west of it. The uplink channel
-beside the shadow tables, where release 1.0 kept most of the 313 tracks
-east of the tap 1 column, is clear. Detailed routing
+059). The flow's own seed gave 1,322 in run 062, on 1,228 gcell edges.
+Of it, 768 tracks lay in tap 1's loop channel, where the shadow table's
+port 0 faces the count table's, and most of the rest at the same height in
+the tap 2 to tap 1 channel west of it, while the uplink channel beside the
+shadow tables, where release 1.0 kept most of the 313 tracks east of the
+tap 1 column, was clear. Release 1.2's netlist gives the placer another
+draw at the same seed: 382 tracks on 333 gcell edges at the first global
+route of run 069, and 320 after the repairs, at most 5 tracks over on an
+edge on met1, 4 on met2 and 1 on met3 and met4. Its tightest area lies at
+the top of tap 1's shadow table, just west of the column (1,145 to 1,173
+um, 1,076 to 1,104 um). Its map was not drawn. Detailed routing
 has ended with no violation and no antenna fault in every run since run 015.
 
 .. figure:: uplink_congestion.png

@@ -66,9 +66,9 @@ timed with a ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each
 output, so a chip net with a weaker driver or a larger load must be
 re-timed at the top.
 
-The uplink pins lie on the stretch from x = 1,676.5 to 2,163.6 um, 20 um
+The uplink pins lie on the stretch from x = 1,676.5 to 2,163.2 um, 20 um
 inside the north-south channel between the tap 1 and tap 0 columns
-(x = 1,656.46 to 2,183.62 um since release 1.1), so the chip's uplink bus should cross the
+(x = 1,656.46 to 2,183.16 um), so the chip's uplink bus should cross the
 block there.
 Each bit passes two registers on core_clk, the first by the south pins and
 the second by the north pins (since run 040; the floorplan check holds each
@@ -321,7 +321,7 @@ Keep-outs and pin map
 ---------------------
 
 The LEF abstract obstructs nwell, pwell, li1 and met1 to met5 over the
-whole outline (2,801.86 x 1,876.80 um), so the chip routes no wire across
+whole outline (2,801.40 x 1,876.80 um), so the chip routes no wire across
 the block on any layer. Its signal wires end on the pins at the edges, and
 its grid joins the met5 strap ends. Signal pins are 0.8 x 0.3 um on met3
 (west and east) and 0.14 x 0.485 um on met2 (south and north). The table

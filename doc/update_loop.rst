@@ -269,14 +269,15 @@ The routed figures are in the next section.
 Routed timing
 -------------
 
-Release 1.1 (run 062)
+Release 1.2 (run 069)
 ~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from run 062, the clean ``make signoff`` of release 1.1
-(the narrower west strip), written by ``make loop-timing`` as described
-under release 1.0 below. Its worst slacks agree with sign-off's to 0.4 ps:
+These figures are from run 069, the clean ``make signoff`` of release 1.2
+(the estimator's block end taken once, and a buffer at every data port),
+written by ``make loop-timing`` as described under release 1.0 below. Its
+worst slacks agree with sign-off's to 0.1 ps:
 
-.. list-table:: Worst slacks against sign-off, run 062 (ns)
+.. list-table:: Worst slacks against sign-off, run 069 (ns)
    :header-rows: 1
 
    * - Corner
@@ -285,22 +286,22 @@ under release 1.0 below. Its worst slacks agree with sign-off's to 0.4 ps:
      - Sign-off
    * - ss_100C_1v60
      - setup
-     - +1.2635
-     - +1.2635
+     - +1.3599
+     - +1.3599
    * - ss_100C_1v60
      - hold
-     - +0.4264
-     - +0.4268
+     - +0.4874
+     - +0.4874
    * - ff_n40C_1v95
      - setup
-     - +4.9942
-     - +4.9942
+     - +4.7891
+     - +4.7891
    * - ff_n40C_1v95
      - hold
-     - +0.0850
-     - +0.0852
+     - +0.1190
+     - +0.1190
 
-.. list-table:: Worst loop paths at ss_100C_1v60, run 062 (ns)
+.. list-table:: Worst loop paths at ss_100C_1v60, run 069 (ns)
    :header-rows: 1
 
    * - Tap
@@ -310,41 +311,41 @@ under release 1.0 below. Its worst slacks agree with sign-off's to 0.4 ps:
      - End
    * - ``u_tap0``
      - shadow and count port 0
-     - +1.506
-     - ``u_tap0.u_update.u_loop.forward_match_1``
-     - ``u_tap0.u_shadow.u_macro/din0[20]``
+     - +1.629
+     - ``u_tap0.u_update.u_loop.hist1_gain_q[1]``
+     - ``u_tap0.u_shadow.u_macro/din0[27]``
    * - ``u_tap0``
      - loop registers
-     - +1.637
-     - ``u_tap0.u_update.u_loop.hist1_count[5]``
-     - ``u_tap0.u_update.u_loop.hist2_sum_q[0]``
+     - +1.819
+     - ``u_tap0.u_update.u_loop.wait_step_i[0]``
+     - ``u_tap0.u_update.u_loop.hist2_sum_i[11]``
    * - ``u_tap1``
      - shadow and count port 0
-     - +1.496
+     - +1.580
      - ``u_tap1.u_update.u_loop.forward_match_1``
-     - ``u_tap1.u_shadow.u_macro/din0[21]``
+     - ``u_tap1.u_shadow.u_macro/din0[10]``
    * - ``u_tap1``
      - loop registers
-     - +1.714
-     - ``u_tap1.u_update.u_loop.hist1_count[3]``
-     - ``u_tap1.u_update.u_loop.hist2_sum_q[6]``
+     - +1.689
+     - ``u_tap1.u_update.u_loop.wait_step_i[0]``
+     - ``u_tap1.u_update.u_loop.hist2_sum_i[5]``
    * - ``g_tap2.u_tap2``
      - shadow and count port 0
-     - +1.339
+     - +1.693
      - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
-     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[27]``
+     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[26]``
    * - ``g_tap2.u_tap2``
      - loop registers
-     - +1.613
-     - ``g_tap2.u_tap2.u_update.u_loop.hist1_count[7]``
-     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[12]``
+     - +1.688
+     - ``g_tap2.u_tap2.u_update.u_loop.wait_step_i[1]``
+     - ``g_tap2.u_tap2.u_update.u_loop.hist2_sum_i[1]``
 
-As in release 1.0, every tap's worst write path starts at forward_match_1
-and ends at a din0 pin of its shadow SRAM, and tap 2's is the worst of the
-three. Its slack is 13 ps better than release 1.0's (+1.326 ns); taps 0
-and 1 lost 102 and 31 ps, and their register paths gained 91 and 91 ps.
+Every tap's worst write path ends at a din0 pin of its shadow SRAM, and in
+taps 1 and 2 it starts at forward_match_1, as in the earlier releases. The
+worst loop path is now tap 1's, at +1.580 ns, 0.22 ns behind the block's
+worst path and outside the block's ten worst below.
 
-.. list-table:: Worst setup endpoints of the block at ss_100C_1v60, run 062 (ns)
+.. list-table:: Worst setup endpoints of the block at ss_100C_1v60, run 069 (ns)
    :header-rows: 1
    :widths: 5 8 30 30 27
 
@@ -354,63 +355,60 @@ and 1 lost 102 and 31 ps, and their register paths gained 91 and 91 ps.
      - End
      - What the path does
    * - 1
-     - +1.264
-     - ``g_tap2.u_tap2.u_engine.product_qi[0]``
-     - ``g_tap2.u_tap2.u_engine.psum_q[25]``
-     - tap 2's partial sum at E5: three-operand add of the incoming sum and two products
-   * - 2
-     - +1.339
-     - ``g_tap2.u_tap2.u_update.u_loop.forward_match_1``
-     - ``g_tap2.u_tap2.u_shadow.u_macro/din0[27]``
-     - tap 2's update loop, its write data to the shadow table
-   * - 3
-     - +1.350
-     - ``u_tap1.u_update.u_loop.forward_match_2``
-     - ``u_tap1.u_update.delta_gain_i[13]``
-     - tap 1's secant difference dG = G_live - G, with G the loop's forwarded old gain
-   * - 4
-     - +1.372
-     - ``g_tap2.u_tap2.u_update.delta_projection_q[1]``
-     - ``g_tap2.u_tap2.u_update.term_num_q[21]``
-     - tap 2's secant term dG * conj(dq), two products and a subtraction
-   * - 5
-     - +1.373
-     - ``u_tap1.u_update.u_loop.forward_match_1``
-     - ``u_tap1.u_update.delta_gain_q[12]``
-     - as rank 3, Q part
-   * - 6
-     - +1.381
-     - ``g_tap2.u_tap2.u_engine.psum_q[0]``
-     - ``u_tap1.u_engine.psum_q[28]``
+     - +1.360
+     - ``g_tap2.u_tap2.u_engine.psum_i[1]``
+     - ``u_tap1.u_engine.psum_i[28]``
      - tap 2's partial sum into tap 1's E5 add, across the tap 2 to tap 1 channel
-   * - 7
-     - +1.383
-     - ``u_tap1.u_update.accept_ref_q[2]``
-     - ``u_tap1.u_update.project_i[11]``
-     - tap 1's projection e * conj(r), a complex multiply
-   * - 8
-     - +1.387
-     - ``u_aligner.upd_ref0_q[6]``
-     - ``u_estimator.center_term[15]``
+   * - 2
+     - +1.364
+     - ``u_tap0.u_update.u_loop.forward_match_1``
+     - ``u_tap0.u_update.delta_projection_q[11]``
+     - tap 0's forwarding flag into the secant's dq, outside the loop
+   * - 3
+     - +1.369
+     - ``u_regs.gain_q[1]``
+     - ``u_aligner.partial_iq[26]``
+     - the aligner's product of c and the interpolated feedback
+   * - 4
+     - +1.373
+     - ``u_aligner.upd_ref0_i[7]``
+     - ``u_estimator.center_term[13]``
      - the estimator's centre term, two products of the reference and the interpolated feedback
+   * - 5
+     - +1.383
+     - ``u_tap0.u_update.project_i[2]``
+     - ``u_tap0.u_update.read_product_i[20]``
+     - tap 0's step product s_k * q_k, a complex multiply
+   * - 6
+     - +1.391
+     - ``u_aligner.upd_ref0_i[5]``
+     - ``u_estimator.corr_ii[24]``
+     - the estimator's lag-0 correlation product
+   * - 7
+     - +1.403
+     - ``u_tap0.u_update.project_i[2]``
+     - ``u_tap0.u_update.read_product_i[26]``
+     - as rank 5
+   * - 8
+     - +1.414
+     - ``u_tap0.u_update.project_i[2]``
+     - ``u_tap0.u_update.read_product_i[28]``
+     - as rank 5
    * - 9
-     - +1.395
-     - ``u_tap1.u_update.u_loop.forward_match_2``
-     - ``u_tap1.u_update.delta_gain_i[12]``
-     - as rank 3
+     - +1.414
+     - ``u_tap0.u_update.project_q[0]``
+     - ``u_tap0.u_update.read_product_i[27]``
+     - as rank 5
    * - 10
-     - +1.399
-     - ``u_tap0.u_update.accept_err_q[5]``
-     - ``u_tap0.u_update.project_q[4]``
-     - tap 0's projection, as rank 7
+     - +1.423
+     - ``u_tap1.u_engine.psum_i[1]``
+     - ``u_tap0.u_engine.psum_i[28]``
+     - tap 1's partial sum into tap 0's E5 add, across the tap 1 to tap 0 channel
 
-The loop's write path is second of the block, 75 ps behind the worst path,
-and the loop's forwarding flags also start ranks 3, 5 and 9, whose ends
-lie outside the loop in the secant difference. Every other path of the list
-is a multiply or a multiply and add between registers. Only rank 2 rests on
-the SRAM model.
+Every path of the list is a multiply, or an add of products, between
+registers, and none rests on the SRAM model.
 
-.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95, run 062 (ns)
+.. list-table:: Worst hold endpoints of the block at ff_n40C_1v95, run 069 (ns)
    :header-rows: 1
 
    * - Rank
@@ -418,37 +416,30 @@ the SRAM model.
      - Start
      - End
    * - 1
-     - +0.085
-     - ``tx_in_q[11]``
-     - ``u_input.in_q[11]``
+     - +0.119
+     - ``u_aligner.window_p1[29]``
+     - ``u_aligner.upd_bin1[5]``
    * - 2
-     - +0.088
-     - ``tx_in_i[2]``
-     - ``u_input.in_i[2]``
+     - +0.126
+     - ``u_refq.ref_bin[7]``
+     - ``u_aligner.history[0][31]``
    * - 3
-     - +0.103
-     - ``tx_in_i[11]``
-     - ``u_input.in_i[11]``
+     - +0.128
+     - ``obs_i[10]``
+     - ``u_aligner.u_fifo.in_i[10]``
    * - 4
-     - +0.111
-     - ``tx_in_i[9]``
-     - ``u_input.in_i[9]``
+     - +0.130
+     - ``obs_q[7]``
+     - ``u_aligner.u_fifo.in_q[7]``
    * - 5
-     - +0.116
-     - ``tx_in_q[5]``
-     - ``u_input.in_q[5]``
+     - +0.131
+     - ``u_refq.ref_q[5]``
+     - ``u_aligner.history[0][17]``
 
-No loop path is among the five worst hold endpoints. All five are the
-transmit input, from its pins to the input stage's registers, with the
-specification's input budget (the data may change at the reference clock
-edge, ``-min 0.0``). In the worst, the data passes two inverters from the
-pin (0.19 ns at ff), while the input register's clock arrives 0.10 ns
-after the reference register's (``u_tap0.u_update.secant_den[14]``, which
-the SDC picks in this session), and with the 50 ps uncertainty and the
-hold time that leaves +0.085 ns. The input registers lie 600 to 1,900 um
-from their pins by Manhattan distance (240 to 1,316 um in release 1.0).
-All five sit under the 0.15 ns margin to which the layout's hold repair
-works, as release 1.0's worst five did.
+No loop path is among the five worst hold endpoints. Three are register to
+register paths into the aligner, and two are observation inputs from their
+pins to the FIFO's input registers. All five sit under the 0.15 ns margin to
+which the layout's hold repair works.
 
 Release 1.0 (run 045)
 ~~~~~~~~~~~~~~~~~~~~~
