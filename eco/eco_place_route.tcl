@@ -224,6 +224,67 @@ proc nearest_sink {net flop x y} {
   return [list $best_distance $best_point]
 }
 
+# Reset branches. The patch puts a new flop's reset on a branch of the reset
+# buffer tree, which can end far from the place that its clock leaf gives
+# it, and the repair then rebuilt that whole branch (about 60 buffers in run
+# 069). A moved flop takes the branch of the nearest flop with the same
+# reset, found through buffers only, so the polarity stays.
+set buffer_pattern {__(buf|clkbuf)_[0-9]+$}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc reset_root {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp $::buffer_pattern [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc reset_branch {flop point} {
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return
+  }
+  set root [reset_root [$reset getNet]]
+  lassign $point x y
+  set best_net ""
+  set best_distance inf
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance >= $best_distance || [lsearch -exact $::added $inst] >= 0} {
+      continue
+    }
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    if {[reset_root [$pin getNet]] eq $root} {
+      set best_distance $distance
+      set best_net [[$pin getNet] getName]
+    }
+  }
+  if {$best_net ne "" && $best_net ne [[$reset getNet] getName]} {
+    eco_connect [$flop getName] RESET_B $best_net
+    puts "eco: [$flop getName] reset on $best_net, from the flop [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  }
+}
+
 set leaf_fit [dict create]
 set leaf_use [dict create]
 foreach item $clock_leaves {
@@ -261,6 +322,7 @@ foreach item $clock_leaves {
   dict incr leaf_use $best
   $flop setLocation {*}$best_point
   puts "eco: $name on $best (drive [leaf_drive [find_net $best]]), its sinks centred [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  reset_branch $flop $best_point
 }
 
 # The patched netlist, before legalization and repair: the netlist that this
