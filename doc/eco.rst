@@ -91,7 +91,11 @@ How the patch is applied
 ``eco/eco_place_route.tcl`` runs on a copy of the routed base database. It
 applies the patch, removes the fill, locks every existing cell and legalizes
 the new cells alone, with the tie cells' padding in force for locked and new
-cells alike. A repair then sizes the new cells and buffers the nets that the
+cells alike. Each new flop is first put beside a sink of a strong clock
+leaf, and then takes the reset branch of the nearest existing flop whose
+reset reaches the same driver through buffers alone, because the branch
+that the patch names can end far from the flop, and the repair would then
+rebuild that whole branch. A repair then sizes the new cells and buffers the nets that the
 patch touched, while every base cell and every other net is dont_touch. The
 touched nets are routed again, antennas are repaired and fill is put back.
 The base flow's own repair on the routed database (``flow/eco_repair.tcl``)
