@@ -104,7 +104,7 @@ clock pins run at 50 ns.
 
 Each clock has its own tree inside the block, built from its pin, so every
 register sees the edge well after the pin does. ``make port-clocks`` measured
-this insertion delay on the base layout of release 1.1 (run 062), from the
+this insertion delay on the base layout of release 1.2 (run 070), from the
 clock pin to the clock pin of every register of that clock (late arrival
 with the 5% derate, in ns):
 
@@ -119,39 +119,38 @@ with the 5% derate, in ns):
      - ff mean
      - ff max
    * - core_clk
-     - 2.839
-     - 3.140
-     - 3.306
-     - 1.060
-     - 1.165
-     - 1.224
+     - 3.318
+     - 3.522
+     - 3.658
+     - 1.222
+     - 1.314
+     - 1.367
    * - obs_clk
-     - 0.832
-     - 0.839
-     - 0.846
-     - 0.334
-     - 0.339
-     - 0.343
+     - 0.795
+     - 0.800
+     - 0.807
+     - 0.318
+     - 0.320
+     - 0.323
    * - reg_clk
-     - 1.086
-     - 1.132
-     - 1.150
-     - 0.414
-     - 0.435
-     - 0.442
+     - 0.751
+     - 0.767
+     - 0.774
+     - 0.286
+     - 0.297
+     - 0.300
 
 The same report on the ECO revision is within 5 ps of these, except for the
-latest core_clk register, which the edge reaches at 3.340 ns (ss) and
-1.225 ns (ff). Within one port group the registers spread by 0.171 ns at
-most (ul_out at ss, in both revisions), and the implementation notes give
-every group. On release 1.0's layout (run 045) core_clk's tree was longer
-(3.594 to 3.979 ns at ss) and reg_clk's shorter (0.755 to 0.772 ns).
+latest core_clk register, which the edge reaches at 3.675 ns (ss) and
+1.374 ns (ff). Within one port group the registers spread by 0.184 ns at
+most in the base revision and 0.205 ns in the ECO revision (ul_out at ss),
+and the implementation notes give every group.
 
 The chip's tree must treat each clock pin of the block as a sink that
 already carries the mean insertion delay. The edge has to reach core_clk
-about 3.14 ns (ss) or 1.17 ns (ff) before it reaches the chip's own
+about 3.52 ns (ss) or 1.31 ns (ff) before it reaches the chip's own
 registers that exchange data with the block, and obs_clk and reg_clk
-0.84 and 1.13 ns (ss) before theirs, so that both ends of each port path are
+0.80 and 0.77 ns (ss) before theirs, so that both ends of each port path are
 clocked together. The timing models carry this delay as min and max
 clock-tree-path arcs on each clock pin, for a tree builder that balances
 against them. A chip that balances to the clock pin instead fails hold on
@@ -171,7 +170,7 @@ tx_in means that data launched by a chip register clocked in balance with
 the block's registers must be valid at the tx_in pins within 5.3 ns of that
 edge, and ``-min 0.0`` means it must not change before the edge. The
 reference registers chosen at ss on the base and ECO layouts of release
-1.1 (run 062) are:
+1.2 (run 070) are:
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +179,19 @@ reference registers chosen at ss on the base and ECO layouts of release
      - Base revision
      - ECO revision
    * - core_clk
-     - ``u_tap0.u_update.read_projection_i[10]$_DFF_PP0_/CLK`` (3.139 ns)
-     - ``u_tap0.u_update.u_loop.hist1_shift[1]$_DFF_PP0_/CLK`` (3.144 ns)
+     - ``g_tap2.u_tap2.u_update.project_i[6]$_DFF_PP0_/CLK`` (3.522 ns)
+     - ``u_aligner.history[49][28]$_DFF_PP0_/CLK`` (3.527 ns)
    * - obs_clk
-     - ``u_aligner.u_fifo.memory[2][8]$_DFFE_PP_/CLK`` (0.839 ns)
+     - ``u_aligner.u_fifo.wr_gray[3]$_DFFE_PP0P_/CLK`` (0.800 ns)
      - the same
    * - reg_clk
-     - ``u_regs.u_front.held_wdata[13]$_DFFE_PP_/CLK`` (1.133 ns)
+     - ``u_regs.u_front.held_we$_DFFE_PP_/CLK`` (0.767 ns)
      - the same
 
 The block's own SDC picks the register again in every session, from that
-session's parasitics. With sign-off's own extraction of run 062's base
+session's parasitics, so it can choose another register than the hand-off
+SDC. This was measured on release 1.1's layout and not again for release
+1.2. With sign-off's own extraction of run 062's base
 layout at ss it chose ``u_tap1.u_engine.product_qq[24]`` for core_clk
 (3.218 ns), ``u_aligner.u_fifo.memory[14][0]`` for obs_clk and
 ``u_regs.u_front.reg_rdata[17]`` for reg_clk (one OpenSTA run of
@@ -308,12 +309,11 @@ them, because the block's static IR-drop figure was taken with a source at
 each. Each SRAM draws its own supply from the met4 ring that the met5
 straps cross.
 
-With every strap end as an ideal source and each SRAM at 5 mW, run 062's
-sign-off read a drop of 0.39% of VDD on VDD and 0.37% on VSS, about an
-eighth of the specification's 3% per rail (0.38% and 0.35% in release 1.0).
-Drops at the two levels add, so the chip's grid from its bumps to the strap
-ends may drop at most 2.61% on VDD and 2.63% on VSS if the total is held to
-3%. A chip that feeds fewer
+With every strap end as an ideal source and each SRAM at 5 mW, run 070's
+sign-off read a drop of 0.41% of VDD on VDD and 0.39% on VSS, about an
+eighth of the specification's 3% per rail. Drops at the two levels add, so
+the chip's grid from its bumps to the strap ends may drop at most 2.59% on
+VDD and 2.61% on VSS if the total is held to 3%. A chip that feeds fewer
 strap ends, one edge only for example, raises the block's own drop. That
 case has not been analysed.
 
@@ -469,15 +469,12 @@ hand-off SDC printed. The LEFs of the two revisions are compared by
 ``flow/compare_lef.py``, which fails on any difference in pins, outline or
 obstructions.
 
-In release 1.1's release run (run 062) the views step wrote both
+In release 1.2's release run (run 070) the views step wrote both
 revisions' views from that run's layouts. Both hand-off SDCs of each
 revision gave the same slacks as the block SDC on all 36 buses and 9 clock
 pairs at ss, and OpenSTA printed no warning while reading them. The two
-LEFs matched in 314 pins, the outline and 8 obstruction shapes. (Release
-1.0's views came from an ECO made again on run 045's base layout with a
-repair that keeps the port nets as the base layout has them, since in run
-045 itself the LEFs differed in the antenna diffusion area of three uplink
-outputs; that repair is part of the ECO step since then.)
+LEFs matched in 314 pins, the outline and 8 obstruction shapes, because the
+ECO step's repair keeps the port nets as the base layout has them.
 The same step checks that each comparison fails on a doctored copy. With
 tx_in_valid's pin moved to met2 the LEF comparison failed on that pin, and
 with the tx_in input budget raised from 5.3 to 5.4 ns the slack comparison
@@ -495,8 +492,8 @@ UPDATE_CONTROL (see the ECO notes). Its reset value 0 turns the check off,
 so the ECO revision behaves as the base revision until software writes the
 field. The ECO revision is the one to take once the radio customer has
 approved the change after PA characterization, and the base revision
-otherwise. The base revision's sign-off in run 062 gave a setup slack of
-+1.264 ns at ss and a hold slack of +0.085 ns at ff. The sign-off figures of
+otherwise. The base revision's sign-off in run 070 gave a setup slack of
++1.360 ns at ss and a hold slack of +0.119 ns at ff. The sign-off figures of
 the ECO revision are in the table of targets and results in the README and
 in the release notes.
 
