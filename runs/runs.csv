@@ -78,3 +78,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 067,ECO (make eco),,,,,,,608f849,"clean checkout, make eco THREADS=4 with the split ECO proof: base final netlist proof round 1, split PASS (22 changed, 100 new, 122 equal points), faulty copy caught, scan shift and reset checks passed; DEFs equal to run 060; split report byte-identical to the hand run's"
 068,ECO (make eco),,,,,,,608f849,"second clean checkout beside runs 066 and 067: the same as run 067, split report byte-identical"
 066,sign-off (make signoff),1.264,0.000,0.085,1322,0,799537,608f849,"clean checkout with the split ECO proof, side by side with runs 067 and 068: base sign-off SIGNOFF PASS (30 groups), DEFs equal to run 060, ECO step passed (base proof round 1, split PASS with the same report as runs 067 and 068, faulty copy caught); ECO sign-off SIGNOFF PASS (31 groups); 14 of 14 steps passed"
+069,sign-off (make signoff --record),1.360,0.000,0.119,382,0,808631,106b6f8,"clean checkout, third start (the first two stopped by hand: to take in the block_end runs, and after the base electrical group failed on reg_addr[4] without a port buffer): base SIGNOFF PASS with the figures recorded; ECO sign-off failed the goal of at most 300 instances (347), the rest of the 14 steps passed; wire 4.88 m, 118.5 mW"
+069e,ECO sign-off (record),0.541,0.000,0.119,,0,811064,b9171f2,"ECO with new flops on nearby reset branches, made by make -f tools/eco.mk on a copy of run 069's build: signoff --record SIGNOFF PASS (30 groups), 289 instances; split proof, faulty copy, scan shift and reset checks passed; margins of 10 and 20% for the patch's repair tried on copies (277 and 283 instances, two slew violations each)"
+070,sign-off (make signoff --release),1.360,0.000,0.119,382,0,808631,adfdd2a,"release run of release 1.2, clean checkout: 14 of 14 steps, SIGNOFF PASS for both revisions under the release bars with record checks 19/19 and 20/20; base and ECO final DEFs equal to the record's builds; ECO 289 instances, setup +0.541 ns; split proof as on the record's build, faulty copy caught"
+071,sign-off (make signoff),1.360,0.000,0.119,382,0,808631,adfdd2a,"clean checkout beside run 070: base final DEF equal to runs 069 and 070, but the base sign-off's routing check ended with an openroad process killed for memory (exit -9) while both runs' sign-offs ran at once, so signoff-base failed; stopped by hand after its loop-timing step"

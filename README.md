@@ -13,54 +13,51 @@ tap.
 
 ![Routed layout](doc/layout.png)
 
-The picture is generated from run 060's final DEF, which runs 062 and 063 rebuilt byte for byte, by `flow/save_image.tcl`
+The picture is generated from run 069's final DEF, which run 070 rebuilt byte for byte, by `flow/save_image.tcl`
 (width 720, supply wiring hidden): the SRAM columns of taps 2, 1 and 0 from
-west to east beside a narrow west strip, the transmit path, the aligner and
-tap 2's update engine in the channel east of tap 2, and the uplink bus
-crossing north to south in the channel east of tap 1.
+west to east beside a narrow west strip, and the units in the channels
+between the columns, with the uplink bus crossing north to south in the
+channel east of tap 1.
 
 ## Release
 
-This is release 1.1, at commit d25d916. It delivers both revisions:
-the frozen base revision and the late change (THRESHOLD on saturated bins),
-made as an ECO on the base's routed database. Release 1.1 changes only the
-floorplan (a west strip of 250 um in place of 550 um), so its pins sit
-elsewhere along the same edges as in release 1.0 (commit 3298cc6). What
-the release holds, the figures of its release run and what is open are in
-[doc/release.rst](doc/release.rst).
+This is release 1.2, at commit adfdd2a. It delivers both revisions:
+the base revision and the late change (THRESHOLD on saturated bins),
+made as an ECO on the base's routed database. Release 1.2 corrects the
+estimator's block end in both revisions (CONTROL taken once per block end,
+and a lowered BLOCK_LENGTH honoured), so both were laid out again. Its core
+is one site (0.46 um) narrower than release 1.1's (commit d25d916), so a
+chip floorplan must take the new LEF. What the release holds, the figures of
+its release run and what is open are in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit d25d916 with an empty build folder (run 062, 07:06 to 09:51 on 2026-12-25) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check against run 061's figures, and every project check, the hand-off views of both revisions included. Run 063, a second clean checkout of the same commit, ran `make signoff THREADS=8` beside it (07:06 to 09:51) and passed all 14 steps as well, and both rebuilt the same final layouts byte for byte. The figures below come from run 062's reports unless the last column says otherwise; run 061 recorded them in [runs/signoff.csv](runs/signoff.csv) from run 060's build of the same inputs ([runs/061_west_strip_record.rst](runs/061_west_strip_record.rst)). Figures that touch the SRAMs rest on the kit's typical-only timing view and the specification's 5 mW per macro, so they are estimates.
-
-Release 1.0's layout (run 046, with the 550 um west strip) was signed off
-the same way and rebuilt byte for byte by the clean runs 048, 049, 055 and
-056; its figures are in [doc/release.rst](doc/release.rst).
+Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit adfdd2a with an empty build folder (run 070, 09:24 to 10:59 on 2026-12-26) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check, and every project check, the hand-off views of both revisions included. Run 071, a second clean checkout of the same commit beside it, rebuilt the same base layout byte for byte, but its base sign-off failed when the machine's memory ran out with both sign-offs at once and a routing-check process was killed, so a further clean run (072) was started after it; the README's closure item says where that stands. The record in [runs/signoff.csv](runs/signoff.csv) holds the base figures of run 069 and the ECO figures of the sign-off of the same ECO layout rebuilt on run 069's base ([runs/069_estimator_block_end.rst](runs/069_estimator_block_end.rst)). The figures below come from run 070's reports unless the last column says otherwise. Figures that touch the SRAMs rest on the kit's typical-only timing view and the specification's 5 mW per macro, so they are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +1.264 ns | run 062 |
-| Register port clock | 25 MHz | met (worst path above is core_clk) | run 062 |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.085 ns (ff, tx_in_q[11] to its input register) | run 062 |
-| Scan shift mode | 20 MHz, every corner | met at every corner (setup +7.765 ns at ss) | run 062 |
-| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.162 ns at most | run 062 |
-| Update loop, routed | one cycle (specification's risk) | worst loop path +1.339 ns (tap 2, to shadow din0), second of the block's ten worst | run 062 (`make loop-timing`) |
-| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 2.93 to 3.17 ns late at ss, 1.10 to 1.17 ns at ff; spread within a port group 0.171 ns at most (ul_out, ss) | run 062 (`make port-clocks`) |
-| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 062 (bench) |
-| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 062 (workload run) |
-| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.39% VDD, 0.37% VSS, fed at the met5 strap ends | run 062 |
-| Power, workload at tt | none given | 117.5 mW (71.0 mW SRAMs, estimate) | run 062 |
-| Outline | near 3:2, 46% starting utilization; die at most 5.30 mm2 at RTL freeze | 2,781.62 x 1,855.04 um core (1.499:1), die 5.259 mm2, 45.97% at the floorplan | run 062 |
-| Standard-cell area at the floorplan | | 655,442 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 062 build |
-| Uplink register stages | first by the south pins, second by the north pins (plan) | all 66 first-stage registers within 30 um of the south edge, all 66 second-stage within 36 um of the north edge, in the tap 1 to tap 0 channel, on the placed and final layouts | run 062 (`make check-floorplan`, DEFs by hand) |
-| Global-route overflow | not stated | 1,322 tracks over the adjusted capacity (879 in release 1.0, five-seed mean 831 against 2,243), none past a gcell edge's real tracks | run 062; run 059 (seeds) |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 062 |
-| DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear (clear area 0.60 met5 to 0.84 li1, whole layout) | run 062 |
-| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, both revisions, scan held off; the ECO revision split at the patch since commit 608f849 | run 062 (equivalence checker); runs 066 to 068 (split) |
-| Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,348 after synthesis (9,126 flops), 78,868 placed with taps and fill | run 062 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 062 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 062 |
-| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 267 added, 0 moved, 27 removed, setup +1.036 ns, hold +0.086 ns, clock slew 123.0 ps; SIGNOFF PASS | run 062 |
+| Core and observation clocks, setup at ss 1.60 V 100 C | 75 MHz, 400 ps uncertainty, 5% derate | +1.360 ns | run 070 |
+| Register port clock | 25 MHz | met (worst path above is core_clk) | run 070 |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.119 ns (ff, an aligner register pair) | run 070 |
+| Scan shift mode | 20 MHz, every corner | met at every corner (setup +8.305 ns at ss) | run 070 |
+| Port budgets | 5.3 / 6.0 / 6.7 / 14 / 7.3 ns | met at every port, port register skew 0.198 ns at most | run 070 |
+| Update loop, routed | one cycle (specification's risk) | worst loop path +1.580 ns (tap 1, to shadow din0), outside the block's ten worst | run 070 (`make loop-timing`) |
+| Clock insertion and spread at the port registers | not stated; the project's report | core_clk 3.32 to 3.50 ns late at ss, 1.23 to 1.32 ns at ff; spread within a port group 0.184 ns at most (ul_out, ss) | run 070 (`make port-clocks`) |
+| Latency, input port to output port | at most 8 cycles, fixed | 7 cycles, also after stalls | run 070 (bench) |
+| Throughput | one sample per cycle | 1000 samples per 1000 cycles | run 070 (workload run) |
+| Static IR drop per rail | 3%, SRAMs at 5 mW | 0.41% VDD, 0.39% VSS, fed at the met5 strap ends | run 070 |
+| Power, workload at tt | none given | 118.5 mW (71.0 mW SRAMs, estimate) | run 070 |
+| Outline | near 3:2, 46% starting utilization; die at most 5.30 mm2 at RTL freeze | 2,781.16 x 1,855.04 um core (1.499:1), die 5.258 mm2, 45.97% at the floorplan | run 070 |
+| Standard-cell area at the floorplan | | 655,161 um2 with scan flops, 1,716,413 um2 of SRAMs | flow report, run 070 build |
+| Uplink register stages | first by the south pins, second by the north pins (plan) | all 132 within 60 um of their edge, in the tap 1 to tap 0 channel, on the placed and final layouts | run 070 (`make check-floorplan`) |
+| Global-route overflow | not stated | 382 tracks over the adjusted capacity at the first global route, 320 after repair, none past a gcell edge's real tracks | run 070 build |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4, no supply above met5 | run 070 |
+| DRC, LVS, antennas, metal density | clean, by the kit's decks | 0 violations, LVS match, antennas clean, density rules clear | run 070 |
+| Final netlist against the RTL | equivalence in sign-off | EQUIVALENT, base revision, scan held off; the ECO revision by the proof split at the patch | run 070 (equivalence checker and split) |
+| Cells | about 58,000 after synthesis with three taps (the first estimate of about 40,000 as placed was low; plan, Size) | 58,216 after synthesis (9,129 flops), 79,581 placed with taps and fill | run 070 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | run 070 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 070 |
+| Late change as a routed ECO | at most 300 instances added or moved, macros and tree fixed | 289 added, 0 moved, 42 removed, setup +0.541 ns, hold +0.119 ns, clock slew 112.2 ps; SIGNOFF PASS | run 070 |
 
 Runs and their records are in [runs/](runs/), with the table in
 [runs/runs.csv](runs/runs.csv).
@@ -68,9 +65,15 @@ Runs and their records are in [runs/](runs/), with the table in
 ## Status
 
 The RTL was frozen at commit beee584. Later changes to the frozen revision
-need a reason from a report, a review or a failing test. One has been made
+need a reason from a report, a review or a failing test. Two have been made
 since: the estimator's side term (eda11fc), after a failing bench check
-(run 025). The layout changed three times after the freeze, with the RTL as
+(run 025), and the estimator's block end (8c52cee), which now takes
+ALIGN_EN, SECANT_EN and AUTO_COMMIT once when the block's last sample is
+taken and ends a block whose count is already past a lowered BLOCK_LENGTH,
+after the bench's block_end runs failed on it. That change is release 1.2
+(runs 069 to 071), with a buffer added by the flow at every data port that
+placement left on a logic pin (272ca7e) and the ECO's new flops on nearby
+reset branches (b9171f2). The layout changed three times after the freeze, with the RTL as
 it was: the uplink's register stages were placed by their pins (b46de29, run
 040); the channel that the uplink shares with the update engines was
 made 90 um wider with a setup margin for the repair, which took global-route
@@ -95,14 +98,13 @@ Open items and known weaknesses:
 - Closure: two clean `make signoff` runs of one commit have passed every
   step with SIGNOFF PASS for both revisions three times: runs 048 and 049,
   runs 055 and 056 (release 1.0's layout) and runs 062 and 063 (release
-  1.1), and a fourth clean run of release 1.1 passed too (run 065). In all
-  of these the ECO's equivalence step was the equivalence checker's whole proof, which
-  passed in run 048 only in its second round of tries and in runs 052 and
-  053 not at all. That step is now the proof split at the patch (the
-  equivalence item below), which has no random part. It passed on three
-  clean builds (runs 066 to 068), and the clean `make signoff` of run 066
-  passed 14 of 14 steps with SIGNOFF PASS for both revisions, but a second
-  clean `make signoff` in a row with it has not run yet.
+  1.1). Release 1.2 (commit adfdd2a) has one so far, run 070, whose ECO
+  equivalence step is the proof split at the patch (the equivalence item
+  below). Run 071 beside it failed its base sign-off when a routing-check
+  process was killed for memory, and run 072, a further clean checkout,
+  had not ended when this was written. In the earlier pairs the ECO step was
+  the equivalence checker's whole proof, which passed in run 048 only in
+  its second round of tries and in runs 052 and 053 not at all.
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 5.1 ps (reg_clk ports) on release 1.1's
@@ -118,8 +120,8 @@ Open items and known weaknesses:
   reasons given in [doc/verification.rst](doc/verification.rst) (base
   revision) and [doc/eco.rst](doc/eco.rst) (tap 1's forward_match_1, in the
   ECO revision's draw).
-- The sign-off's rtl check leaves 1,221 of 28,095 compare points (1,223 of
-  28,020 in the ECO revision)
+- The sign-off's rtl check leaves 1,215 of 28,029 compare points (1,216 of 28,104
+  in the ECO revision)
   (shadow SRAM data inputs among them) to random simulation. The project's own equivalence proofs of the final netlists
   against the RTL (`make final-equiv`, and the ECO's equivalence step)
   decide every point, with scan held off.
@@ -152,15 +154,15 @@ Open items and known weaknesses:
   overflowed at global route by 879 to 3,955 tracks over five placement
   seeds, with a setup miss in tap 2's update loop at one of them, and its
   signed-off layout was the best of the five draws (runs 051 and 058).
-  Release 1.1's narrower west strip gives 159 to 1,487 tracks over the
-  same seeds (mean 831 against 2,243) and holds setup at every seed
-  (run 059). At the flow's own seed, though, its overflow is 1,322 tracks,
-  above release 1.0's 879, mostly in tap 1's loop channel, and its worst
-  hold slack is +0.085 ns against +0.126 ns (the transmit input). The ECO
-  takes 267 instances on the new layout against 254 on the old, of the
-  specification's 300. Nothing but the placer's draw keeps tap 2's update
-  loop out of the narrower strip (G2, open): at the five seeds none or up
-  to 7% of its registers landed there, and its routed slack is +1.339 ns.
+  The narrower west strip of releases 1.1 and 1.2 gave 159 to 1,487 tracks
+  over the same seeds (mean 831 against 2,243) and held setup at every seed
+  (run 059, release 1.1's netlist). At the flow's own seed release 1.1 had
+  1,322 tracks and release 1.2 has 382, so the figure rests on the
+  placer's draw, which any netlist change moves. Release 1.2's ECO takes
+  289 instances of the specification's 300 (267 in release 1.1, 254 in
+  release 1.0), so little room is left for a larger late change. Nothing
+  but the placer's draw keeps tap 2's update loop out of the narrower strip
+  (G2, open); release 1.2's loop paths have +1.580 ns or more.
 - Known weaknesses of the function, listed in
   [doc/verification.rst](doc/verification.rst): after a reset of the
   observation side alone, or a loss of pairing (PAIRING_LOST) while
@@ -177,11 +179,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-It took about five to six minutes on the earlier machine (runs 036, 039, 042 and 047),
-and about eight on the replacing one (`.ci/run` with an empty HOME, 5 of 5
-steps passed: commit 96b398c, commit 9531570 in 8 min 17 s, commit
-1030054 in 7 min 52 s and commit 608f849 in 9 min 20 s beside a sign-off
-run).
+`.ci/run` with an empty HOME passed 5 of 5 steps in about seven minutes
+at commit bcd1639 beside a sign-off run on the present machine, and in
+five to nine minutes on earlier machines (runs 036 to 047, commits
+96b398c to 608f849).
 
     make signoff
 
@@ -190,9 +191,10 @@ sign-off command on both revisions and the project's own checks (loop proof,
 scan shift through every chain, the four-state reset simulation on RTL and
 netlist, the final netlist's equivalence with the RTL, clock insertion delay and skew at the port
 registers, the floorplan and scan targets) and builds the hand-off views. It
-took 90 to 100 minutes on 8 threads (runs 037, 038, 045 and 046), and
-about 2 h 45 min with two runs side by side on the replacing machine (runs
-055 and 056, 062 and 063). Right after the base
+took 1 h 34 min alone on 8 threads on the present machine (run 069) and
+1 h 35 min beside a second run (run 070). Two sign-offs whose checks run at
+the same time can exhaust its 47 GB (run 071), so runs side by side should
+be started apart. Right after the base
 sign-off it runs `make loop-timing`, which times the update loops and the
 block's worst paths on the parasitics that sign-off extracted (about a
 minute and a half).
