@@ -179,8 +179,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
-`.ci/run` with an empty HOME passed 5 of 5 steps in about seven minutes
-at commit bcd1639 beside a sign-off run on the present machine, and in
+`.ci/run` with an empty HOME passed 5 of 5 steps in about five minutes
+at commit 220b7b2 beside a sign-off run on the present machine, and in
 five to nine minutes on earlier machines (runs 036 to 047, commits
 96b398c to 608f849).
 
