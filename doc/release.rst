@@ -68,7 +68,9 @@ its record check, and passed every step::
     LEF COMPARISON PASS: 1 macro, 314 pins, 8 obstruction shapes alike
     14 passed, 0 failed
 
-Its final DEFs are those of the record's builds byte for byte (base
+Run 072, ``make signoff THREADS=8`` in a second clean checkout of the
+same commit (10:00 to 11:35 on 2026-12-26), passed every step as well. Both runs' final DEFs are
+those of the record's builds byte for byte (base
 MD5 a09c9fd3f8b5050559cbcf4b1382ec29, ECO 2d2f9fc79ee2550bdfca0fb843904fde,
 ``runs/069_estimator_block_end.rst``). The record holds the
 base figures of run 069, a clean ``make signoff`` of the same base sources

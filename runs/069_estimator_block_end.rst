@@ -128,8 +128,12 @@ The kernel had killed that process for memory (12.8 GB resident) while
 both runs' base sign-offs ran their checks at the same time, so the run is
 a failure of the machine's memory and says nothing of the layout; it was
 stopped by hand after its loop-timing step. Run 072, a further clean
-checkout of adfdd2a, started at 10:00 beside run 070's ECO steps, with its
-processes marked as the first to go if memory ran out again.
+checkout of adfdd2a, ran ``make signoff THREADS=8`` (10:00 to 11:35 on 2026-12-26) beside run 070's
+ECO steps, with its processes marked as the first to go if memory ran out
+again. It passed every step, with SIGNOFF PASS for both revisions and both
+record checks (19 of 19 and 20 of 20), and its base and ECO final DEFs are
+run 070's byte for byte. Runs 070 and 072 are two clean runs of one commit
+that pass every step.
 
 
 Release 1.1 against release 1.2

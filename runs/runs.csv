@@ -82,3 +82,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,commit,change
 069e,ECO sign-off (record),0.541,0.000,0.119,,0,811064,b9171f2,"ECO with new flops on nearby reset branches, made by make -f tools/eco.mk on a copy of run 069's build: signoff --record SIGNOFF PASS (30 groups), 289 instances; split proof, faulty copy, scan shift and reset checks passed; margins of 10 and 20% for the patch's repair tried on copies (277 and 283 instances, two slew violations each)"
 070,sign-off (make signoff --release),1.360,0.000,0.119,382,0,808631,adfdd2a,"release run of release 1.2, clean checkout: 14 of 14 steps, SIGNOFF PASS for both revisions under the release bars with record checks 19/19 and 20/20; base and ECO final DEFs equal to the record's builds; ECO 289 instances, setup +0.541 ns; split proof as on the record's build, faulty copy caught"
 071,sign-off (make signoff),1.360,0.000,0.119,382,0,808631,adfdd2a,"clean checkout beside run 070: base final DEF equal to runs 069 and 070, but the base sign-off's routing check ended with an openroad process killed for memory (exit -9) while both runs' sign-offs ran at once, so signoff-base failed; stopped by hand after its loop-timing step"
+072,sign-off (make signoff),1.360,0.000,0.119,382,0,808631,adfdd2a,"second clean checkout of release 1.2, beside run 070's later steps: 14 of 14 steps, SIGNOFF PASS for both revisions with record checks 19/19 and 20/20; base and ECO final DEFs equal to run 070's"

@@ -13,7 +13,7 @@ tap.
 
 ![Routed layout](doc/layout.png)
 
-The picture is generated from run 069's final DEF, which run 070 rebuilt byte for byte, by `flow/save_image.tcl`
+The picture is generated from run 069's final DEF, which runs 070 and 072 rebuilt byte for byte, by `flow/save_image.tcl`
 (width 720, supply wiring hidden): the SRAM columns of taps 2, 1 and 0 from
 west to east beside a narrow west strip, and the units in the channels
 between the columns, with the uplink bus crossing north to south in the
@@ -32,7 +32,7 @@ its release run and what is open are in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit adfdd2a with an empty build folder (run 070, 09:24 to 10:59 on 2026-12-26) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check, and every project check, the hand-off views of both revisions included. Run 071, a second clean checkout of the same commit beside it, rebuilt the same base layout byte for byte, but its base sign-off failed when the machine's memory ran out with both sign-offs at once and a routing-check process was killed, so a further clean run (072) was started after it; the README's closure item says where that stands. The record in [runs/signoff.csv](runs/signoff.csv) holds the base figures of run 069 and the ECO figures of the sign-off of the same ECO layout rebuilt on run 069's base ([runs/069_estimator_block_end.rst](runs/069_estimator_block_end.rst)). The figures below come from run 070's reports unless the last column says otherwise. Figures that touch the SRAMs rest on the kit's typical-only timing view and the specification's 5 mW per macro, so they are estimates.
+Both revisions are signed off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit adfdd2a with an empty build folder (run 070, 09:24 to 10:59 on 2026-12-26) passed all 14 of its steps: SIGNOFF PASS for the base and the ECO revision under the release bars, each with its record check, and every project check, the hand-off views of both revisions included. Run 071, a second clean checkout of the same commit beside it, rebuilt the same base layout byte for byte, but its base sign-off failed when the machine's memory ran out with both sign-offs at once and a routing-check process was killed, so run 072, a further clean checkout of the same commit, ran `make signoff THREADS=8` beside run 070's later steps (10:00 to 11:35 on 2026-12-26) and passed all 14 steps, with the same final layouts byte for byte. The record in [runs/signoff.csv](runs/signoff.csv) holds the base figures of run 069 and the ECO figures of the sign-off of the same ECO layout rebuilt on run 069's base ([runs/069_estimator_block_end.rst](runs/069_estimator_block_end.rst)). The figures below come from run 070's reports unless the last column says otherwise. Figures that touch the SRAMs rest on the kit's typical-only timing view and the specification's 5 mW per macro, so they are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -96,15 +96,15 @@ step.
 Open items and known weaknesses:
 
 - Closure: two clean `make signoff` runs of one commit have passed every
-  step with SIGNOFF PASS for both revisions three times: runs 048 and 049,
-  runs 055 and 056 (release 1.0's layout) and runs 062 and 063 (release
-  1.1). Release 1.2 (commit adfdd2a) has one so far, run 070, whose ECO
-  equivalence step is the proof split at the patch (the equivalence item
-  below). Run 071 beside it failed its base sign-off when a routing-check
-  process was killed for memory, and run 072, a further clean checkout,
-  had not ended when this was written. In the earlier pairs the ECO step was
-  the equivalence checker's whole proof, which passed in run 048 only in
-  its second round of tries and in runs 052 and 053 not at all.
+  step with SIGNOFF PASS for both revisions four times: runs 048 and 049,
+  runs 055 and 056 (release 1.0's layout), runs 062 and 063 (release 1.1)
+  and runs 070 and 072 (release 1.2, commit adfdd2a). In runs 070 and 072
+  the ECO's equivalence step was the proof split at the patch (the
+  equivalence item below), which has no random part. Run 071, beside run
+  070, failed its base sign-off when a routing-check process was killed
+  for memory. In the earlier pairs the ECO step was the equivalence
+  checker's whole proof, which passed in run 048 only in its second round
+  of tries and in runs 052 and 053 not at all.
 - The stand-alone SDCs name one reference register per clock, chosen at ss.
   At ff the project's SDC counts the budgets from other registers, and the
   worst port slacks differ by up to 5.1 ps (reg_clk ports) on release 1.1's
@@ -180,7 +180,8 @@ groups, the layout flow through global placement, the equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan and scan check, and prints the number of steps passed and failed.
 `.ci/run` with an empty HOME passed 5 of 5 steps in about five minutes
-at commit 220b7b2 beside a sign-off run on the present machine, and in
+at commits 220b7b2 and 42eb27b, each beside a sign-off run, on the present
+machine, and in
 five to nine minutes on earlier machines (runs 036 to 047, commits
 96b398c to 608f849).
 
